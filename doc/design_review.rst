@@ -1,0 +1,323 @@
+==========================================
+Disparity Retargeting Engine Design Review
+==========================================
+
+The plan of the disparity retargeting engine was reviewed against the requirements before any design work, by
+reviewers who had no part in it. Each finding is a fault shown by a concrete case worked through the plan: area and
+pin counts against the floorplan, budgets across boundaries and corners, the clock and power plans, and the design's
+own hazards. The plan was changed to remove each fault, and the fixes below are part of the Disparity Retargeting
+Engine Specification and Interface. No requirement was eased. A second review of the corrected plan gave findings
+DR-35 to DR-39.
+
+No test or run in the last column has been run yet. The bench runs belong to the top-level testbench, which is
+written from the Specification and the Interface. The layout and sign-off runs marked planned follow the first
+placement and routing of each level.
+
+1 Findings of the First Review
+==============================
+
+The findings of the first review are listed below in number order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 8 31 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix in the design
+     - Covering test or run
+   * - DR-1
+     - Limiting each view's shift to D/2 let the total change reach D (26 pixels applied at D = 48, against 24
+       required), and a shift range of D/2 either way needs D + 1 window positions.
+     - high
+     - Both the solver and ``dre_resample`` cap the change at D/2 pixels, which keeps each view within D/4, and
+       the window emits a position D/2 steps after the input reaches it.
+     - bench run frame_edges (knots past a D/2 change, disparities of -128 and 127)
+   * - DR-2
+     - In capture every scan group was clocked on the same edge, which the power grid cannot supply.
+     - high
+     - Capture is staggered like shift on ``scan_clk0`` to ``scan_clk4``, and the partition's ``clk`` is 50 ns
+       in both modes.
+     - capture timing at both levels and flat, shift and capture IR run of each group (planned)
+   * - DR-3
+     - Because ``hresetn`` passed through a synchronizer, a write issued in the first cycle after reset got an
+       OKAY response and was lost.
+     - high
+     - ``hresetn`` resets ``dre_regs`` without a synchronizer and is timed as an ``hclk`` input.
+     - bench run reset_ahb, bench run registers (accesses 1, 2 and 3 cycles after release, with and without other
+       traffic)
+   * - DR-4
+     - Starting BIST in mid-line changed the BIST select while an SRAM access was under way, an order that the
+       datasheet rules out and that timing analysis cannot see, and a miscompare from a distant partition could
+       still be arriving after done.
+     - high
+     - The SRAM ports rest for one cycle before and after the select changes, the select is driven by a flop
+       clocked with the SRAMs, their BIST clock pins share the SRAM clock net, done follows the farthest
+       compare, and the start rules are stated.
+     - bench run bist_pin, bench run bist_reg, BIST simulation on the final netlists with a fault injected at
+       partition 3's last address (planned)
+   * - DR-5
+     - Resetting only one clock domain could drop, duplicate or stall a configuration transfer, or leave the
+       pixel domain on reset values while the registers showed the programmed ones.
+     - high
+     - After a commit and after its own reset, the pixel domain copies the complete configuration. The snapshot
+       stays still while a request is up, and each domain learns of the other's reset through a synchronizer.
+     - bench run reset_pix, bench run reset_ahb, bench run reset_both (minimum length, random start, each handshake
+       cycle, access in the first cycle after release)
+   * - DR-6
+     - The last histogram updates of stripe 1 arrive well after vertical blanking begins, so a read-out that
+       began with the blanking overlapped them and the bin clears.
+     - medium
+     - Each partition raises ``hist_done`` after its last update, the merge waits for all four, and the minimum
+       vertical blanking of 4 lines covers the lag.
+     - bench run framing (blanking of 4 lines, knots checked against the model)
+   * - DR-7
+     - Nothing cleared the histogram SRAM, so its power-up contents, a partial frame before a reset, or BIST
+       patterns entered the first merge.
+     - high
+     - After a reset or a BIST run every bin is cleared and counting waits for the next start of frame, so the
+       knots remain at the identity until one complete frame has been counted.
+     - bench run reset_pix (mid-frame, random start), bench run bist_reg
+   * - DR-8
+     - Filtering the 10-bit knots without fraction bits let an approach from one side settle up to seven units
+       away from the target.
+     - medium
+     - The filter state carries 4 fraction bits, the broadcast knot is rounded, and FILTER_SHIFT is at most 3.
+     - bench run scene_types (still scene from above and from below)
+   * - DR-9
+     - The latency figure started at each stripe's own first pixel, so stripes 1 and 3 left 464 cycles
+       uncounted.
+     - medium
+     - The figure now starts at beat 0 of the eye's line, and each row is read from its first written word on.
+     - bench run workload (``FIGURE latency_cycles`` against 1,120)
+   * - DR-10
+     - Built in its default direction, TopMetal2 ran east-west, so no top metal carried current toward the south
+       over the partitions, and the TopMetal1 of the spine alone dropped about 33 mV where the top's share was
+       then 12 mV.
+     - high
+     - TopMetal2 is made vertical in the top's database before the grid command runs, with the reason noted
+       there. Its north-south straps land on the partitions' TopMetal1 pin straps, which are placed
+       symmetrically, and trunks along the north edge tie them to the taps.
+     - top IR run fed only from the twelve taps (planned)
+   * - DR-11
+     - Scan group 4 contains flops of both the pixel and the AHB branch, but only one clock multiplexer was
+       planned for it, which left the ``hclk`` flops without a shift clock.
+     - high
+     - One clock multiplexer for each partition and one for each top branch (six), with the two top branches
+       balanced in the scan modes and kept on separate chains.
+     - shift simulation through every chain on the final netlists (planned)
+   * - DR-12
+     - The five macros have their pins on one long edge, and standing them rotated so that the pins face the
+       port edge needs a column 3,841 um tall in a 1,550 um partition.
+     - medium
+     - The macros stay unrotated (R0 or MX) in one column along the outer edge. The two macros of each bank face
+       a shared register channel of 110 to 125 um, their backs meet across a blocked gap, and the histogram
+       macro faces the logic.
+     - floorplan check in CI (orientation, halos, keep-outs), partition global route without overflow at the
+       channel mouths (planned)
+   * - DR-13
+     - The 135 nets of the west edge were all routed through the 40 um west channel, whose horizontal tracks
+       number about 190.
+     - medium
+     - Moving the test pins, ``test_clk`` and ``pix_rst_n`` to the southern end of the west edge leaves about 90
+       nets in the channel.
+     - top global route without overflow in the west channel (planned), pin-side check in CI
+   * - DR-14
+     - Flat regions of an image make the histogram read and write one bin in the same cycle, which the two-port
+       macro does not handle. Because the kit's simulation model returns the old word, a simulation would pass
+       where silicon may fail.
+     - medium
+     - A read that would meet a write to the same bin is suppressed and the value in flight is forwarded. The
+       wrapper asserts against such a cycle, and its model drives X if one occurs.
+     - bench run hist_collide
+   * - DR-15
+     - Spacing 32 knots 8 codes apart left no upper knot for the nearest content, codes 120 to 127, and the
+       lookup of the following knot wrapped to knot 0.
+     - high
+     - Knot i is placed at disparity -128 + 8i. Codes beyond the last knot extend its segment.
+     - bench run frame_edges (ramp over all 256 codes)
+   * - DR-16
+     - The solver divided by zero on a black or fading frame, whose total weight is 0, and on a flat (2D) frame,
+       whose percentile range is 0.
+     - high
+     - A minimum range, the identity target where the range already fits, a skip below a weight threshold, and
+       stated outcomes for register extremes.
+     - bench run scene_types (2D flat, black, fade), bench run registers (register extremes)
+   * - DR-17
+     - Equal-disparity collisions are common (24 in a row on a ramp under a compressing curve), and at an image
+       edge a hole has only one neighbour, so RTL and model could part ways without stated rules.
+     - medium
+     - The Specification defines the tie rules for collisions and fills, the rule at image edges and the window
+       clear at every row start, and the model implements the same rules.
+     - bench run frame_edges (compressed ramp in both eyes, near object at either image edge)
+   * - DR-18
+     - A start of frame that fell inside the broadcast, through eye skew or short blanking, left the knot bank
+       half updated, so the two views of one frame could use different curves.
+     - medium
+     - Knot 31 commits a set, each partition copies it at its own following start of frame, a solve that is
+       skipped or late keeps the knots, and the largest eye skew is stated.
+     - bench run framing (blanking of 0, 1, 3 and 4 lines, eye skew at and over the limit)
+   * - DR-19
+     - Beyond its inner edge a stripe has just 32 pixels, and at the earlier shift limit its fill there could
+       differ from a full-width engine (7 of 400 random rows).
+     - low
+     - With the limit of DR-1 an own position depends on pixels at most D/2 away, which the overlap covers, so
+       for D up to 64 the stripes match a full-width engine. The model is the striped engine.
+     - bench run frame_edges (constructed seam row)
+   * - DR-20
+     - One-cycle pulses sent from the pixel domain are lost on the ``hclk`` side in about 30% of cases.
+     - low
+     - Pixel-domain events reach ``hclk`` as toggles or held levels.
+     - bench run workload (solve-done interrupts counted against frames)
+   * - DR-21
+     - A set of related registers written across a start of frame could take effect partly in one frame and
+       partly in the next, and the AHB outcome of a pending write, a byte write and an unmapped address was not
+       defined.
+     - medium
+     - A commit applies a snapshot of the set at one start of frame, and the Interface states every such
+       outcome.
+     - bench run registers (AHB outcomes, commit across a start of frame)
+   * - DR-22
+     - Without a ``tlast`` a line ran on into the next and the beat counter wrapped, without a ``tuser`` the
+       histogram clears never came, and a line period shorter than planned cut into stripe 1's flush.
+     - medium
+     - The beat counter saturates, framing errors are checked and reported in status and by interrupt, each eye
+       resynchronizes on ``tuser``, and a minimum line period is stated.
+     - bench run framing (missing ``tlast`` and ``tuser``, short line, then clean recovery)
+   * - DR-23
+     - Nothing set the start state of the five-state ring, which is not scanned, so its first edges might clock
+       none of the groups, or two at once.
+     - high
+     - While ``test_mode`` is 0 the ring sits at state 0, and any state that is not one-hot returns to state 0
+       on the next edge.
+     - bench run test_modes (ring from every start state), shift simulation (planned)
+   * - DR-24
+     - Changing modes out of order could glitch a clock through the plain multiplexers or leave scan data in the
+       reset synchronizers, since both switch with ``test_mode``.
+     - medium
+     - The Specification fixes the order of a mode change, and ``test_mode`` gates ``scan_en`` inside the top.
+     - bench run test_modes (every mode change, in the specified order)
+   * - DR-25
+     - During shift the SRAM enables followed the scan data in their driving flops, so the SRAMs were accessed
+       at random, at about 90 pJ per partition on each shift pulse.
+     - medium
+     - While ``scan_en`` is 1 the SRAM enables are forced off.
+     - shift IR run of each group, shift simulation on the final netlists (planned)
+   * - DR-26
+     - Marching all 20 SRAMs together would draw about 2.4 times the SRAM energy of functional operation.
+     - medium
+     - The BIST controller tests one partition's five SRAMs at a time.
+     - the project's IR script run with BIST activity (planned)
+   * - DR-27
+     - In 8 bits the change d' - d wraps (it can reach 255), a negative shift needs floor rounding, unsigned
+       codes sort -100 above +100, and weights wider than 12 bits can overflow a 32-bit bin.
+     - medium
+     - The change and the shift carry a sign and nine bits, negative shifts round down, bins are ordered by
+       signed disparity and saturate, a merged bin has 34 bits, and the weight has 9 bits.
+     - bench run frame_edges (extreme disparities against the model)
+   * - DR-28
+     - When the partitions left reset one cycle after the top, they could miss a ``tuser`` and lose a frame, and
+       the top then solved an empty histogram.
+     - medium
+     - The distributor forwards nothing until it arms after every partition has left reset (now the arming rule
+       of DR-35).
+     - bench run reset_pix (reset released 0 to 4 cycles ahead of a ``tuser``)
+   * - DR-29
+     - No budget was set for the ports in the test modes, and the partition's scan ports would have been checked
+       at 50 ns while the top saw them against the 10 ns test clock.
+     - medium
+     - The constraints of every mode time every port. Scan ports are checked against the clock of their group
+       and ``scan_en`` against ``test_clk``.
+     - early sign-off run in every mode, flat timing in ``shift`` and ``capture`` (planned)
+   * - DR-30
+     - No strip at the north edge was reserved for the top, so the trunks and straps of both rails had to share
+       TopMetal2 and one rail's trunk crossed the other's straps.
+     - high
+     - A 40 um strip along the north edge is reserved for the top, and one rail's trunk runs there on TopMetal1.
+     - top grid check and top IR run (planned), floorplan check of the strip in CI
+   * - DR-31
+     - At its earlier figure of 12 mV, the top's share called for 190 to 260 um of TopMetal2 straps per rail
+       running north-south, and the plan gave no width, while the partition's drop from its own pins is only
+       about 0.2 mV.
+     - high
+     - The budget is split as 0.3% for the partition and 1.3% for the top, together 1.6% at the workload's power
+       and so 2% at 1.25 times the peak, and the Specification derives 150 to 200 um of strap per rail.
+     - partition IR run and top IR run (planned)
+   * - DR-32
+     - Metal1 and Metal5 run in the same (horizontal) direction, so Metal5 straps never cross the followpins to
+       join them, and straps laid on top of them would take tracks from Metal2 to Metal4.
+     - medium
+     - Vertical TopMetal1 straps join the followpins, and the Metal5 straps are used only to reach the macros'
+       Metal4 supply pins.
+     - partition grid check and partition IR run (planned)
+   * - DR-33
+     - About 740 bits crossing between the partitions and the top would have needed fast-corner hold padding
+       that was never planned (about 4% of the top's cells), and ``scan_en`` was checked for hold against its
+       own launching edge.
+     - low
+     - The partition's setup and hold budgets come from the top's floorplan and clock plan, hold at the boundary
+       is repaired on the top's side, and the input delay of ``scan_en`` is measured from the average clock
+       arrival.
+     - flat timing at the fast corner in every mode (planned), hold-buffer area script
+   * - DR-34
+     - The plan put the output registers in two different places, and the SRAM figures it quoted were table
+       minima.
+     - low
+     - The output registers are placed beside their pins in the south strip, the SRAM figures now come from the
+       slow and fast tables, and a budget of about one delay cell for each SRAM input is set.
+     - placed timing of the output ports (planned), hold-buffer area script
+
+
+2 Findings of the Second Review
+===============================
+
+The second review worked the corrected plan through resets, BIST and the configuration copy. Its findings and the
+fixes now in the design are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 8 31 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix in the design
+     - Covering test or run
+   * - DR-35
+     - A reset or a BIST run that ends between the two eyes' starts of frame lets the right eye's histograms
+       start counting a frame before the left eye's, and from then on the merge reads the right eye's
+       histograms while they are still counting, in every frame.
+     - high
+     - The distributor arms only after both eyes have been idle together for 1,100 cycles, so both start in the
+       same frame, and ``hist_done`` is cleared at every start of frame.
+     - bench run reset_pix, bench run reset_both, bench run bist_reg (each ending between the two eyes' starts of
+       frame)
+   * - DR-36
+     - The continued last segment can pass the comfort limit, and an 8-bit compare could wrap. Knots 30 and 31
+       at 56 and 60 with CMAX = 60 give about 64 at d = 127, and knots at 121 and 127 give 132.
+     - high
+     - The curve saturates d' to signed 8 bits, the window stores d plus the limited change, which is always in
+       range, and the solver lowers the broadcast knot 31 until the continued segment at d = 127 meets CMAX,
+       unless the change limit forbids it.
+     - bench run frame_edges (ramp over all codes with knots 30 and 31 set steep, knots past a D/2 change)
+   * - DR-37
+     - An AHB reset during the configuration copy can leave a mixed configuration in the pixel domain.
+     - medium
+     - The pixel side captures into a staging register and applies it only if the synchronized ``hresetn`` stays
+       high for 4 ``pix_clk`` cycles after the capture. Otherwise it discards it and requests a copy again after
+       the release.
+     - bench run reset_ahb (reset asserted in each handshake cycle)
+   * - DR-38
+     - The commit bit did not fix which values applied, so a write after the commit but before the copy, or a
+       pixel reset in the middle of a set, mixed two sets.
+     - medium
+     - A commit snapshots all configuration registers in the ``hclk`` domain, every copy reads only the
+       snapshot, and a commit during a copy stays pending until the copy ends.
+     - bench run registers (writes after a commit, commit across a start of frame), bench run reset_pix
+   * - DR-39
+     - Video was taken while the histograms were still being cleared after a reset or a BIST run.
+     - medium
+     - The arming rule's 1,100-cycle idle window starts only once every partition has left reset and BIST has
+       ended, and it is longer than the 256-cycle clear.
+     - bench run reset_pix, bench run bist_reg (video offered during the clear)
