@@ -1,0 +1,13 @@
+#------------------------------------------------------------------------------
+# tools.mk
+# Command lines of the synthesis and layout tools
+#------------------------------------------------------------------------------
+
+# Lint: top, port-only cell modules, sources
+lint = gatesyn lint --top $(1) --rules chip --ours $(2) --empty-blackboxes $(3)
+
+# Synthesis: level, SDC, netlist, report folder, sources and block views
+synthesize = gatesyn tools/synth.tcl $(1) $(2) $(3) $(4) $(5)
+
+# One layout stage: level, script
+layout = LEVEL=$(1) laypnr -exit $(2)
