@@ -1,0 +1,32 @@
+#------------------------------------------------------------------------------
+# func.sdc
+# Partition constraints in functional mode
+#------------------------------------------------------------------------------
+
+#------------------------------------------------------------------------------
+# Clock
+#------------------------------------------------------------------------------
+
+# Pixel clock through the top's clock multiplexer
+create_clock -name clk -period 7.005 [get_ports clk]
+
+#------------------------------------------------------------------------------
+# Mode
+#------------------------------------------------------------------------------
+
+# Scan is off in functional mode: the top holds test_mode and scan_en low.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# The top holds the macros' BIST select low outside memory BIST.
+set_case_analysis 0 [get_ports bist_sel]
+
+#------------------------------------------------------------------------------
+# Ports
+#------------------------------------------------------------------------------
+
+source constraints/dre_stripe/partition.sdc
+
+# scan_en is held low, so its budget is that of the other test inputs.
+set_input_delay {*}$outside -max $input_max [get_ports scan_en]
+set_input_delay {*}$outside -min $input_min [get_ports scan_en]

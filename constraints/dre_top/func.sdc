@@ -1,0 +1,54 @@
+#------------------------------------------------------------------------------
+# func.sdc
+# Top constraints in functional mode
+#------------------------------------------------------------------------------
+
+#------------------------------------------------------------------------------
+# Clocks
+#------------------------------------------------------------------------------
+
+create_clock -name pix_clk -period 7.005 [get_ports pix_clk]
+create_clock -name hclk    -period 10.0  [get_ports hclk]
+
+#------------------------------------------------------------------------------
+# Mode
+#------------------------------------------------------------------------------
+
+# Scan is off: test_mode and scan_en are held low.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# The test clock is stopped low outside the scan modes.
+set_case_analysis 0 [get_ports test_clk]
+
+#------------------------------------------------------------------------------
+# Interfaces
+#------------------------------------------------------------------------------
+
+set video_clock pix_clk
+set bus_clock   hclk
+source constraints/dre_top/top.sdc
+
+# Test inputs, held in this mode
+set_input_delay {*}$video -max 3.0 [get_ports {test_mode scan_en scan_in*}]
+set_input_delay {*}$video -min 0.0 [get_ports {test_mode scan_en scan_in*}]
+set_output_delay {*}$video -max 3.0 [get_ports scan_out*]
+set_output_delay {*}$video -min 0.0 [get_ports scan_out*]
+
+#------------------------------------------------------------------------------
+# Crossings
+#------------------------------------------------------------------------------
+
+# pix_rst_n asserts asynchronously and is released through dre_sync, and the
+# BIST start pin is synchronized too. Both keep a bound of one pixel period.
+set_input_delay {*}$video 0.0 [get_ports {pix_rst_n mbist_start}]
+set_max_delay 7.0 -ignore_clock_latency -from [get_ports {pix_rst_n mbist_start}]
+set_false_path -hold -from [get_ports {pix_rst_n mbist_start}]
+
+# pix_clk and hclk are asynchronous. Every crossing goes through dre_sync or a
+# handshake that holds its data still, so paths keep a bound of one pixel
+# period and no hold check.
+set_max_delay 7.0 -ignore_clock_latency -from [get_clocks pix_clk] -to [get_clocks hclk]
+set_max_delay 7.0 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks pix_clk]
+set_false_path -hold -from [get_clocks pix_clk] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks pix_clk]

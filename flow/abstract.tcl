@@ -1,0 +1,65 @@
+#------------------------------------------------------------------------------
+# abstract.tcl
+# Partition LEF and one corner's Liberty view
+#------------------------------------------------------------------------------
+
+# One corner a session: with several loaded, every view would get the slow
+# corner's clock to output and hide hold misses at the top.
+set views    $::env(VIEWS)
+set corner   $::env(CORNER)
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set macros   {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+set names    {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+set sram_names {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
+
+set_thread_count 4
+file mkdir $views
+
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach macro $macros {
+    read_lef $sram/lef/$macro.lef
+}
+read_liberty $platform/lib/sg13g2_stdcell_[dict get $names $corner].lib
+foreach macro $macros {
+    read_liberty $sram/lib/${macro}_[dict get $sram_names $corner].lib
+}
+read_db $::env(SOURCE)
+
+# Constraints without the port drivers, which write_timing_model would count
+# into every arc: the sourced files are copied in, less set_driving_cell.
+proc flatten_sdc {file} {
+    set text {}
+    foreach line [split [string trimright [read [set channel [open $file]]] \n] \n] {
+        if {[regexp {^source (constraints/\S+)$} $line -> inner]} {
+            append text [flatten_sdc $inner]
+        } elseif {![string match set_driving_cell* $line]} {
+            append text $line \n
+        }
+    }
+    close $channel
+    return $text
+}
+set sdc $views/func_$corner.sdc
+set channel [open $sdc w]
+puts -nonewline $channel [flatten_sdc constraints/dre_stripe/func.sdc]
+close $channel
+read_sdc $sdc
+
+source $platform/setRC.tcl
+set placed 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock] && [$inst isPlaced]} {
+        set placed 1
+        break
+    }
+}
+if {$placed} {
+    estimate_parasitics -placement
+}
+
+write_timing_model -library_name dre_stripe_$corner -cell_name dre_stripe $views/dre_stripe_$corner.lib
+if {$corner eq "slow"} {
+    write_abstract_lef $views/dre_stripe.lef
+}

@@ -1,0 +1,101 @@
+#------------------------------------------------------------------------------
+# settings.tcl
+# Layout settings of the partition by stage
+#------------------------------------------------------------------------------
+
+set block_lefs {}
+set block_libs {}
+
+#------------------------------------------------------------------------------
+# Floorplan
+#------------------------------------------------------------------------------
+
+# Die of 1:1.5 at 53 % utilization, derived in runs/dre_stripe_floorplan.rst
+set die_width         1035.36
+set die_height        1557.36
+set core_margin       {3.78 3.78 4.80 4.80}
+set site              CoreSite
+set signal_layers     Metal2-TopMetal1
+set layer_limit       TopMetal1
+set utilization_goal  {50 56}
+set aspect_goal       {1.45 1.55}
+
+# Tracks on the cells' grid: 0.48 um across, 0.42 um along the rows
+set track_layers      {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_pitch       {0.48 0.42}
+
+#------------------------------------------------------------------------------
+# Macros
+#------------------------------------------------------------------------------
+
+# Column along the west edge, from south to north: instance pattern,
+# orientation and the space below the macro. Each row pair faces one register
+# channel, backs meet across a blocked gap, and the histogram faces the logic.
+set macro_column {
+    *u_bank0_even*  MX  0.00
+    *u_bank0_odd*   R0  120.96
+    *u_bank1_even*  MX  7.56
+    *u_bank1_odd*   R0  120.96
+    *u_bins*        MX  7.56
+}
+set macro_orientations {R0 MX}
+
+# Rows end this far from a macro's side and from its top and bottom edges
+set macro_halo        {10.08 3.78}
+
+#------------------------------------------------------------------------------
+# Pins
+#------------------------------------------------------------------------------
+
+# Every port on the east edge, by interface from south to north: ports,
+# edge, and the stretch of the edge in um
+set pin_layers        {Metal3 Metal2}
+set pin_groups {
+    {in_*}                                   right  60    520
+    {out_*}                                  right  530   680
+    {clk rst_n cfg_*}                        right  740   800
+    {hist_*}                                 right  860   1000
+    {knot_*}                                 right  1010  1080
+    {bist_*}                                 right  1090  1200
+    {test_mode scan_en scan_in* scan_out*}   right  1210  1300
+}
+
+#------------------------------------------------------------------------------
+# Scan
+#------------------------------------------------------------------------------
+
+# Flops and their scan twins; SCE joins the enable net, SCD the hold net
+set scan_twins {
+    sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+set scan_enable_net   scan_en
+set scan_chain_max    1100
+set scan_exclude      {}
+
+#------------------------------------------------------------------------------
+# Power grid
+#------------------------------------------------------------------------------
+
+# TopMetal1 pin straps, symmetric about the vertical centre line: each rail
+# has strap_count straps, VDD and VSS interleaved at half the pitch.
+set strap_layer       TopMetal1
+set strap_width       10.0
+set strap_pitch       110.0
+set strap_count       9
+set rail_width        0.44
+set sram_strap_width  4.0
+set sram_strap_pitch  30.0
+
+#------------------------------------------------------------------------------
+# Placement
+#------------------------------------------------------------------------------
+
+set flow_modes        {func shift capture mbist}
+set place_density     0.62
+set dont_use {
+    sg13g2_fill_* sg13g2_decap_* sg13g2_antennanp sg13g2_sighold
+    sg13g2_lgcp_1 sg13g2_dfrbp_2 sg13g2_ebufn_* sg13g2_einvn_*
+}

@@ -1,0 +1,44 @@
+#------------------------------------------------------------------------------
+# repair.tcl
+# Electrical and setup repair, then legal placement
+#------------------------------------------------------------------------------
+
+source flow/open.tcl
+read_db $build/6_place.odb
+
+# Every mode at the slow corner, so that the scan enable and the test resets
+# are repaired too
+foreach mode $flow_modes {
+    read_sdc -mode $mode constraints/$level/$mode.sdc
+}
+foreach mode $flow_modes {
+    define_scene $mode -mode $mode -liberty $slow_libs
+}
+source $platform/setRC.tcl
+
+set_dont_use $dont_use
+estimate_parasitics -placement
+
+# Slew, capacitance and fanout
+repair_design
+
+# Setup. Hold is repaired once the clock tree stands, since the SRAMs' early
+# clock moves their input hold; the setup repair still pads a few ends.
+repair_timing -setup
+
+detailed_placement
+check_placement
+
+# Figures
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 10 -format end > $build/reports/setup_ends.txt
+report_checks -path_delay max -group_path_count 5 > $build/reports/setup_paths.txt
+report_failing_paths -slack_max 0 -max_count 50 -format tsv -file $build/reports/failing.tsv
+report_design_area
+
+write_db  $build/7_repair.odb
+write_def $build/7_repair.def

@@ -1,0 +1,71 @@
+# ------------------------------------------------------------------------------
+# dre_stripe.toml
+# Sign-off configuration of the partition
+# ------------------------------------------------------------------------------
+
+include = "signoff/dre_stripe.limits.toml"
+design  = "designs/dre_stripe.json"
+
+[files]
+synth = "build/dre_stripe/synth/dre_stripe.v"
+def   = "build/dre_stripe/final/dre_stripe.def"
+gds   = "build/dre_stripe/final/dre_stripe.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/dre_stripe/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/dre_stripe/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/dre_stripe/capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/dre_stripe/mbist.sdc"]
+
+# ------------------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------------------
+
+# The top spends 3.0 ns of each port path on its register, the spine wire and
+# the skew between the trees (the specification, section 10).
+[[timing.port]]
+name      = "*"
+input_ns  = [0.2, 3.0]
+output_ns = [0.0, 3.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+# The test clock may change scan_en 10 ns before the group's edge
+[[timing.port]]
+name     = "scan_en"
+modes    = ["shift"]
+input_ns = [0.2, 43.0]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped and stitched in the layout flow"
