@@ -21,8 +21,9 @@ check_floorplan = LEVEL=$(1) DEF=$(2) $(if $(3),BLOCK_LEF=$(3) BLOCK_LIB=$(4)) o
 RTL    := $(sort $(wildcard rtl/*.sv))
 LEVELS := dre_stripe dre_top
 
-.PHONY: all synth floorplan place check check-cases figures early FORCE
+.PHONY: all synth floorplan place check check-cases figures early views gds chains FORCE
 .PHONY: $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) check-$(level) early-$(level))
+.PHONY: $(foreach level,$(LEVELS),cts-$(level) route-$(level) gds-$(level) chains-$(level))
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -53,26 +54,34 @@ endef
 # Partition views for the top
 #------------------------------------------------------------------------------
 
-# The top is placed on the placed partition's abstract, or with
-# ABSTRACT=provisional on one made from the partition's floorplan and netlist.
-ABSTRACT ?= placed
+# The top is built on the routed partition's views, or with ABSTRACT=placed
+# on the placed partition's, or with ABSTRACT=provisional on views made from
+# the partition's floorplan and netlist.
+ABSTRACT ?= routed
 ifeq ($(ABSTRACT),provisional)
 VIEWS := build/dre_top/provisional
 VIEW_SOURCE := build/dre_stripe/5_grid.odb
+else ifeq ($(ABSTRACT),placed)
+VIEWS := build/dre_top/placed
+VIEW_SOURCE := build/dre_stripe/7_repair.odb
 else
 VIEWS := build/dre_stripe/views
-VIEW_SOURCE := build/dre_stripe/7_repair.odb
+VIEW_SOURCE := build/dre_stripe/11_finish.odb
+VIEW_SPEF := build/dre_stripe/final/dre_stripe.spef
 endif
 BLOCK_LEF := $(VIEWS)/dre_stripe.lef
 BLOCK_LIB := $(VIEWS)/dre_stripe_slow.lib
 
+# One corner a session, each from its own copy of the functional constraints
 $(VIEWS)/key: $(VIEW_SOURCE) flow/abstract.tcl constraints/dre_stripe/func.sdc constraints/dre_stripe/partition.sdc FORCE
 	$(call key,$(call layout,dre_stripe,flow/abstract.tcl))
 
 $(VIEWS)/dre_stripe.lef $(VIEWS)/dre_stripe_slow.lib &: $(VIEWS)/key
 	for corner in slow typ fast; do \
-	    VIEWS=$(VIEWS) SOURCE=$(VIEW_SOURCE) CORNER=$$corner $(call layout,dre_stripe,flow/abstract.tcl) > $(VIEWS)/$$corner.log 2>&1 || exit 1; \
+	    VIEWS=$(VIEWS) SOURCE=$(VIEW_SOURCE) $(if $(VIEW_SPEF),SPEF=$(VIEW_SPEF)) CORNER=$$corner $(call layout,dre_stripe,flow/abstract.tcl) > $(VIEWS)/$$corner.log 2>&1 || exit 1; \
 	done
+
+views: $(BLOCK_LEF)
 
 #------------------------------------------------------------------------------
 # Synthesis
@@ -112,6 +121,10 @@ SCRIPT_4_scan      = flow/scan.tcl
 SCRIPT_5_grid      = flow/$(1)/grid.tcl
 SCRIPT_6_place     = flow/place.tcl
 SCRIPT_7_repair    = flow/repair.tcl
+SCRIPT_8_cts       = flow/cts.tcl
+SCRIPT_9_cts_repair = flow/cts_repair.tcl
+SCRIPT_10_route     = flow/route.tcl
+SCRIPT_11_finish    = flow/finish.tcl
 
 SECTION_1_floorplan = Floorplan
 SECTION_2_macros    = Macros
@@ -120,10 +133,18 @@ SECTION_4_scan      = Scan
 SECTION_5_grid      = Power grid
 SECTION_6_place     = Placement
 SECTION_7_repair    = Placement
+SECTION_8_cts       = Clock tree
+SECTION_9_cts_repair = Clock tree
+SECTION_10_route     = Routing
+SECTION_11_finish    = Routing
 
 INPUT_1_floorplan = build/$(1)/synth/$(1).v $(wildcard constraints/$(1)/*.sdc)
-INPUT_6_place     = $(wildcard constraints/$(1)/*.sdc)
+INPUT_6_place     = $(wildcard constraints/$(1)/*.sdc) flow/stitch.tcl
 INPUT_7_repair    = $(wildcard constraints/$(1)/*.sdc)
+INPUT_8_cts       = $(wildcard constraints/$(1)/*.sdc)
+INPUT_9_cts_repair = $(wildcard constraints/$(1)/*.sdc)
+INPUT_10_route     = $(wildcard constraints/$(1)/*.sdc)
+INPUT_11_finish    = $(wildcard constraints/$(1)/*.sdc)
 
 BLOCK_dre_stripe :=
 BLOCK_dre_top    := $(BLOCK_LEF) $(BLOCK_LIB)
@@ -144,10 +165,63 @@ $(eval $(call stage,$(1),4_scan,build/$(1)/3_pins.odb))
 $(eval $(call stage,$(1),5_grid,build/$(1)/4_scan.odb))
 $(eval $(call stage,$(1),6_place,build/$(1)/5_grid.odb))
 $(eval $(call stage,$(1),7_repair,build/$(1)/6_place.odb))
+$(eval $(call stage,$(1),8_cts,build/$(1)/7_repair.odb))
+$(eval $(call stage,$(1),9_cts_repair,build/$(1)/8_cts.odb))
+$(eval $(call stage,$(1),10_route,build/$(1)/9_cts_repair.odb))
+$(eval $(call stage,$(1),11_finish,build/$(1)/10_route.odb))
 floorplan-$(1): build/$(1)/5_grid.odb
 place-$(1): build/$(1)/7_repair.odb
+cts-$(1): build/$(1)/9_cts_repair.odb
+route-$(1): build/$(1)/11_finish.odb
 endef
 $(foreach level,$(LEVELS),$(eval $(call stages,$(level))))
+
+#------------------------------------------------------------------------------
+# GDS and chain lists
+#------------------------------------------------------------------------------
+
+KIT_DIR   := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS     := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+KIT_LEFS  := $(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/lef/sg13g2_stdcell.lef $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+KIT_GDS   := $(KIT_DIR)/gds/sg13g2_stdcell.gds $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+
+# GDS merge in KLayout: level, DEF, GDS, more LEFs, more layouts
+gds_merge = klayout -zz -r flow/gds.py -rd design=$(1) -rd source=$(2) -rd out=$(3) -rd tech=$(KIT_DIR)/sg13g2.lyt \
+    -rd lefs="$(KIT_LEFS) $(4)" -rd layouts="$(KIT_GDS) $(5)"
+
+# Chain list: level, DEF, list, block LEF, block chain list
+chain_list = LEVEL=$(1) DEF=$(2) OUT=$(3) $(if $(4),BLOCK_LEF=$(4) BLOCK_CHAINS=$(5)) openroad -no_splash -exit scripts/chain_list.tcl
+
+GDS_LEF_dre_stripe   :=
+GDS_LEF_dre_top      := $(BLOCK_LEF)
+GDS_CELLS_dre_stripe :=
+GDS_CELLS_dre_top    := build/dre_stripe/final/dre_stripe.gds
+CHAINS_dre_stripe    :=
+CHAINS_dre_top       := build/dre_stripe/final/dre_stripe_chains.txt
+
+define handoff
+build/$(1)/final/gds.key: build/$(1)/11_finish.odb flow/gds.py $(GDS_CELLS_$(1)) FORCE
+	$$(call key,$$(call gds_merge,$(1),build/$(1)/final/$(1).def,build/$(1)/final/$(1).gds,$(GDS_LEF_$(1)),$(GDS_CELLS_$(1))))
+
+build/$(1)/final/$(1).gds: build/$(1)/final/gds.key
+	$$(call gds_merge,$(1),build/$(1)/final/$(1).def,$$@,$(GDS_LEF_$(1)),$(GDS_CELLS_$(1))) > build/$(1)/final/gds.log 2>&1 || (tail -5 build/$(1)/final/gds.log; exit 1)
+
+build/$(1)/final/$(1)_chains.txt: build/$(1)/11_finish.odb scripts/chain_list.tcl $(CHAINS_$(1))
+	$$(call chain_list,$(1),build/$(1)/final/$(1).def,$$@,$(GDS_LEF_$(1)),$(CHAINS_$(1))) > build/$(1)/final/chains.log 2>&1 || (tail -5 build/$(1)/final/chains.log; exit 1)
+
+# The committed copy of the chain list
+doc/chains/$(1).txt: build/$(1)/final/$(1)_chains.txt
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+gds-$(1): build/$(1)/final/$(1).gds
+chains-$(1): doc/chains/$(1).txt
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff,$(level))))
+
+gds:    $(foreach level,$(LEVELS),gds-$(level))
+chains: $(foreach level,$(LEVELS),chains-$(level))
 
 #------------------------------------------------------------------------------
 # Checks and pictures
@@ -162,10 +236,14 @@ early-$(1): build/$(1)/7_repair.odb
 
 doc/figures/$(1)_placed.png: build/$(1)/7_repair.odb
 	$(call picture,$(1),build/$(1)/7_repair.def,$$@,$(if $(filter dre_top,$(1)),720,360),$(if $(filter dre_top,$(1)),Metal1,Metal1 Metal2 Metal3 Metal4 Metal5),$(if $(filter dre_top,$(1)),$(BLOCK_LEF))) > build/$(1)/picture.log 2>&1
+
+# The routed picture is drawn from the GDS, so that it shows what goes out
+doc/figures/$(1)_routed.png: build/$(1)/final/$(1).gds flow/gds_picture.py
+	klayout -zz -r flow/gds_picture.py -rd gds=$$< -rd lyp=$(KIT_DIR)/sg13g2.lyp -rd out=$$@ -rd width=$(if $(filter dre_top,$(1)),480,320) > build/$(1)/picture_routed.log 2>&1
 endef
 $(foreach level,$(LEVELS),$(eval $(call checks,$(level))))
 
-figures: $(foreach level,$(LEVELS),doc/figures/$(level)_placed.png)
+figures: $(foreach level,$(LEVELS),doc/figures/$(level)_placed.png doc/figures/$(level)_routed.png)
 
 # The floorplan check must fail on a partition pin moved to the north edge
 check-cases:

@@ -27,6 +27,28 @@ foreach macro $macros {
 }
 read_db $::env(SOURCE)
 
+# Behind the clock tree the port budgets count from its mean arrival
+set routed [info exists ::env(SPEF)]
+if {$routed} {
+    set ::clock_tree_built 1
+}
+
+# Parasitics ahead of the constraints, whose reference pin for the port
+# budgets is found from the clock's arrivals
+source $platform/setRC.tcl
+set placed 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock] && [$inst isPlaced]} {
+        set placed 1
+        break
+    }
+}
+if {$routed} {
+    read_spef $::env(SPEF)
+} elseif {$placed} {
+    estimate_parasitics -placement
+}
+
 # Constraints without the port drivers, which write_timing_model would count
 # into every arc: the sourced files are copied in, less set_driving_cell.
 proc flatten_sdc {file} {
@@ -46,18 +68,6 @@ set channel [open $sdc w]
 puts -nonewline $channel [flatten_sdc constraints/dre_stripe/func.sdc]
 close $channel
 read_sdc $sdc
-
-source $platform/setRC.tcl
-set placed 0
-foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock] && [$inst isPlaced]} {
-        set placed 1
-        break
-    }
-}
-if {$placed} {
-    estimate_parasitics -placement
-}
 
 write_timing_model -library_name dre_stripe_$corner -cell_name dre_stripe $views/dre_stripe_$corner.lib
 if {$corner eq "slow"} {

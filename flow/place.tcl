@@ -1,6 +1,6 @@
 #------------------------------------------------------------------------------
 # place.tcl
-# Timing-driven global placement at the slow corner
+# Global placement at the slow corner and scan stitching
 #------------------------------------------------------------------------------
 
 source flow/open.tcl
@@ -19,6 +19,9 @@ source $platform/setRC.tcl
 set_dont_use $dont_use
 
 global_placement -timing_driven -virtual_cts -density $place_density
+
+# Chains follow the flops' first places
+source flow/stitch.tcl
 
 estimate_parasitics -placement
 report_worst_slack -max

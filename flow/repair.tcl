@@ -19,6 +19,20 @@ source $platform/setRC.tcl
 set_dont_use $dont_use
 estimate_parasitics -placement
 
+# A buffer at every port, which sign-off asks of each port that switches.
+# Port registers held beside their pins are freed for it and held again.
+set held {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch] && ![[$inst getMaster] isBlock]} {
+        lappend held $inst
+        $inst setDoNotTouch 0
+    }
+}
+buffer_ports
+foreach inst $held {
+    $inst setDoNotTouch 1
+}
+
 # Slew, capacitance and fanout
 repair_design
 

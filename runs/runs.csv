@@ -4,3 +4,7 @@ stripe_1,dre_stripe,first RTL,func repair,placed,0.935,0.422,43.930,0.935,0.000,
 top_1,dre_top,adapted top RTL,func repair,placed,0.984,-4.063,-0.505,0.984,-1191.072,0.196,0.098,not run,6705848,scan_modes.rst
 stripe_2,dre_stripe,first RTL,four-mode repair,placed,0.933,2.461,43.928,0.933,0.000,-0.469,0.099,not run,835810,scan_modes.rst
 top_2,dre_top,adapted top RTL,four-mode repair,placed,1.060,1.751,1.751,1.060,0.000,0.196,0.099,not run,6702981,dre_top_video_edge.rst
+stripe_3,dre_stripe,first RTL,stitch tree route reserve 0.3,routed,1.165,2.891,44.160,1.165,0.000,0.071,221,0,853420,dre_stripe_route.rst
+stripe_4,dre_stripe,first RTL,vertical reserve 0.2,routed with 1 open,not run,not run,not run,not run,not run,not run,710,1,not run,dre_stripe_route.rst
+stripe_5,dre_stripe,first RTL,TopMetal1 reserve 0.1 port buffers ties,GDS,1.201,3.226,44.196,1.201,0.000,0.083,3,0,861924,dre_stripe_route.rst
+top_3,dre_top,committed top RTL,routed partition views,GDS,0.128,1.559,1.559,0.128,0.000,0.036,13,0,6735579,dre_top_route.rst

@@ -320,11 +320,26 @@ if {$stitched == 0} {
         set length 0
         while {$net ne "NULL"} {
             set next "NULL"
-            foreach iterm [$net getITerms] {
-                if {[[$iterm getMTerm] getName] eq "SCD"} {
-                    incr length
-                    set next [[[$iterm getInst] findITerm Q] getNet]
-                    break
+            set queue [list $net]
+            while {[llength $queue] && $next eq "NULL"} {
+                set net [lindex $queue 0]
+                set queue [lrange $queue 1 end]
+                foreach iterm [$net getITerms] {
+                    set inst [$iterm getInst]
+                    set master [[$inst getMaster] getName]
+                    if {[[$iterm getMTerm] getName] eq "SCD"} {
+                        incr length
+                        set next [[$inst findITerm Q] getNet]
+                        break
+                    }
+                    # Repair puts buffers and inverter pairs into long links
+                    if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate|inv)} $master]} {
+                        foreach term [$inst getITerms] {
+                            if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+                                lappend queue [$term getNet]
+                            }
+                        }
+                    }
                 }
             }
             set net $next

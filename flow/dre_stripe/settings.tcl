@@ -75,6 +75,13 @@ set scan_enable_net   scan_en
 set scan_chain_max    1100
 set scan_exclude      {}
 
+# Chains by clock branch: branch, clock source pattern (empty for the one
+# clock) and the scan port bits that it takes
+set scan_chains {
+    clk  {}  {0 1 2 3}
+}
+set sync_first_stages {*.meta$*}
+
 #------------------------------------------------------------------------------
 # Power grid
 #------------------------------------------------------------------------------
@@ -99,3 +106,54 @@ set dont_use {
     sg13g2_fill_* sg13g2_decap_* sg13g2_antennanp sg13g2_sighold
     sg13g2_lgcp_1 sg13g2_dfrbp_2 sg13g2_ebufn_* sg13g2_einvn_*
 }
+
+#------------------------------------------------------------------------------
+# Clock tree
+#------------------------------------------------------------------------------
+
+# The tree is built in functional mode, whose clock is the scan modes' too.
+# Leaves drive 8 pins at most, as the library's fanout limit asks of clocks
+# too, and skew is bounded so that the builder spends none on timing.
+set cts_modes            {func}
+set cts_cluster_size     8
+set cts_max_skew         0.15
+
+# The SRAMs' clock leads the registers at their pins by about 0.5 ns, for
+# the read path and the input hold (the plan's timing section). Delay cells
+# ahead of the branch's root set the lead to within the tolerance.
+set sram_clock_pins      {A_CLK B_CLK A_BIST_CLK B_BIST_CLK}
+set sram_clock_lead      0.50
+set sram_clock_tolerance 0.08
+set sram_root_cell       sg13g2_buf_8
+set sram_leaf_cell       sg13g2_buf_4
+set sram_delay_cell      sg13g2_dlygate4sd1_1
+
+# Repair behind the tree, in every mode at the slow and the fast corner. The
+# SRAM inputs keep 0.1 ns more hold slack than the rest.
+set setup_margin         0.05
+set hold_margin          0.0
+
+# Slew and load keep a quarter of their limits in hand behind the tree: the
+# extraction here is at the rules' nominal values, sign-off's at maximum RC.
+set slew_margin          25
+set cap_margin           20
+set sram_hold_margin     0.10
+
+#------------------------------------------------------------------------------
+# Routing
+#------------------------------------------------------------------------------
+
+# Share of each layer's global routing capacity held back. TopMetal1 keeps
+# less: over the SRAM column it is the only vertical layer, with three
+# tracks to a gcell between the pin straps, and the write data shared by the
+# four row buffer macros crosses the column there.
+set layer_adjustments {
+    Metal2     0.30
+    Metal3     0.30
+    Metal4     0.30
+    Metal5     0.30
+    TopMetal1  0.10
+}
+set antenna_margin    30
+set antenna_blocks    {}
+set fill_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

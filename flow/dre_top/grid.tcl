@@ -125,7 +125,7 @@ set net  [$block findNet VDD]
 set wire [odb::dbSWire_create $net ROUTED]
 shape $wire $tm2 0 $vdd_low $die_width $vdd_high
 foreach x $vdd {
-    shape $wire $tm2 [expr {$x - $half}] [expr {$core_top - 1.0}] [expr {$x + $half}] $vdd_high
+    shape $wire $tm2 [expr {$x - $half}] $partition_top [expr {$x + $half}] $vdd_high
 }
 foreach x $vdd_taps {
     shape $wire $tm2 [expr {$x - $tap}] $vdd_low [expr {$x + $tap}] $die_height

@@ -103,6 +103,14 @@ set scan_chain_max    1100
 # of scan.
 set scan_exclude      {u_testclk.*}
 
+# Chains by clock branch: the pixel branch's 2,454 flops on three chains and
+# the AHB branch's on one, each found behind its clock multiplexer
+set scan_chains {
+    pix   u_testclk.u_mux_pix.u_cell   {16 17 18}
+    hclk  u_testclk.u_mux_hclk.u_cell  {19}
+}
+set sync_first_stages {*.meta$*}
+
 #------------------------------------------------------------------------------
 # Power grid
 #------------------------------------------------------------------------------
@@ -134,3 +142,39 @@ set dont_use {
     sg13g2_fill_* sg13g2_decap_* sg13g2_antennanp sg13g2_sighold
     sg13g2_lgcp_1 sg13g2_dfrbp_2 sg13g2_ebufn_* sg13g2_einvn_*
 }
+
+#------------------------------------------------------------------------------
+# Clock tree
+#------------------------------------------------------------------------------
+
+# The trees are built in functional and shift mode at once: the pixel clock
+# with the partitions' latency from their views, and the test clock, whose
+# group 4 clock reaches both of the top's branches and balances them.
+set cts_modes            {func shift}
+set cts_cluster_size     8
+set cts_max_skew         0.15
+set sram_clock_pins      {}
+
+set setup_margin         0.05
+set hold_margin          0.0
+
+# Slew and load keep a quarter of their limits in hand behind the tree: the
+# extraction here is at the rules' nominal values, sign-off's at maximum RC.
+set slew_margin          25
+set cap_margin           20
+
+#------------------------------------------------------------------------------
+# Routing
+#------------------------------------------------------------------------------
+
+# Share of each layer's global routing capacity held back
+set layer_adjustments {
+    Metal2     0.30
+    Metal3     0.30
+    Metal4     0.30
+    Metal5     0.30
+    TopMetal1  0.30
+}
+set antenna_margin    30
+set antenna_blocks    {dre_stripe}
+set fill_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
