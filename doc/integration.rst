@@ -140,8 +140,8 @@ ports, ``irq``, ``pix_clk``, ``hclk`` and ``hresetn`` sit on the west edge, abou
 6 Scan
 ======
 
-The block has 19 scan chains in five groups. Chains ``scan_in[4k+3:4k]`` to ``scan_out[4k+3:4k]`` belong to
-partition k (group k), and chains 16 to 18 to the top (group 4). Group k is clocked only on ``test_clk`` cycles
+The block has 20 scan chains in five groups. Chains ``scan_in[4k+3:4k]`` to ``scan_out[4k+3:4k]`` belong to
+partition k (group k), and chains 16 to 19 to the top (group 4), with 16 to 18 on its pixel branch and 19 on its AHB branch. Group k is clocked only on ``test_clk`` cycles
 5m + k, counted from the first ``test_clk`` rising edge after ``test_mode`` rises, so each chain moves one place
 every five test clock cycles (50 ns). The tester must therefore present each chain's next bit within its group's
 slot, in capture as in shift. A chain holds at most 1,100 flops.

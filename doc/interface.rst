@@ -176,12 +176,12 @@ for ``hclk``. ``<k>`` stands for 0 to 3, one port for each stripe output.
      - scan enable, gated by ``test_mode`` inside
    * - ``scan_in``
      - in
-     - 19
+     - 20
      - ``scan_clk<g>``
-     - chain inputs, [4k+3:4k] for u_stripe<k>, [18:16] for the top
+     - chain inputs, [4k+3:4k] for u_stripe<k>, [19:16] for the top
    * - ``scan_out``
      - out
-     - 19
+     - 20
      - ``scan_clk<g>``
      - chain outputs, numbered as ``scan_in``
    * - ``mbist_start``

@@ -701,17 +701,19 @@ estimates until stitching, which sets the final chain lengths.
      - about 3,800 each (window 2,112 at D = 64)
    * - 4
      - top, pixel branch
-     - 2
-     - ``scan_in[17:16]``, ``scan_out[17:16]``
-     - about 2,000
+     - 3
+     - ``scan_in[18:16]``, ``scan_out[18:16]``
+     - 2,454 (stitched)
    * - 4
      - top, AHB branch
      - 1
-     - ``scan_in[18]``, ``scan_out[18]``
-     - about 350
+     - ``scan_in[19]``, ``scan_out[19]``
+     - 327 (stitched)
 
 Four chains of 1,100 flops give a partition 4,400 places for about 3,800 flops, a margin of about 14%. The top's
-``pix_clk`` and ``hclk`` flops are on separate chains, so the AHB chain is shorter than the two pixel chains. The
+``pix_clk`` and ``hclk`` flops are on separate chains, so the AHB chain is shorter than the three pixel chains.
+The plan's three chains at the top, 19 in all, were set before stitching. The stitched pixel branch holds 2,454
+flops, which needs three chains of at most 1,100, so the top has four chains and the engine 20. The
 ring and the clock multiplexers are not scanned. The SRAM enables are held off while ``scan_en`` is 1, so shift
 draws no SRAM current. Scan ports are declared in the RTL and tied off until stitching (``scan_out`` driven 0).
 

@@ -26,7 +26,7 @@ foreach group {0 1 2 3 4} {
     if {$group < 4} {
         set bits [lmap bit {0 1 2 3} { expr {4 * $group + $bit} }]
     } else {
-        set bits {16 17 18}
+        set bits {16 17 18 19}
     }
     set inputs  [get_ports [lmap bit $bits { string cat "scan_in\[$bit\]" }]]
     set outputs [get_ports [lmap bit $bits { string cat "scan_out\[$bit\]" }]]
