@@ -174,7 +174,7 @@ proc ties_to_loads {} {
         set pin [expr {$value ? "L_HI" : "L_LO"}]
         for {set first 0} {$first < [llength $iterms]} {incr first 8} {
             set group [lrange $iterms $first [expr {$first + 7}]]
-            set cell [odb::dbInst_create $block $master "constant_[incr count]"]
+            set cell [odb::dbInst_create $block $master "constant_tie_[incr count]"]
             set net [odb::dbNet_create $block "constant_$count"]
             [$cell findITerm $pin] connect $net
             set x 0
