@@ -11,3 +11,6 @@ synthesize = gatesyn tools/synth.tcl $(1) $(2) $(3) $(4) $(5)
 
 # One layout stage: level, script
 layout = LEVEL=$(1) laypnr -exit $(2)
+
+# Equivalence of a netlist with the RTL: level, netlist, work folder, sources
+equivalence = tools/equiv.sh $(1) $(2) $(3) $(4)
