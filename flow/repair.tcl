@@ -54,5 +54,6 @@ report_checks -path_delay max -group_path_count 5 > $build/reports/setup_paths.t
 report_failing_paths -slack_max 0 -max_count 50 -format tsv -file $build/reports/failing.tsv
 report_design_area
 
-write_db  $build/7_repair.odb
-write_def $build/7_repair.def
+write_db      $build/7_repair.odb
+write_def     $build/7_repair.def
+write_verilog $build/7_repair.v
