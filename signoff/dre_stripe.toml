@@ -69,3 +69,15 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped and stitched in the layout flow"
+
+# ------------------------------------------------------------------------------
+# Registers that synthesis shares
+# ------------------------------------------------------------------------------
+
+# The step stream's delay line into the resampler repeats flags that the row
+# buffer and the histogram also register, and synthesis keeps one copy. The
+# equivalence check of the placed and routed netlists against the RTL proves
+# the merge (tools/equiv.sh).
+[[retimed]]
+registers = ["delay_valid*", "delay_pixel*", "delay_first*", "delay_sof*"]
+reason    = "synthesis keeps one copy of step flags that two units register alike"

@@ -82,3 +82,51 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped and stitched in the layout flow"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["ahb_hreadyout", "ahb_hresp"]
+reason = "the slave has zero wait states and answers every transfer OKAY (the interface, section 3)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "registers are word aligned, NONSEQ and SEQ are told from IDLE and BUSY by htrans[1] alone, and no register field lies above bit 25"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["mbist_start"]
+reason = "asynchronous BIST start pin, two flops before its edge detector"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg_sync.event_toggle", "u_cfg_sync.last_late", "u_cfg_sync.last_skipped", "u_cfg_sync.request", "u_mbist.done", "u_mbist.fail", "u_mbist.result", "u_mbist.running", "u_regs.acknowledge", "u_regs.bist_start_toggle", "u_regs.snapshot_new"]
+reason = "events cross as toggles, status as levels held for many cycles, and the copy handshake as request and acknowledge levels; the BIST result is held still from before done rises"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.snapshot"]
+reason = "the snapshot is held still while the request is up, and the staging register loads it only on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from   = ["pix_rst_n"]
+reason = "asynchronous assert, release through the two-flop synchronizer of dre_rst"
+
+[[crossing]]
+scheme = "reset"
+from   = ["hresetn"]
+reason = "the AHB reset reaches the pixel side only through its synchronizer, so the pixel side sees the other side's reset"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_rst.u_release.q"]
+reason = "the synchronized pixel reset reaches the hclk side only through its synchronizer"
