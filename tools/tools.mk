@@ -14,3 +14,6 @@ layout = LEVEL=$(1) laypnr -exit $(2)
 
 # Equivalence of a netlist with the RTL: level, netlist, work folder, sources
 equivalence = tools/equiv.sh $(1) $(2) $(3) $(4)
+
+# Simulation of the top bench: build folder, sources, bench top, plusargs
+simulate = tools/simulate.sh $(1) "$(2)" $(3) "$(4)"
