@@ -250,3 +250,66 @@ check-cases:
 	@mkdir -p build/dre_stripe
 	! RULES=pins $(call check_floorplan,dre_stripe,tests/cases/dre_stripe_pin_north.def) > build/dre_stripe/check_case.log 2>&1
 	grep 'FAIL  pins .*in_data\[0\] at' build/dre_stripe/check_case.log
+
+#------------------------------------------------------------------------------
+# Placed-design check
+#------------------------------------------------------------------------------
+
+MODES := func shift capture mbist
+
+# The test clock is stopped low by case analysis outside the scan modes, so
+# the top's scan-clock ring has no clock in func and mbist.
+check_placed = LEVEL=$(1) DEF=$(2) MODE=$(3) $(if $(4),BLOCK_LEF=$(4) BLOCK_LIB=$(5) STOPPED_CELLS='u_testclk.*' STOPPED_MODES='func mbist') openroad -no_splash -exit scripts/check_placed.tcl
+
+define placed_checks
+placed-$(1): build/$(1)/7_repair.odb
+	@set -e; for mode in $(MODES); do \
+	    $(call check_placed,$(1),build/$(1)/7_repair.def,$$$$mode,$(if $(filter dre_top,$(1)),$(BLOCK_LEF)),$(BLOCK_LIB)) > build/$(1)/placed_$$$$mode.log 2>&1 \
+	        || { grep -E '^(PASS|FAIL)' build/$(1)/placed_$$$$mode.log; exit 1; }; \
+	    grep -E '^(PASS|FAIL)' build/$(1)/placed_$$$$mode.log; \
+	done
+endef
+$(foreach level,$(LEVELS),$(eval $(call placed_checks,$(level))))
+
+# The placed-design check must fail on a budget for a port the partition lacks
+placed-cases: build/dre_stripe/7_repair.odb
+	! SDC=tests/cases/dre_stripe_unmatched.sdc $(call check_placed,dre_stripe,build/dre_stripe/7_repair.def,func) > build/dre_stripe/placed_case.log 2>&1
+	grep 'FAIL  sdc-read' build/dre_stripe/placed_case.log
+
+#------------------------------------------------------------------------------
+# Equivalence of the placed partition with its RTL
+#------------------------------------------------------------------------------
+
+STRIPE_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/dre_stripe.json'))['files']))")
+
+equiv-dre_stripe: build/dre_stripe/7_repair.odb
+	$(call equivalence,dre_stripe,build/dre_stripe/7_repair.v,build/equiv/dre_stripe,$(STRIPE_RTL))
+
+#------------------------------------------------------------------------------
+# Simulation
+#------------------------------------------------------------------------------
+
+.PHONY: units model bench bench-simulator ci
+units:
+	scripts/unit_tests.sh
+
+model:
+	python3 -m unittest discover -s model
+
+# The top bench's twelve runs in the project's simulator
+BENCH_RUNS := $(shell python3 -c "import json; print(' '.join(a.split('=')[1] for a in json.load(open('designs/dre_top.json'))['bench']['plusargs']))")
+TOP_SOURCES := $(shell python3 -c "import json; d = json.load(open('designs/dre_top.json')); print(' '.join(d['files'] + d['bench']['files']))")
+
+bench-simulator:
+	@mkdir -p build/simulator
+	@set -e; for run in $(BENCH_RUNS); do \
+	    $(call simulate,build/simulator,$(TOP_SOURCES),dre_tb,+test=$$run +period_ns=7.005) > build/simulator/$$run.log 2>&1 || true; \
+	    printf '%-14s %s\n' $$run "$$(grep -E '^BENCH (PASS|FAIL)' build/simulator/$$run.log | tail -n 1)"; \
+	done; ! grep -L '^BENCH PASS' build/simulator/*.log | grep -q .
+
+#------------------------------------------------------------------------------
+# Continuous integration
+#------------------------------------------------------------------------------
+
+ci:
+	scripts/ci.sh

@@ -64,8 +64,28 @@ set setup_log [file join [file dirname $::env(DEF)] check_placed_$mode.setup.log
 sta::redirect_file_begin $setup_log
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
 sta::redirect_file_end
-set findings [count_lines $setup_log {\S}]
-rule check-setup [expr {$findings == 0}] "$mode: $findings lines ([file tail $setup_log])"
+# Cells clocked only by a clock that the mode holds still by case analysis
+# (STOPPED_CELLS, a glob per mode list) have no clock there and are passed.
+set stopped {}
+if {[info exists ::env(STOPPED_CELLS)] && $mode in $::env(STOPPED_MODES)} {
+    set stopped $::env(STOPPED_CELLS)
+}
+set findings 0
+set passed_over 0
+set channel [open $setup_log]
+foreach line [split [read $channel] \n] {
+    set line [string trim $line]
+    if {$line eq "" || [string match "Warning: There are*" $line]} continue
+    if {$stopped ne "" && [string match $stopped $line]} {
+        incr passed_over
+        continue
+    }
+    incr findings
+}
+close $channel
+set headers [count_lines $setup_log {^Warning: There are}]
+rule check-setup [expr {$findings == 0 && ($headers == 0 || $passed_over > 0)}] \
+    "$mode: $findings findings, $passed_over pins of stopped-clock cells ([file tail $setup_log])"
 
 #------------------------------------------------------------------------------
 # Macros and supplies
