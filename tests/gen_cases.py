@@ -35,6 +35,10 @@ ARM_CYCLES   = 1250
 # With a blanking of 0, 1 or 3 lines the next tuser follows the last beat's line period
 BLANK_LINES  = {0: 81, 1: 81 + LINE_CYCLES, 3: 81 + 3 * LINE_CYCLES}
 
+# Blanking after a two-line frame that puts the next tuser in the middle of
+# the frame's knot broadcast (from the last beat; measured on the RTL)
+BROADCAST_BLANK = 1162
+
 # After a run's last frame only its rows are drained, and its solve is not checked
 DRAIN        = 1300
 
@@ -532,8 +536,10 @@ def run_frame_edges(depth):
     left = edge_lines(run.seeds)
     right = edge_lines(run.seeds)
 
-    # Comfort zones far above and far below the scene demand more than D/2 of change
-    for zone in (comfort(120, 127), comfort(-128, -120), comfort(-40, 40)):
+    # Comfort zones far above and far below the scene demand more than D/2 of
+    # change. The zone of one code flattens the last segment, so that codes 121
+    # to 127 ask for a change beyond -2D, which the resampling limits.
+    for zone in (comfort(120, 127), comfort(-128, -120), comfort(-8, -8), comfort(-40, 40)):
         frame = Frame(left, right, configuration(4, comfort=zone, shape=still))
         run.add(frame)
         run.contract.play(frame)
@@ -617,6 +623,58 @@ def run_hist_collide(depth):
         frame = Frame(left, right, config)
         run.add(frame)
         run.contract.play(frame)
+
+    # Near content in the right eye's second line only, beyond its stripe 0,
+    # so that stripe 1 must count every row up to the end of frame
+    flat = Segment(0, D_CONST, d=0)
+    left = [line(run.seeds(), flat)] * lines
+    right = [line(run.seeds(), flat), line(run.seeds(), flat, Segment(960, D_CONST, d=100))]
+    frame = Frame(left, right, config)
+    run.add(frame)
+    result = run.contract.play(frame)
+    assert result.outcome == "broadcast"
+
+    # One colour throughout, so every pixel weighs 1, and a near tail of 16
+    # pixels that PCT_HI = 256 must still reach
+    tail = (Segment(0, D_CONST, C_CONST, d=-60, rgb=0x406080), Segment(500, D_CONST, C_CONST, d=60, rgb=0x406080),
+            Segment(504, D_CONST, C_CONST, d=-60, rgb=0x406080))
+    left, right = scene(run.seeds, lines, *tail)
+    frame = Frame(left, right, configuration(lines, shape=shape(filter_shift=0), percentile=percentile(5, 256)))
+    run.add(frame)
+    result = run.contract.play(frame)
+    assert result.outcome == "broadcast"
+
+    # A scene of every disparity shows the knots of the tail frame
+    busy = scene(run.seeds, lines, Segment(0, D_RANDOM))
+    frame = Frame(busy[0], busy[1], config)
+    run.add(frame)
+    run.contract.play(frame)
+    knots_before = list(run.contract.knots)
+
+    # The next start of frame lands while this frame's knots are broadcast:
+    # the tuser after the broadcast starts, the stripe 0 starts of frame
+    # before knot 31 and the stripe 1 ones after it
+    frame = Frame(*scene(run.seeds, lines, range_segment(-64, 0x7F)), config)
+    run.add(frame)
+    run.contract.play(frame)
+    frame.blank = BROADCAST_BLANK
+    knots_after = list(run.contract.knots)
+    assert knots_after != knots_before
+
+    # Stripe 0 keeps the old knots for the whole frame and stripe 1 takes the
+    # new ones (candidates 0 and 1). The frame's own solve is turned off, so
+    # the next frame shows the new knots on every stripe.
+    frame = Frame(busy[0], busy[1], configuration(lines, shape=shape(filter_shift=0), ctrl=0))
+    run.add(frame)
+    run.contract.play(frame, extra=[knots_after])
+    frame.candidates[0] = knots_before
+    assert frame.outcomes == {SKIPPED}
+    run.words[2] = len(run.frames) - 1
+
+    frame = Frame(busy[0], busy[1], config)
+    run.add(frame)
+    run.contract.play(frame)
+    assert frame.candidates[0] == knots_after
     last_frame(run)
     return run
 
@@ -841,10 +899,15 @@ def run_bist_reg(depth):
     run.add(item)
     contract.play(item, forwarded=False, outcomes=set())
 
-    # Knots from the identity after the run
+    # Knots from the identity after the run, and a frame that shows the knots
+    # solved from the first histograms counted after it
     item = Frame(second[0], second[1], dict(config), hold=True)
     run.add(item)
     contract.play(item)
+    item = Frame(first[0], first[1], dict(config))
+    run.add(item)
+    contract.play(item)
+    last_frame(run)
     run.extra_cycles = 25000
     return run
 
