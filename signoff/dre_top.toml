@@ -117,6 +117,12 @@ from   = ["u_regs.snapshot"]
 reason = "the snapshot is held still while the request is up, and the staging register loads it only on the synchronized acknowledge"
 
 [[crossing]]
+scheme = "other"
+from   = ["pix_rst_n"]
+modes  = ["shift", "capture"]
+reason = "test_mode bypasses the reset synchronizer in the scan modes, where the tester holds pix_rst_n still while the group clocks run (the specification, section 6)"
+
+[[crossing]]
 scheme = "reset"
 from   = ["pix_rst_n"]
 reason = "asynchronous assert, release through the two-flop synchronizer of dre_rst"
@@ -124,6 +130,7 @@ reason = "asynchronous assert, release through the two-flop synchronizer of dre_
 [[crossing]]
 scheme = "reset"
 from   = ["hresetn"]
+to     = ["u_cfg_sync.u_hresetn_sync.meta"]
 reason = "the AHB reset reaches the pixel side only through its synchronizer, so the pixel side sees the other side's reset"
 
 [[crossing]]

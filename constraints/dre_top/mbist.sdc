@@ -66,3 +66,8 @@ set_max_delay 7.0 -ignore_clock_latency -from [get_clocks pix_clk] -to [get_cloc
 set_max_delay 7.0 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks pix_clk]
 set_false_path -hold -from [get_clocks pix_clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks pix_clk]
+
+# hresetn is an hclk input that the pixel side takes only through its
+# synchronizer. Its bound is one hclk period from the launching edge, so it
+# holds the 5.0 ns input budget and the wire from the west pins to the spine.
+set_max_delay 10.0 -ignore_clock_latency -from [get_ports hresetn] -to [get_pins u_cfg_sync.u_hresetn_sync.meta*/D]
