@@ -123,6 +123,12 @@ modes  = ["shift", "capture"]
 reason = "test_mode bypasses the reset synchronizer in the scan modes, where the tester holds pix_rst_n still while the group clocks run (the specification, section 6)"
 
 [[crossing]]
+scheme = "other"
+from   = ["hresetn"]
+modes  = ["shift", "capture"]
+reason = "in the scan modes the AHB registers run on the top's scan clock, and the tester holds hresetn still while the group clocks run (the specification, section 6)"
+
+[[crossing]]
 scheme = "reset"
 from   = ["pix_rst_n"]
 reason = "asynchronous assert, release through the two-flop synchronizer of dre_rst"
