@@ -8,3 +8,5 @@ stripe_3,dre_stripe,first RTL,stitch tree route reserve 0.3,routed,1.165,2.891,4
 stripe_4,dre_stripe,first RTL,vertical reserve 0.2,routed with 1 open,not run,not run,not run,not run,not run,not run,710,1,not run,dre_stripe_route.rst
 stripe_5,dre_stripe,first RTL,TopMetal1 reserve 0.1 port buffers ties,GDS,1.201,3.226,44.196,1.201,0.000,0.083,3,0,861924,dre_stripe_route.rst
 top_3,dre_top,committed top RTL,routed partition views,GDS,0.128,1.559,1.559,0.128,0.000,0.036,13,0,6735579,dre_top_route.rst
+signoff_stripe_2,dre_stripe,d92784d,whole sign-off,GDS,1.087,3.489,44.082,1.087,0.000,0.102,0,0,394576,signoff_first.rst
+signoff_top_3,dre_top,4077572,sign-off without drc,GDS,0.559,1.254,1.254,0.559,0.000,0.016,0,not run,284770,signoff_first.rst
