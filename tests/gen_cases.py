@@ -232,7 +232,7 @@ class Frame:
     label:          int = 0
     adaptive:       bool = False
 
-    # Expectations, filled in by the contract model
+    # Expectations, filled in by the frame rules model
     modes:          list = field(default_factory=lambda: [MODE_NONE] * 4)
     rows:           list = field(default_factory=lambda: [[] for _ in range(4)])
     candidates:     list = field(default_factory=list)
@@ -247,7 +247,7 @@ class Frame:
         return abs(self.skew) + (self.lines() - 1) * LINE_CYCLES + BEATS + self.blank
 
 
-class Contract:
+class FrameRules:
     """Frame-level rules of the specification around the model: arming,
     histogram counting, the solve in vertical blanking and the knot banks."""
 
@@ -372,7 +372,7 @@ class Run:
         self.frames = []
         self.words = [0] * 16
         self.extra_cycles = 0
-        self.contract = Contract(depth)
+        self.rules = FrameRules(depth)
         self.seeds = Seeds(name)
 
     def add(self, frame):
@@ -513,7 +513,7 @@ def run_workload(depth):
         right = [random_line(run.seeds) for _ in range(lines)]
         frame = Frame(left, right, config)
         run.add(frame)
-        run.contract.play(frame)
+        run.rules.play(frame)
     last_frame(run)
     return run
 
@@ -542,7 +542,7 @@ def run_frame_edges(depth):
     for zone in (comfort(120, 127), comfort(-128, -120), comfort(-8, -8), comfort(-40, 40)):
         frame = Frame(left, right, configuration(4, comfort=zone, shape=still))
         run.add(frame)
-        run.contract.play(frame)
+        run.rules.play(frame)
     last_frame(run)
     return run
 
@@ -557,10 +557,10 @@ def run_scene_types(depth):
     def play(pair, **words):
         frame = Frame(pair[0], pair[1], configuration(lines, **words))
         run.add(frame)
-        return frame, run.contract.play(frame)
+        return frame, run.rules.play(frame)
 
     def solve(pair, **words):
-        return run.contract.solve(Frame(pair[0], pair[1], configuration(lines, **words)))
+        return run.rules.solve(Frame(pair[0], pair[1], configuration(lines, **words)))
 
     def near(knots, target, side):
         change = [(k - t) * side for k, t in zip(knots, target)]
@@ -596,7 +596,7 @@ def run_scene_types(depth):
     # target, then from the knots of a percentile setting below it
     settled = []
     for approach in ("above", "below"):
-        while run.contract.knots != target:
+        while run.rules.knots != target:
             play(still, **filtered)
             assert len(run.frames) < 16, "the filter does not settle"
         if approach == "above":
@@ -622,7 +622,7 @@ def run_hist_collide(depth):
         left, right = scene(run.seeds, lines, Segment(0, D_CONST, d=d))
         frame = Frame(left, right, config)
         run.add(frame)
-        run.contract.play(frame)
+        run.rules.play(frame)
 
     # Near content in the right eye's second line only, beyond its stripe 0,
     # so that stripe 1 must count every row up to the end of frame
@@ -631,7 +631,7 @@ def run_hist_collide(depth):
     right = [line(run.seeds(), flat), line(run.seeds(), flat, Segment(960, D_CONST, d=100))]
     frame = Frame(left, right, config)
     run.add(frame)
-    result = run.contract.play(frame)
+    result = run.rules.play(frame)
     assert result.outcome == "broadcast"
 
     # One colour throughout, so every pixel weighs 1, and a near tail of 16
@@ -641,24 +641,24 @@ def run_hist_collide(depth):
     left, right = scene(run.seeds, lines, *tail)
     frame = Frame(left, right, configuration(lines, shape=shape(filter_shift=0), percentile=percentile(5, 256)))
     run.add(frame)
-    result = run.contract.play(frame)
+    result = run.rules.play(frame)
     assert result.outcome == "broadcast"
 
     # A scene of every disparity shows the knots of the tail frame
     busy = scene(run.seeds, lines, Segment(0, D_RANDOM))
     frame = Frame(busy[0], busy[1], config)
     run.add(frame)
-    run.contract.play(frame)
-    knots_before = list(run.contract.knots)
+    run.rules.play(frame)
+    knots_before = list(run.rules.knots)
 
     # The next start of frame lands while this frame's knots are broadcast:
     # the tuser after the broadcast starts, the stripe 0 starts of frame
     # before knot 31 and the stripe 1 ones after it
     frame = Frame(*scene(run.seeds, lines, range_segment(-64, 0x7F)), config)
     run.add(frame)
-    run.contract.play(frame)
+    run.rules.play(frame)
     frame.blank = BROADCAST_BLANK
-    knots_after = list(run.contract.knots)
+    knots_after = list(run.rules.knots)
     assert knots_after != knots_before
 
     # Stripe 0 keeps the old knots for the whole frame and stripe 1 takes the
@@ -666,14 +666,14 @@ def run_hist_collide(depth):
     # the next frame shows the new knots on every stripe.
     frame = Frame(busy[0], busy[1], configuration(lines, shape=shape(filter_shift=0), ctrl=0))
     run.add(frame)
-    run.contract.play(frame, extra=[knots_after])
+    run.rules.play(frame, extra=[knots_after])
     frame.candidates[0] = knots_before
     assert frame.outcomes == {SKIPPED}
     run.words[2] = len(run.frames) - 1
 
     frame = Frame(busy[0], busy[1], config)
     run.add(frame)
-    run.contract.play(frame)
+    run.rules.play(frame)
     assert frame.candidates[0] == knots_after
     last_frame(run)
     return run
@@ -685,7 +685,7 @@ def run_framing(depth):
     config = configuration(lines, shape=shape(filter_shift=0))
     scene_a = scene(run.seeds, lines, range_segment(-100, 0x7F))
     scene_b = scene(run.seeds, lines, range_segment(-27, 0x7F))
-    contract = run.contract
+    rules = run.rules
 
     def frame(scene_pair, label, **options):
         item = Frame(scene_pair[0], scene_pair[1], dict(config), label=label, **options)
@@ -693,28 +693,28 @@ def run_framing(depth):
         return item
 
     # Clean
-    contract.play(frame(scene_a, 0))
-    knots_a = list(contract.knots)
+    rules.play(frame(scene_a, 0))
+    knots_a = list(rules.knots)
 
     # A missing tlast on the left eye's line 0 drops line 1, and neither this
     # frame nor the next is solved, so their blanking can be short
     item = frame(scene_b, 1, blank=BLANK_LINES[0], injection=(TLAST_MISSING, 0, 1, 0), framing_event=True,
                  status_framing=0b01)
-    contract.play(item)
-    contract.play(frame(scene_a, 0, blank=BLANK_LINES[0], framing_free=True))
+    rules.play(item)
+    rules.play(frame(scene_a, 0, blank=BLANK_LINES[0], framing_free=True))
 
     # A frame without tuser on both eyes is dropped
     item = frame(scene_b, 1, blank=BLANK_LINES[0], injection=(TUSER_MISSING, 0, 3, 0), framing_event=True)
-    contract.play(item, forwarded=False)
+    rules.play(item, forwarded=False)
 
     # A short line 0 on the left eye still counts, and the frame is solved
     # from the beats received
     item = frame(scene_a, 2, injection=(LINE_SHORT, 0, 1, 600), framing_event=True)
-    contract.play(item)
+    rules.play(item)
 
     # Eye skew at the limit
-    contract.play(frame(scene_b, 1, skew=1040))
-    knots_b = list(contract.knots)
+    rules.play(frame(scene_b, 1, skew=1040))
+    knots_b = list(rules.knots)
 
     # Blanking of 1, 3 and 0 lines, then eye skew beyond the limit and a
     # frame of recovery. After the first, each of these frames shows the knots
@@ -739,24 +739,24 @@ def run_reset_pix(depth):
     run = Run("reset_pix", depth)
     lines = 2
     config = configuration(lines)
-    contract = run.contract
+    rules = run.rules
     first = scene(run.seeds, lines, Segment(0, D_RANDOM))
     second = scene(run.seeds, lines, range_segment(-64, 0x7F))
 
     # A reset in line 1 of frame 0, and frame 1 the first after it
     item = Frame(first[0], first[1], dict(config), blank=1250, framing_free=True)
     run.add(item)
-    contract.play(item, mode=MODE_QUIET, outcomes={NONE})
-    contract.reset()
+    rules.play(item, mode=MODE_QUIET, outcomes={NONE})
+    rules.reset()
     item = Frame(second[0], second[1], dict(config), blank=BLANK_MIN + 300)
     run.add(item)
-    contract.play(item)
+    rules.play(item)
 
     # A reset that ends in the cycle before frame 2's tuser, so that frame 2 is not forwarded
-    contract.reset()
+    rules.reset()
     item = Frame([first[0][0]], [first[1][0]], dict(config), blank=1200, framing_free=True)
     run.add(item)
-    contract.play(item, forwarded=False)
+    rules.play(item, forwarded=False)
 
     # Lone starts of frame, each with a reset in one cycle of the copy
     sweep = 16
@@ -765,8 +765,8 @@ def run_reset_pix(depth):
         item = Frame([first[0][0]], [first[1][0]], configuration(lines, comfort=zone), lone=True, blank=1200,
                      force_commit=True, framing_free=True)
         run.add(item)
-        contract.play(item, forwarded=False)
-        contract.reset()
+        rules.play(item, forwarded=False)
+        rules.reset()
     run.words[2] = len(run.frames) - 1
 
     # Two clean frames on the last configuration
@@ -774,7 +774,7 @@ def run_reset_pix(depth):
     for pair in (second, first):
         item = Frame(pair[0], pair[1], final)
         run.add(item)
-        contract.play(item)
+        rules.play(item)
     last_frame(run)
     return run
 
@@ -783,14 +783,14 @@ def run_reset_ahb(depth):
     run = Run("reset_ahb", depth)
     lines = 2
     config = configuration(lines)
-    contract = run.contract
+    rules = run.rules
     first = scene(run.seeds, lines, Segment(0, D_RANDOM))
     second = scene(run.seeds, lines, range_segment(-64, 0x7F))
 
     # A reset in mid-traffic in frame 0, whose solve is checked before the sweep starts
     item = Frame(first[0], first[1], dict(config), blank=BLANK_MIN + 300)
     run.add(item)
-    contract.play(item)
+    rules.play(item)
 
     # One-line frames with a blanking of 0 lines, so no solve, and a reset in
     # each hclk cycle of the copy at their starts of frame
@@ -800,14 +800,14 @@ def run_reset_ahb(depth):
         item = Frame([pair[0][0]], [pair[1][0]], dict(config), blank=BLANK_LINES[0], force_commit=True,
                      framing_free=True)
         run.add(item)
-        contract.play(item, outcomes=set())
+        rules.play(item, outcomes=set())
     run.words[2] = len(run.frames) - 1
-    assert contract.next_counted
+    assert rules.next_counted
 
     for pair in (second, first):
         item = Frame(pair[0], pair[1], dict(config))
         run.add(item)
-        contract.play(item)
+        rules.play(item)
     last_frame(run)
     return run
 
@@ -816,7 +816,7 @@ def run_reset_both(depth):
     run = Run("reset_both", depth)
     lines = 2
     config = configuration(lines)
-    contract = run.contract
+    rules = run.rules
     first = scene(run.seeds, lines, Segment(0, D_RANDOM))
     second = scene(run.seeds, lines, range_segment(-64, 0x7F))
 
@@ -824,17 +824,17 @@ def run_reset_both(depth):
     releases = [0, 1, 2, 3, 4, -300]
     for e, k in enumerate(releases):
         last = e == len(releases) - 1
-        contract.reset()
+        rules.reset()
         item = Frame([first[0][0]], [first[1][0]], dict(config), blank=1250,
                      skew=600 if k < 0 else 0, framing_free=True)
         run.add(item)
-        contract.play(item, forwarded=False)
+        rules.play(item, forwarded=False)
         if last:
             item = Frame(second[0], second[1], dict(config))
         else:
             item = Frame([second[0][0]], [second[1][0]], dict(config), blank=700)
         run.add(item)
-        contract.play(item, outcomes=None if last else set())
+        rules.play(item, outcomes=None if last else set())
         run.words[4 + e] = k & 0xFFFFFFFF
     run.words[2] = len(releases)
     return run
@@ -842,7 +842,7 @@ def run_reset_both(depth):
 
 def run_registers(depth):
     run = Run("registers", depth)
-    contract = run.contract
+    rules = run.rules
     still = shape(filter_shift=0)
     scenes = [scene(run.seeds, 2, Segment(0, D_RANDOM)) for _ in range(2)]
 
@@ -864,15 +864,15 @@ def run_registers(depth):
         item = Frame(pair[0], pair[1], config)
         run.add(item)
         if f == 2:
-            before = (list(contract.knots), list(contract.filter_state))
+            before = (list(rules.knots), list(rules.filter_state))
             late = dict(config)
             late[ADDR_COMFORT] = configs[3][ADDR_COMFORT]
-            wrong = contract.solve(Frame(item.left, item.right, late)).knots
-            contract.play(item)
+            wrong = rules.solve(Frame(item.left, item.right, late)).knots
+            rules.play(item)
         elif f == 3:
-            contract.play(item, extra=[wrong])
+            rules.play(item, extra=[wrong])
         else:
-            contract.play(item)
+            rules.play(item)
     run.frames[1].outcomes = set()
     run.frames[2].outcomes = set()
     last_frame(run)
@@ -883,30 +883,30 @@ def run_bist_reg(depth):
     run = Run("bist_reg", depth)
     lines = 2
     config = configuration(lines)
-    contract = run.contract
+    rules = run.rules
     first = scene(run.seeds, lines, Segment(0, D_RANDOM))
     second = scene(run.seeds, lines, range_segment(-64, 0x7F))
 
     # Clean, then a run started in line 0 of frame 1 and a frame sent while it runs
     item = Frame(first[0], first[1], dict(config))
     run.add(item)
-    contract.play(item)
+    rules.play(item)
     item = Frame(second[0], second[1], dict(config), blank=BLANK_LINES[0], framing_free=True)
     run.add(item)
-    contract.play(item, mode=MODE_QUIET, outcomes=set())
-    contract.reset()
+    rules.play(item, mode=MODE_QUIET, outcomes=set())
+    rules.reset()
     item = Frame(first[0], first[1], dict(config), blank=BLANK_LINES[0], framing_free=True)
     run.add(item)
-    contract.play(item, forwarded=False, outcomes=set())
+    rules.play(item, forwarded=False, outcomes=set())
 
     # Knots from the identity after the run, and a frame that shows the knots
     # solved from the first histograms counted after it
     item = Frame(second[0], second[1], dict(config), hold=True)
     run.add(item)
-    contract.play(item)
+    rules.play(item)
     item = Frame(first[0], first[1], dict(config))
     run.add(item)
-    contract.play(item)
+    rules.play(item)
     last_frame(run)
     run.extra_cycles = 25000
     return run
@@ -916,7 +916,7 @@ def run_bist_pin(depth):
     run = Run("bist_pin", depth)
     lines = 2
     config = configuration(lines)
-    contract = run.contract
+    rules = run.rules
     first = scene(run.seeds, lines, Segment(0, D_RANDOM))
     second = scene(run.seeds, lines, range_segment(-64, 0x7F))
 
@@ -924,11 +924,11 @@ def run_bist_pin(depth):
     # register together
     item = Frame(first[0], first[1], dict(config), blank=BLANK_LINES[0], framing_free=True)
     run.add(item)
-    contract.play(item, mode=MODE_QUIET, outcomes=set())
-    contract.reset()
+    rules.play(item, mode=MODE_QUIET, outcomes=set())
+    rules.reset()
     item = Frame(second[0], second[1], dict(config), hold=True)
     run.add(item)
-    contract.play(item)
+    rules.play(item)
     last_frame(run)
     run.extra_cycles = 50000
     return run
@@ -938,17 +938,17 @@ def run_test_modes(depth):
     run = Run("test_modes", depth)
     lines = 2
     config = configuration(lines)
-    contract = run.contract
+    rules = run.rules
     first = scene(run.seeds, lines, Segment(0, D_RANDOM))
     second = scene(run.seeds, lines, range_segment(-64, 0x7F))
 
     item = Frame(first[0], first[1], dict(config))
     run.add(item)
-    contract.play(item)
-    contract.reset()
+    rules.play(item)
+    rules.reset()
     item = Frame(second[0], second[1], dict(config), hold=True)
     run.add(item)
-    contract.play(item)
+    rules.play(item)
     run.extra_cycles = 10000
     return run
 
