@@ -9,9 +9,11 @@ own hazards. The plan was changed to remove each fault, and the fixes below are 
 Engine Specification and Interface. No requirement was eased. A second review of the corrected plan gave findings
 DR-35 to DR-39.
 
-No test or run in the last column has been run yet. The bench runs belong to the top-level testbench, which is
-written from the Specification and the Interface. The layout and sign-off runs marked planned follow the first
-placement and routing of each level.
+The bench runs in the last column belong to the top-level testbench, which is written from the Specification and
+the Interface. All twelve runs pass in Verilator and in the simulator. Runs marked planned were not available when
+the table was written. Since then the first sign-off runs have covered placement, routing, timing in every mode at
+both corners, crossings, functional IR and LVS at both levels (see the run records). Shift and capture IR, flat
+timing, the scan shift simulation and the BIST simulation on the final netlists are still not run.
 
 1 Findings of the First Review
 ==============================
