@@ -35,8 +35,8 @@ foreach macro $macros {
     read_lef -library $sram/lef/$macro.lef
 }
 
-# Fill, decap, antenna and probe cells have no logic function. The scan flops
-# come only from the layout's swap, and clock gates only from the RTL's dre_icg.
+# Fill, decap, antenna and probe cells have no logic function, and the scan
+# flops come only from the layout's swap.
 set_dont_use {
     sg13g2_fill_* sg13g2_decap_* sg13g2_antennanp sg13g2_sighold
     sg13g2_sdf* sg13g2_lgcp_1 sg13g2_dfrbp_2 sg13g2_ebufn_* sg13g2_einvn_*
@@ -60,6 +60,12 @@ read_rtl -top $level {*}$sources
 link_design $level
 
 read_sdc -read_dir constraints -read_dir /opt/signoff $sdc
+
+# Registers that load under a shared enable go behind clock gates of the kit.
+# It gates only registers whose clock comes straight from a clock port, so
+# the top's banks, which are clocked behind the kit's clock multiplexers,
+# take their gates from the RTL.
+set_clock_gating -cells sg13g2_slgcp_1 -min_bits 2
 
 #------------------------------------------------------------------------------
 # Build
