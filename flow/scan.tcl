@@ -55,6 +55,25 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 set_dont_touch scan_hold
+
+# Clock gates that synthesis added have their test enable tied low: it joins
+# the scan enable, so that every gated register shifts.
+set joined 0
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} continue
+    if {[lsearch -exact [lmap pattern $scan_exclude { string match $pattern [$inst getName] }] 1] >= 0} continue
+    set test [$inst findITerm SCE]
+    set net [$test getNet]
+    if {$net eq $enable} continue
+    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    if {$driver eq "NULL" || ![string match sg13g2_tielo* [[[$driver getInst] getMaster] getName]]} {
+        error "scan: clock gate [$inst getName] has its test enable on [expr {$net eq "NULL" ? "no net" : [$net getName]}]"
+    }
+    $test disconnect
+    $test connect $enable
+    incr joined
+}
+puts "scan: $joined clock gates joined to the scan enable"
 puts "scan: $swapped flops swapped to scan twins"
 
 # Every register must now be a scan flop
