@@ -682,8 +682,8 @@ group 0.
 Scan is full, with clock gating throughout (``sg13g2_slgcp_1``, test enable from the gated ``scan_en``). The four
 partitions and the top form scan groups 0 to 4, and each group's flops, the top's ``hclk`` flops included, are
 clocked in the scan modes by that group's clock. The chains are listed below. A chain holds at most 1,100 flops,
-stays within its group and is balanced with the other chains of its group and clock branch. The flop counts are
-estimates until stitching, which sets the final chain lengths.
+stays within its group and is balanced with the other chains of its group, so that their lengths differ by one flop
+at most. The flop counts are estimates until stitching, which sets the final chain lengths.
 
 .. list-table::
    :header-rows: 1
@@ -700,20 +700,18 @@ estimates until stitching, which sets the final chain lengths.
      - ``scan_in[4k+3:4k]``, ``scan_out[4k+3:4k]``
      - about 3,800 each (window 2,112 at D = 64)
    * - 4
-     - top, pixel branch
-     - 3
-     - ``scan_in[18:16]``, ``scan_out[18:16]``
-     - 2,454 (stitched)
-   * - 4
-     - top, AHB branch
-     - 1
-     - ``scan_in[19]``, ``scan_out[19]``
-     - 327 (stitched)
+     - top, pixel and AHB branches
+     - 4
+     - ``scan_in[19:16]``, ``scan_out[19:16]``
+     - 2,781 (stitched)
 
-Four chains of 1,100 flops give a partition 4,400 places for about 3,800 flops, a margin of about 14%. The top's
-``pix_clk`` and ``hclk`` flops are on separate chains, so the AHB chain is shorter than the three pixel chains.
-The plan's three chains at the top, 19 in all, were set before stitching. The stitched pixel branch holds 2,454
-flops, which needs three chains of at most 1,100, so the top has four chains and the engine 20. The
+Four chains of 1,100 flops give a partition 4,400 places for about 3,800 flops, a margin of about 14%. The plan's
+three chains at the top, 19 in all, were set before stitching. The top's 2,781 stitched flops are cut into four
+chains of 695 or 696, 20 in all, which keeps them shorter than the partitions' chains, so group 4 never sets the
+shift length. The pixel branch's flops come
+first in the stitching order and the AHB branch's last, so chain 19 passes from the pixel branch to the AHB branch.
+Both branches run on ``scan_clk4`` in the scan modes, and that link needs no lock-up latch, since its hold is met
+with margin at the fast corner. The chain list (``doc/chains/``) gives each chain's flops in order. The
 ring and the clock multiplexers are not scanned. The SRAM enables are held off while ``scan_en`` is 1, so shift
 draws no SRAM current. Scan ports are declared in the RTL and tied off until stitching (``scan_out`` driven 0).
 Stitching puts an AND gate with ``test_mode`` ahead of each of the top's ``scan_out`` ports, since the chains end

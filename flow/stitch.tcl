@@ -4,8 +4,8 @@
 #------------------------------------------------------------------------------
 
 # Sourced by the placement stage once the cells have their first places. Each
-# clock branch of the level gets its own chains, cut from one serpentine
-# through its flops, so that no chain crosses a clock domain or a group.
+# scan group's chains are cut from serpentines through its clock branches'
+# flops, so that no chain crosses a group.
 set block [ord::get_db_block]
 set db    [ord::get_db]
 
@@ -59,6 +59,7 @@ proc centre {inst} {
 #------------------------------------------------------------------------------
 
 set branches {}
+set flop_branch {}
 foreach {branch pattern bits} $scan_chains {
     dict set branches $branch {}
 }
@@ -69,6 +70,7 @@ foreach inst [$block getInsts] {
         error "stitch: no clock branch found for [$inst getName]"
     }
     dict lappend branches $branch $inst
+    dict set flop_branch $inst $branch
 }
 
 #------------------------------------------------------------------------------
@@ -78,7 +80,7 @@ foreach inst [$block getInsts] {
 # Serpentine through horizontal strips, east-going and west-going in turn.
 # A strip of sqrt(3 A / n) keeps the sum of the across and along wire least
 # for evenly spread flops.
-set chains {}
+set orders {}
 foreach {branch pattern bits} $scan_chains {
     set flops [dict get $branches $branch]
     set count [llength $flops]
@@ -102,7 +104,24 @@ foreach {branch pattern bits} $scan_chains {
         set along [expr {$row % 2 ? -$x : $x}]
         lappend keyed [list $row $along $inst]
     }
-    set order [lmap item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] { lindex $item 2 }]
+    dict set orders $branch [lmap item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] { lindex $item 2 }]
+}
+
+# Branches that name the same scan ports form one group. Their serpentines
+# are joined in the order listed and cut into equal chains, so that one chain
+# may pass from one branch to the next.
+set groups {}
+foreach {branch pattern bits} $scan_chains {
+    dict lappend groups $bits $branch
+}
+set chains {}
+dict for {bits members} $groups {
+    set order {}
+    foreach branch $members {
+        lappend order {*}[dict get $orders $branch]
+    }
+    set count [llength $order]
+    set branch [join $members +]
 
     # Equal shares, the first chains one longer where the count does not divide
     set ways [llength $bits]
@@ -134,7 +153,13 @@ foreach {branch pattern bits} $scan_chains {
             lset chain $k [lindex $chain $last]
             lset chain $last $moved
         }
-        lappend chains [list $branch $bit $chain]
+        set labels {}
+        foreach inst $chain {
+            if {[lsearch -exact $labels [dict get $flop_branch $inst]] < 0} {
+                lappend labels [dict get $flop_branch $inst]
+            }
+        }
+        lappend chains [list [join $labels +] $bit $chain]
     }
 }
 

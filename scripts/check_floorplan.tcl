@@ -324,6 +324,7 @@ if {$stitched == 0} {
     rule scan-chains 1 "not stitched yet, so no chain to measure"
 } else {
     set longest 0
+    set lengths {}
     foreach bterm [$block getBTerms] {
         if {![string match scan_in* [$bterm getName]]} continue
         set net [$bterm getNet]
@@ -355,8 +356,16 @@ if {$stitched == 0} {
             set net $next
         }
         set longest [expr {max($longest, $length)}]
+        regexp {\[(\d+)\]} [$bterm getName] - bit
+        dict set lengths $bit $length
     }
     rule scan-chains [expr {$longest <= $scan_chain_max}] "$stitched flops stitched, longest chain $longest (limit $scan_chain_max)"
+
+    # The level's own chains form one scan group, so they differ by one flop
+    # at most; chains into a partition count there.
+    set counts [lsearch -all -inline -not -exact [lmap {bit length} $lengths { set length }] 0]
+    set spread [expr {[llength $counts] ? [tcl::mathfunc::max {*}$counts] - [tcl::mathfunc::min {*}$counts] : 0}]
+    rule scan-balance [expr {[llength $counts] && $spread <= 1}] "[llength $counts] chains of [join [lsort -integer -unique $counts] {, }] flops (spread at most 1)"
 }
 
 puts "check_floorplan $level: $failed rules failed"

@@ -29,22 +29,20 @@ set video_clock pix_clk
 set bus_clock   hclk
 source constraints/dre_top/top.sdc
 
-# Test inputs, held in this mode. Chain 19 holds the top's hclk flops, so its
-# ports are timed against hclk.
-set pixel_chains {}
+# Test inputs, held in this mode. Chain 19 passes from the pixel branch to
+# the top's hclk flops, so its output is timed against hclk.
+set pixel_outputs {}
 for {set bit 0} {$bit < 19} {incr bit} {
-    lappend pixel_chains $bit
+    lappend pixel_outputs "scan_out\[$bit\]"
 }
-set scan_inputs  [get_ports [lmap bit $pixel_chains { string cat "scan_in\[$bit\]" }]]
-set scan_outputs [get_ports [lmap bit $pixel_chains { string cat "scan_out\[$bit\]" }]]
+set scan_inputs  [get_ports scan_in*]
+set scan_outputs [get_ports $pixel_outputs]
 set_input_delay  {*}$video -max 3.0 [get_ports {test_mode scan_en}]
 set_input_delay  {*}$video -min 0.0 [get_ports {test_mode scan_en}]
 set_input_delay  {*}$video -max 3.0 $scan_inputs
 set_input_delay  {*}$video -min 0.0 $scan_inputs
 set_output_delay {*}$video -max 3.0 $scan_outputs
 set_output_delay {*}$video -min 0.0 $scan_outputs
-set_input_delay  {*}$bus   -max 5.0 [get_ports {scan_in[19]}]
-set_input_delay  {*}$bus   -min 0.0 [get_ports {scan_in[19]}]
 set_output_delay {*}$bus   -max 5.0 [get_ports {scan_out[19]}]
 set_output_delay {*}$bus   -min 0.0 [get_ports {scan_out[19]}]
 

@@ -103,11 +103,13 @@ set scan_chain_max    1100
 # of scan.
 set scan_exclude      {u_testclk.*}
 
-# Chains by clock branch: the pixel branch's 2,454 flops on three chains and
-# the AHB branch's on one, each found behind its clock multiplexer
+# Chains by clock branch, each branch found behind its clock multiplexer. Both
+# branches form group 4 and run on its scan clock in the scan modes, so their
+# flops are cut into four equal chains, and the last passes from the pixel
+# branch to the AHB branch.
 set scan_chains {
-    pix   u_testclk.u_mux_pix.u_cell   {16 17 18}
-    hclk  u_testclk.u_mux_hclk.u_cell  {19}
+    pix   u_testclk.u_mux_pix.u_cell   {16 17 18 19}
+    hclk  u_testclk.u_mux_hclk.u_cell  {16 17 18 19}
 }
 set sync_first_stages {*.meta$*}
 
