@@ -2,166 +2,346 @@
 Disparity Retargeting Engine Integration Notes
 ==============================================
 
-The disparity retargeting engine is delivered as one hard block, ``dre_top``, 2,340 by 3,325.06 um in IHP
-SG13G2. It holds four placed copies of the hard partition ``dre_stripe`` and the top's own logic in a north-south
-spine. The block takes its video on the south edge, its AHB-Lite bus, clocks and resets on the west edge, and its
-supply at twelve TopMetal2 taps near the north edge. The ports and registers are given in the Disparity Retargeting
-Engine Interface, and the design in the Disparity Retargeting Engine Specification.
+The disparity retargeting engine is delivered as one hard block, ``dre_top``, 2,340 by 3,325.06 um in IHP SG13G2.
+It holds four placed copies of the hard partition ``dre_stripe`` on either side of a north-south spine that holds the
+top's own logic. The video ports are on the south edge, the AHB-Lite bus, clocks, resets and test pins on the west
+edge, and the supply enters at twelve TopMetal2 taps at the north end. The ports and registers are given in the
+Disparity Retargeting Engine Interface, and the design in the Disparity Retargeting Engine Specification.
 
 
-1 Deliverables
-==============
+1 Views
+=======
 
-The views handed over for each level are listed below. ``make`` writes them to ``build/handoff/<level>/`` with a
-manifest of their checksums. The partition's views serve the top's own build and are given for reference, and the
-chip uses the top's.
+``make`` writes the views of each level to ``build/handoff/<level>/``, and the Hand-off Views list every file with
+its size, its SHA-256, the commit and the tool versions. The chip uses the top's views. The partition's views serve
+the top's own build and are given for reference. The views are listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 20 20 42
+   :widths: 16 84
 
    * - View
-     - ``dre_stripe``
-     - ``dre_top``
      - Content
    * - GDS
-     - yes
-     - yes
-     - the top's GDS has the partitions merged in
+     - the routed layout, with the partitions merged into the top's
    * - DEF
-     - yes
-     - yes
      - the routed layout
    * - LEF
-     - yes
-     - yes
      - abstract with pins, obstructions and the supply taps
    * - Liberty
-     - slow, typical, fast
-     - slow, typical, fast
-     - timing model for each corner (1.08 V 125 C, 1.2 V 25 C, 1.32 V -40 C), each written in a session of its own,
-       with ``scan_en`` left free so that its arcs are in the model
+     - slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C) corners, each written in a session of
+       its own, with ``scan_en`` left free so that its arcs are in the model
    * - netlist
-     - yes
-     - yes
      - scan-stitched Verilog, the top with the partitions as instances, and a copy with supply pins
    * - SPEF
-     - one
-     - one
-     - parasitics at the extraction rules' nominal values; sign-off scales their capacitance by 1.12 and 0.88 for
+     - parasitics at the extraction rules' nominal values, which sign-off scales by 1.12 and 0.88 in capacitance for
        the slow and fast corners
    * - SDC
-     - 4 modes
-     - 4 modes
      - one file for each of ``func``, ``shift``, ``capture`` and ``mbist``, written out whole
    * - chain list
-     - yes
-     - yes
-     - generated with the stitched netlist (section 6)
-
-The shift, BIST and four-state simulations on the final netlists, flat timing and the IR results for each scan group
-and BIST are run by ``make own``. The functional IR result is sign-off's.
+     - each chain's ports, length and flops in shift order, from the routed layout (``doc/chains/``)
 
 
-2 Clocks and Resets
-===================
+2 Placement and Pins
+====================
 
-The clock and reset ports are to be connected as listed below. The lengths and the behaviour of each reset are given
-in the Specification, section 6, and in the Interface, section 6.
+2.1 Block Pins
+--------------
+
+The block's signal pins are listed below by edge. Coordinates are from the block's lower left corner. The north
+and east edges carry no signal pin.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 38 46
+   :widths: 44 10 26 20
+
+   * - Ports
+     - Edge
+     - Stretch (um)
+     - Layers
+   * - ``vin_l_*``, ``vin_r_*``, ``vout<k>_*``
+     - south
+     - x = 444 to 1,890, 6 um apart
+     - Metal2
+   * - ``ahb_*``, ``irq``, ``pix_clk``, ``hclk``, ``hresetn``
+     - west
+     - y = 1,677.4 to 1,717.3
+     - Metal3, Metal5
+   * - ``test_clk``, ``pix_rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, ``mbist_*``
+     - west
+     - y = 5 to 115
+     - Metal3, Metal5
+
+The video pins follow the pin order of the neighbouring video pipe, byte-interleaved over all six streams (the
+Specification, section 8.4), so the block is placed with its south edge facing that pipe. The block uses every layer
+from Metal1 to TopMetal1, and TopMetal2 over it carries its own supply straps, so no chip wire can cross it.
+
+2.2 Partitions
+--------------
+
+``dre_stripe`` is 1,035.36 by 1,557.36 um. At R0 every signal pin lies on its east edge, on Metal3, between
+y = 181 and 1,299 um, and its supply pins are the TopMetal1 straps of section 3.2. The four copies are placed as
+listed below, so that every copy's pin edge faces the spine.
+
+=============  ===========  ====================  ============  ======================
+Instance       Orientation  Lower left (um)       Pin edge      Stripe
+=============  ===========  ====================  ============  ======================
+``u_stripe0``  R0           (0, 120)              east          left eye, stripe 0
+``u_stripe1``  R0           (0, 1,717.36)         east          left eye, stripe 1
+``u_stripe2``  MY           (1,304.64, 120)       west          right eye, stripe 0
+``u_stripe3``  MY           (1,304.64, 1,717.36)  west          right eye, stripe 1
+=============  ===========  ====================  ============  ======================
+
+
+3 Power
+=======
+
+3.1 Taps
+--------
+
+VDD and VSS each enter at six TopMetal2 taps, four on the north edge and one at the north end of each of the west
+and east edges. The LEF names them as pins of their own on the supply nets, as listed below, and the chip's grid
+must join all twelve.
+
+==============================  =====  ======================  ======================
+Pins                            Net    x (um)                  y (um)
+==============================  =====  ======================  ======================
+``VDD_tap1`` to ``VDD_tap4``    VDD    290 to 310, 790 to      3,323.06 to 3,325.06
+                                       810, 1,530 to 1,550,
+                                       2,030 to 2,050
+``VDD_tap5``, ``VDD_tap6``      VDD    0 to 20, 2,320 to       3,289.5 to 3,304.5
+                                       2,340
+``VSS_tap1`` to ``VSS_tap4``    VSS    540 to 560, 1,040 to    3,323.06 to 3,325.06
+                                       1,060, 1,280 to 1,300,
+                                       1,780 to 1,800
+``VSS_tap5``, ``VSS_tap6``      VSS    0 to 20, 2,320 to       3,308.5 to 3,325.06
+                                       2,340
+==============================  =====  ======================  ======================
+
+The LEF's pins ``VDD`` and ``VSS`` also list the ends of the Metal1 rails at the west and east edges. They are no
+supply entries, and the chip must keep its own Metal1 clear of them.
+
+3.2 Straps
+----------
+
+In a partition the Metal1 rails are joined by full-height TopMetal1 straps, 10 um wide, which are the partition's
+supply pins: 9 for VDD, centred 77.68 + 110k um from its west edge at R0, and 8 for VSS half-way between them. They
+are symmetric about the partition's centre line, so the R0 and MY copies present them at the same places.
+
+At the top a TopMetal2 strap 28 um wide runs north-south over every partition strap, and the spine has straps of its own
+(VDD at x = 1,115 and 1,225 um, VSS at 1,060, 1,170 and 1,280 um). In the north strip VDD runs on a TopMetal2 trunk
+(y = 3,289.5 to 3,304.5 um) and VSS on a TopMetal1 trunk (y = 3,308.5 to 3,325.06 um), and the taps sit on them.
+
+3.3 Supply and Drop
+-------------------
+
+The supply is 1.2 V nominal. The workload draws 129.7 mW, about 108 mA on each rail (sign-off's power check in the
+top's whole run of commit ``9bc9e5f``). The block's static drop from its taps is held to 2% at 1.25 times the load,
+shared between the partition and the top (the Specification, section 9), so the chip must hold the supply at the
+taps within its own share. The drops of every mode, scan group and BIST case on each rail are given in the run
+record Static IR Drop by Mode, Scan Group and Rail.
+
+
+4 Clocks
+========
+
+The clocks are listed below. ``pix_clk``, ``hclk`` and ``test_clk`` are asynchronous to each other, and no phase
+relation is needed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 12 34
+
+   * - Clock
+     - Source
+     - Period
+     - Runs in
+   * - ``pix_clk``
+     - port, the video pipe's clock
+     - 7.005 ns
+     - ``func``, ``mbist``
+   * - ``hclk``
+     - port, the AHB fabric clock
+     - 10.0 ns
+     - ``func``, ``mbist``
+   * - ``test_clk``
+     - port, the tester's clock
+     - 10.0 ns
+     - ``shift``, ``capture``, held low otherwise
+   * - ``scan_clk0`` to ``scan_clk4``
+     - ``test_clk`` through a clock gate each, inside
+     - 50 ns
+     - ``shift``, ``capture``, a 5 ns pulse on ``test_clk`` cycles 5m + k
+
+Six clock multiplexers select each branch's clock with ``test_mode``. The clock of each branch in every mode is
+listed below.
+
+===========  =========  =======  ===================  ================  ==============
+Mode         test_mode  scan_en  u_stripe<k> ``clk``  top pixel branch  top AHB branch
+===========  =========  =======  ===================  ================  ==============
+``func``     0          0        ``pix_clk``          ``pix_clk``       ``hclk``
+``shift``    1          1        ``scan_clk<k>``      ``scan_clk4``     ``scan_clk4``
+``capture``  1          0        ``scan_clk<k>``      ``scan_clk4``     ``scan_clk4``
+``mbist``    0          0        ``pix_clk``          ``pix_clk``       ``hclk``
+===========  =========  =======  ===================  ================  ==============
+
+The scan modes' constraints take ``pix_clk`` and ``hclk`` as stopped, since the multiplexers pass only the group
+clocks. They may keep running, as they do in the shift simulation of the final netlists.
+
+
+5 Resets and Mode Changes
+=========================
+
+5.1 Resets
+----------
+
+The resets are listed below. Each must be held for at least 4 cycles of ``pix_clk`` and 4 cycles of ``hclk`` (40 ns
+at the nominal periods). They are independent and may be asserted alone or together, in either order. What a
+reset of one domain alone does is given in the Interface, section 6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 44
 
    * - Port
-     - Connect to
-     - Notes
-   * - ``pix_clk``
-     - the video pipe's 142.75 MHz clock
-     - the video streams are on this clock, with 2.8 ns input and 3.2 ns output delay
-   * - ``hclk``
-     - the AHB fabric clock, 100 MHz
-     - asynchronous to ``pix_clk``, no relation needed
-   * - ``test_clk``
-     - the tester's 100 MHz test clock
-     - held low outside ``shift`` and ``capture``
-   * - ``hresetn``
-     - the AHB system reset
-     - must be released synchronously to ``hclk``, as on any AHB system
+     - Assertion
+     - Release
    * - ``pix_rst_n``
-     - the video pipe's reset
-     - asynchronous assertion, synchronized inside
-   * - ``test_mode``, ``scan_en``
-     - the chip's test controller
-     - 0 in functional use
-   * - ``mbist_start``
-     - the chip's test controller, or tied to 0
-     - BIST can also be started over AHB
+     - asynchronous
+     - at any time, synchronized to ``pix_clk`` inside (bypassed while ``test_mode`` is 1)
+   * - ``hresetn``
+     - asynchronous
+     - synchronous to ``hclk``, within the 5.0 ns input budget, as on any AHB system
 
-Each reset must last at least 4 cycles of both ``pix_clk`` and ``hclk``. The two resets are independent and may be
-asserted alone or together.
+Both resets are held at 1, and ``mbist_start`` at 0, in ``shift`` and ``capture``.
 
+5.2 Mode-Change Order
+---------------------
 
-3 Mode Changes
-==============
-
-The clock multiplexers inside the block are plain multiplexers, so the chip's test controller must change modes in
-this order:
+The clock multiplexers are plain multiplexers, and the reset bypass changes over with them, so a mode change must
+follow this order:
 
 1. Stop ``test_clk`` low.
 2. Assert ``pix_rst_n`` and ``hresetn``.
 3. Change ``test_mode``.
-4. Release both resets after their minimum length, then start ``test_clk`` for ``shift`` or ``capture``.
+4. Release both resets after their minimum length, with the new mode's clocks running, then start ``test_clk`` for
+   ``shift`` or ``capture``.
 
-In ``shift`` and ``capture`` both resets are held at 1. BIST runs in the functional configuration and needs no mode
-change.
-
-
-4 Power
-=======
-
-VDD and VSS each enter at six taps on TopMetal2, four along the north edge and one near the north end of each of the
-east and west edges. The chip's grid must join all twelve. TopMetal2 over the block carries only the block's own
-north-south supply straps, and every layer below it is used by the block, so no chip signal can be routed over it.
-The supply is 1.2 V nominal. The block's static IR drop from the taps is budgeted at 1.6% at the workload's power
-(2% at 1.25 times the peak functional power), so the chip must hold the supply at the taps within its own share.
-The workload draws 129.7 mW, about 108 mA per rail (sign-off's power check on the bench's workload run).
+``pix_clk`` and ``hclk`` may keep running throughout. The first ``test_clk`` pulse after entering a scan mode this
+way clocks group 0.
 
 
-5 Pins and Placement
-====================
-
-The video pins on the south edge follow the pin order of the neighbouring video pipe, byte-interleaved over all six
-streams (the Specification, section 8.4), so the block is placed with its south edge facing that pipe. The AHB
-ports, ``irq``, ``pix_clk``, ``hclk`` and ``hresetn`` sit on the west edge, about half-way up, and the test pins,
-``test_clk`` and ``pix_rst_n`` at the south end of the west edge.
-
-
-6 Scan
+6 Test
 ======
 
-The block has 20 scan chains in five groups. Chains ``scan_in[4k+3:4k]`` to ``scan_out[4k+3:4k]`` belong to
-partition k (group k), and chains 16 to 19 to the top (group 4), with 16 to 18 on its pixel branch and 19 on its AHB branch. Group k is clocked only on ``test_clk`` cycles
-5m + k, counted from the first ``test_clk`` rising edge after ``test_mode`` rises, so each chain moves one place
-every five test clock cycles (50 ns). The tester must therefore present each chain's next bit within its group's
-slot, in capture as in shift. A chain holds at most 1,100 flops.
+6.1 Scan Chains
+---------------
 
-The chain list is a generated file, written from each level's routed layout. It gives each chain's ports, length
-and flops in shift order, and the top's list names each partition's chain where it stands in for it. While
-``test_mode`` is 0 every ``scan_out`` is 0.
+The block has 20 chains in five groups. Chains ``scan_in[4k+3:4k]`` to ``scan_out[4k+3:4k]`` run through partition
+k (group k), and chains 16 to 19 through the top's own flops (group 4). The chain lists in ``doc/chains/``, generated
+from the routed layouts, give each chain's ports, length and flops in shift order, and the top's list names each
+partition chain where it stands in. The longest chain there sets the shift length. Every ``scan_out`` is 0 while
+``test_mode`` is 0.
 
+6.2 Shift
+---------
 
-7 Memory BIST
-=============
+In ``shift`` (``test_mode`` 1, ``scan_en`` 1) ``test_clk`` runs at 100 MHz and group k is clocked on cycles 5m + k,
+counted from the first ``test_clk`` rising edge after the mode change, so each chain moves one place every five
+cycles (50 ns). No two groups are ever clocked on one edge. The tester presents each chain's next bit and reads its
+output within its own group's slot, by the budgets listed below. A group's clock edge is taken at its registers
+(the mean arrival), which the handed-over SDC names as its reference pin.
 
-The memory BIST tests all 20 SRAMs with March C- on the functional clocks. The procedure is as follows:
+.. list-table::
+   :header-rows: 1
+   :widths: 46 22 32
+
+   * - Ports
+     - Clock
+     - Budget
+   * - ``scan_in`` and ``scan_out`` of group k (bits 4k to 4k + 3, bits 16 to 19 for group 4)
+     - ``scan_clk<k>``
+     - 5.0 ns each way, minimum 0
+   * - ``test_mode``, ``scan_en``, ``pix_rst_n``, ``mbist_start``
+     - ``test_clk``
+     - input 3.0 ns, minimum 0
+
+A chain's input must therefore change within 5 ns after its group's edge and hold until the group's next edge, and
+its output is read in the last 5 ns before that edge. ``scan_en`` changes within 3 ns after a ``test_clk`` rising
+edge, which gives it one cycle to reach every group before the next group's edge.
+
+6.3 Capture
+-----------
+
+In ``capture`` ``scan_en`` is 0 and each group captures in its own slot, as in shift. With ``scan_en`` low for five
+``test_clk`` cycles every group captures once, one after another in slot order, so a path from one group into a group
+that captures later sees the first group's captured value. The pattern generator must model the five group clocks
+as pulsed one after another in that order. ``scan_en`` then returns to 1 for the next shift.
+
+In the scan modes the top's video, bus and BIST status registers belong to group 4. The video and bus ports are
+therefore timed on ``scan_clk4`` with the functional budgets. The capture constraints give them as listed below,
+and the shift constraints the same.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 18 32
+
+   * - Ports
+     - Clock
+     - Budget
+   * - ``vin_l_*``, ``vin_r_*``
+     - ``scan_clk4``
+     - input 2.8 ns, minimum 0
+   * - ``vout<k>_*``, ``mbist_done``, ``mbist_fail``
+     - ``scan_clk4``
+     - output 3.2 ns, minimum 0
+   * - ``ahb_hsel``, ``ahb_haddr``, ``ahb_htrans``, ``ahb_hwrite``, ``ahb_hsize``, ``ahb_hwdata``,
+       ``ahb_hready``, ``hresetn``
+     - ``scan_clk4``
+     - input 5.0 ns, minimum 0
+   * - ``ahb_hreadyout``, ``ahb_hrdata``, ``ahb_hresp``, ``irq``
+     - ``scan_clk4``
+     - output 5.0 ns, minimum 0
+
+The tester drives a video input as it drives a scan input of group 4. A new value is applied within 2.8 ns after
+group 4's edge (``test_clk`` cycle 5m + 4) and held until its next edge, where the video input registers capture
+it. The video outputs and the BIST status change only after group 4's edges and are read in the last 3.2 ns before
+its next edge. In ``shift`` the inputs have no effect, and the outputs follow the chains.
+
+6.4 Memory BIST
+---------------
+
+The memory BIST tests all 20 SRAMs with March C- on the functional clocks. A run is made as follows:
 
 1. Keep ``test_mode`` at 0, run ``pix_clk`` and ``hclk``, and release both resets.
-2. Start a run by writing 1 to CTRL[16] or by a rising edge of ``mbist_start``, held high for at least 3
-   ``pix_clk`` cycles.
-3. Wait for ``mbist_done`` (STATUS[2], or IRQ_STATUS[3] with its enable set), which comes within 21,000
-   ``pix_clk`` cycles.
-4. Read ``mbist_fail`` (STATUS[3]). BIST_RESULT names the failing SRAMs, bit 5k + j for partition k and SRAM j.
+2. Start the run by writing 1 to CTRL[16] (BIST_START) over AHB, or by a rising edge of ``mbist_start``. The pin is
+   synchronized to ``pix_clk`` and must stay high for at least 3 ``pix_clk`` cycles, and low for at least 3 before
+   its next rising edge. A pin held high through the end of a pixel reset starts no run.
+3. Wait for ``mbist_done``, or STATUS[2], or the interrupt with IRQ_ENABLE[3] set. It comes within 21,000
+   ``pix_clk`` cycles, and STATUS[1] reads 1 while the run is in progress.
+4. Read ``mbist_fail`` or STATUS[3], which is 1 if any SRAM failed. BIST_RESULT names the failing SRAMs, bit 5k + j
+   for partition k and SRAM j (0 bank 0 even, 1 bank 0 odd, 2 bank 1 even, 3 bank 1 odd, 4 histogram). The result
+   holds until the next start or a pixel reset.
 
-The video outputs stop while a run is in progress. They resume at a start of frame once both video inputs have been
-idle together for 1,100 ``pix_clk`` cycles after the run.
+A start during a run is ignored, and a register start and a pin start together give one run. The video outputs stop
+during a run, and a row in progress is cut. They resume at a start of frame once both video inputs have been idle
+together for 1,100 ``pix_clk`` cycles after the run. On the final netlists a good run took 20,499 cycles, and a
+planted fault was reported in partition 3, SRAM 3 (``make bist-sim`` on the layouts of commit ``9bc9e5f``).
+
+
+7 Known Limits
+==============
+
+The block has the limits listed below.
+
+- The video inputs have no backpressure, and a beat that is not taken is lost. A line period of at least 1,040
+  cycles, a vertical blanking of at least 4 lines and an eye skew of at most 1,040 cycles are required, with the
+  gaps in ``tvalid`` of a line within the margin of the Specification, section 5.2. The outcome of shorter ones is
+  given there.
+- Hold at the video inputs is thin at the fast corner, +0.009 ns in flat timing with the 0 ns minimum input delay
+  (``make flat-timing`` on the layouts of commit ``9bc9e5f``). The chip's video path must keep that minimum.
+- The functional drop at the top is sign-off's, which loads each partition at one point. That model read low in the
+  group IR check, so the functional top figure may be low (Static IR Drop by Mode, Scan Group and Rail, section 4).
+- Capture is timed at both levels and flat, but only shift and BIST are simulated on the final netlists.
+- The fast corner uses the SRAMs' -55 C views, since the kit has none at -40 C.
+- The block is not signed off until both levels' sign-off says PASS. The README gives the status.

@@ -7,6 +7,8 @@
 # be checked in place of a build output.
 
 import concurrent.futures
+import csv
+import hashlib
 import os
 import re
 import subprocess
@@ -98,6 +100,14 @@ def main():
         if not os.path.isfile(path) or os.path.getsize(path) == 0:
             fail(f"missing input {path}")
 
+    # Layouts and views of this run, so that its figures can be matched to sign-off's
+    used = [["level", "view", "path", "sha256"]]
+    for level, (def_file, spef_file) in inputs.items():
+        used.append([level, "def", def_file, hashlib.sha256(open(def_file, "rb").read()).hexdigest()])
+        used.append([level, "spef", spef_file, hashlib.sha256(open(spef_file, "rb").read()).hexdigest()])
+    for view, path in [("lef", stripe_lef), ("lib", stripe_lib)]:
+        used.append(["dre_stripe", view, path, hashlib.sha256(open(path, "rb").read()).hexdigest()])
+
     selected = os.environ.get("CASES", "").split()
     plan = {"dre_stripe": STRIPE_CASES, "dre_top": TOP_CASES}
     if selected:
@@ -134,16 +144,17 @@ def main():
     lines.append(f"hold at the workload's power. Scaled by {SCALE}, a drop is held to the same share of 2% in place")
     lines.append("of 1.6%, which is the same bound.")
     lines.append("")
-    header = f"{'case':<12} {'level':<11} {'current mA':>10} {'drop mV':>8} {'drop %':>7} {'x1.25 mV':>9} " \
-             f"{'limit mV':>8}  {'verdict':<7} {'run s':>6}  place (rail, pin, x, y um)"
+    header = f"{'case':<12} {'level':<11} {'current mA':>10} {'VDD mV':>8} {'VSS mV':>8} {'drop %':>7} " \
+             f"{'x1.25 mV':>9} {'limit mV':>8}  {'verdict':<7} {'run s':>6}  worst place (rail, pin, x, y um)"
     lines.append(header)
     lines.append("-" * len(header))
     verdicts = {}
+    rails = [["level", "case", "rail", "current_ma", "drop_mv", "limit_mv", "verdict", "place"]]
     for level in ["dre_stripe", "dre_top"]:
         for case in plan[level]:
             key = (level, case)
             if key not in results:
-                lines.append(f"{case:<12} {level:<11} {'-':>10} {'-':>8} {'-':>7} {'-':>9} "
+                lines.append(f"{case:<12} {level:<11} {'-':>10} {'-':>8} {'-':>8} {'-':>7} {'-':>9} "
                              f"{LIMITS_MV[level]:>8.1f}  {'FAIL':<7} {times.get(key, 0):>6.0f}  not judged")
                 verdicts[key] = (False, None)
                 continue
@@ -152,9 +163,15 @@ def main():
             scaled = SCALE * drop_mv
             passed = drop_mv <= LIMITS_MV[level]
             verdicts[key] = (passed, drop_mv)
-            lines.append(f"{case:<12} {level:<11} {figures['current_ma']:>10.2f} {drop_mv:>8.3f} "
+            vdd_mv = figures["nets"]["VDD"][0]
+            vss_mv = figures["nets"]["VSS"][0]
+            lines.append(f"{case:<12} {level:<11} {figures['current_ma']:>10.2f} {vdd_mv:>8.3f} {vss_mv:>8.3f} "
                          f"{100 * drop_mv / SUPPLY_MV:>7.3f} {scaled:>9.3f} {LIMITS_MV[level]:>8.1f}  "
                          f"{'PASS' if passed else 'FAIL':<7} {times[key]:>6.0f}  {place}")
+            for net, (net_mv, net_place, _) in sorted(figures["nets"].items()):
+                rails.append([level, case, net, f"{figures['current_ma']:.4f}", f"{net_mv:.4f}",
+                              f"{LIMITS_MV[level]:.1f}", "PASS" if net_mv <= LIMITS_MV[level] else "FAIL",
+                              net_place.split(" ", 1)[1]])
     lines.append("")
     lines.append("Cases: shift and capture at dre_stripe are one partition group, idle a partition that BIST")
     lines.append("does not march. At dre_top, shiftN and captureN are group N (0 to 3 the partitions, 4 the")
@@ -190,6 +207,12 @@ def main():
 
     with open(os.path.join(out, "report.txt"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
+
+    # Each rail of each judged case, for the IR results table
+    with open(os.path.join(out, "rails.csv"), "w", newline="") as handle:
+        csv.writer(handle).writerows(rails)
+    with open(os.path.join(out, "inputs.csv"), "w", newline="") as handle:
+        csv.writer(handle).writerows(used)
     print("\n".join(lines))
     sys.exit(0 if passed else 1)
 
