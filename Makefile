@@ -295,10 +295,47 @@ doc/figures/$(1)_placed.png: build/$(1)/7_repair.odb
 # The routed picture is drawn from the GDS, so that it shows what goes out
 doc/figures/$(1)_routed.png: build/$(1)/final/$(1).gds flow/gds_picture.py
 	klayout -zz -r flow/gds_picture.py -rd gds=$$< -rd lyp=$(KIT_DIR)/sg13g2.lyp -rd out=$$@ -rd width=$(if $(filter dre_top,$(1)),480,320) > build/$(1)/picture_routed.log 2>&1
+
+doc/figures/$(1)_routed_large.png: build/$(1)/final/$(1).gds flow/gds_picture.py
+	klayout -zz -r flow/gds_picture.py -rd gds=$$< -rd lyp=$(KIT_DIR)/sg13g2.lyp -rd out=$$@ -rd width=2000 \
+	    -rd style=routing > build/$(1)/picture_routed_large.log 2>&1
 endef
 $(foreach level,$(LEVELS),$(eval $(call checks,$(level))))
 
-figures: $(foreach level,$(LEVELS),doc/figures/$(level)_placed.png doc/figures/$(level)_routed.png)
+# Review pictures, large enough to read the macros, the pins and the spine.
+# The margins leave room for the pin labels beside the die.
+TOP_MODULES := u_dist.* u_hist_merge.* u_solver.* u_regs.* u_cfg_sync.* u_mbist.* u_testclk.* north_*
+
+doc/figures/dre_stripe_placed_large.png: build/dre_stripe/7_repair.odb flow/picture.tcl
+	MARGIN='20 30 180 30' DENSITY=20 PINS=1 LABELS='blocks pins' LABEL_SIZE=13 \
+	    CAPTION='dre_stripe placed: cell density (20 um grid), macros, pins, power grid' \
+	    $(call picture,dre_stripe,build/dre_stripe/7_repair.def,$@,2000,Metal1) > build/dre_stripe/picture_large.log 2>&1
+
+doc/figures/dre_top_placed_large.png: build/dre_top/7_repair.odb flow/picture.tcl
+	MARGIN='260 40 20 95' DENSITY=20 PINS=1 LABELS='blocks pins' LABEL_SIZE=13 \
+	    CAPTION='dre_top placed: cell density (20 um grid), partitions, pins, power grid' \
+	    $(call picture,dre_top,build/dre_top/7_repair.def,$@,2000,Metal1,$(BLOCK_LEF)) > build/dre_top/picture_large.log 2>&1
+
+doc/figures/dre_top_modules.png: build/dre_top/7_repair.odb flow/picture.tcl
+	MARGIN='260 40 20 95' PINS=1 POWER=0 HIGHLIGHT='$(TOP_MODULES)' LABELS='blocks groups pins' LABEL_SIZE=14 \
+	    CAPTION='dre_top placed: cells of the spine and the strips by module' \
+	    $(call picture,dre_top,build/dre_top/7_repair.def,$@,2000,Metal1 Metal3 Metal4 TopMetal1 TopMetal2,$(BLOCK_LEF)) > build/dre_top/picture_modules.log 2>&1
+
+# The south strip is drawn from the routed layout without its fill cells
+doc/figures/dre_top_south_strip.png: build/dre_top/final/dre_top.gds flow/picture.tcl
+	AREA='420 -60 1915 140' PINS=1 POWER=0 FILL=0 HIGHLIGHT='u_dist.*' LABELS=south LABEL_SIZE=11 \
+	    CAPTION='dre_top south strip, routed: video pins and the video distributor (u_dist cells highlighted)' \
+	    $(call picture,dre_top,build/dre_top/final/dre_top.def,$@,4800,Metal1,$(BLOCK_LEF)) > build/dre_top/picture_strip.log 2>&1
+
+doc/figures/dre_top_south_close.png: build/dre_top/final/dre_top.gds flow/picture.tcl
+	AREA='1356 -14 1476 24' PINS=1 POWER=0 FILL=0 NAMES=1 HIGHLIGHT='u_dist.*' LABELS=south_pins LABEL_SIZE=12 \
+	    CAPTION='dre_top south strip near vin_l_tdata[30], routed: u_dist cells highlighted' \
+	    $(call picture,dre_top,build/dre_top/final/dre_top.def,$@,2400,Metal1,$(BLOCK_LEF)) > build/dre_top/picture_close.log 2>&1
+
+REVIEW_FIGURES := $(foreach level,$(LEVELS),doc/figures/$(level)_placed_large.png doc/figures/$(level)_routed_large.png) \
+    doc/figures/dre_top_modules.png doc/figures/dre_top_south_strip.png doc/figures/dre_top_south_close.png
+
+figures: $(foreach level,$(LEVELS),doc/figures/$(level)_placed.png doc/figures/$(level)_routed.png) $(REVIEW_FIGURES)
 
 # The floorplan check must fail on a partition pin moved to the north edge
 check-cases:
