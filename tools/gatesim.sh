@@ -3,13 +3,26 @@
 # gatesim.sh
 # One Poppy run of a bench on the routed netlists
 #------------------------------------------------------------------------------
-# Arguments: build folder, sources (one word), bench top, plusargs (one word)
+# Arguments: build folder, sources (one word), bench top, plusargs (one word),
+# start state (unknown, the default, or random:SEED)
 set -euo pipefail
 
 folder=$1
 read -r -a sources <<< "$2"
 top=$3
 read -r -a plusargs <<< "${4:-}"
+
+# A random start draws every flop and latch of the cell models at 0 or 1,
+# and the run stays in four states
+start_state=${5:-unknown}
+if [[ $start_state =~ ^random:[0-9]+$ ]]; then
+    start=(-initreg "$start_state")
+elif [ "$start_state" = unknown ]; then
+    start=()
+else
+    echo "gatesim: start state $start_state is neither unknown nor random:SEED" >&2
+    exit 2
+fi
 
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
@@ -42,4 +55,4 @@ list=$folder/$top.f
     printf '%s\n' "${sources[@]}"
 } > "$list"
 
-poppy sim -f "$list" --top "$top" -nospecify --threads 4 --build-threads 4 "${plusargs[@]}"
+poppy sim -f "$list" --top "$top" -nospecify --threads 4 --build-threads 4 "${start[@]}" "${plusargs[@]}"
