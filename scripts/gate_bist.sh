@@ -22,24 +22,20 @@ for file in "$top_netlist" "$stripe_netlist" "$bench" tb/dre_ahb_master.sv; do
     [ -s "$file" ] || fail "missing input $file"
 done
 mkdir -p "$out"
+rm -f "$out/bist.log" "$out/dre_gate_bist_srams.sv"
 
-# Good memories started by the pin, then the fault started by the register
-for run in good fault; do
-    if [ "$run" = good ]; then
-        plusargs="+start=pin"
-    else
-        plusargs="+start=register +fault"
-    fi
-    rm -f "$out/$run.log"
-    start=$(date +%s)
-    timeout 900 tools/gatesim.sh "$out/$run" "$top_netlist $stripe_netlist tb/dre_ahb_master.sv $bench" dre_gate_bist_tb \
-        "$plusargs" > "$out/$run.log" 2>&1
-    status=$?
-    echo "$run run: exit $status after $(( $(date +%s) - start )) s, log $out/$run.log"
-    [ "$status" -eq 0 ] || fail "$run run: simulation exit $status (log $out/$run.log)"
-done
+# SRAM memory paths from the netlists
+python3 scripts/gate_bist.py map "$top_netlist" "$stripe_netlist" "$out/dre_gate_bist_srams.sv" || exit 1
 
-python3 scripts/gate_bist.py "$out/good.log" "$out/fault.log" > "$out/bist_report.txt" 2>&1
+# Two good runs and one fault run for each SRAM, in one simulation
+start=$(date +%s)
+timeout 900 tools/gatesim.sh "$out" "$top_netlist $stripe_netlist tb/dre_ahb_master.sv $out/dre_gate_bist_srams.sv $bench" \
+    dre_gate_bist_tb "" > "$out/bist.log" 2>&1
+status=$?
+echo "simulation: exit $status after $(( $(date +%s) - start )) s, log $out/bist.log"
+[ "$status" -eq 0 ] || fail "simulation exit $status (log $out/bist.log)"
+
+python3 scripts/gate_bist.py judge "$out/bist.log" > "$out/bist_report.txt" 2>&1
 status=$?
 cat "$out/bist_report.txt"
 

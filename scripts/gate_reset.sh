@@ -1,16 +1,20 @@
 #!/usr/bin/env bash
 #------------------------------------------------------------------------------
 # gate_reset.sh
-# Four-state reset simulation of the routed netlists
+# Four-state reset simulations of the routed netlists
 #------------------------------------------------------------------------------
 # Inputs may be replaced through the environment, so that a damaged copy can
-# be checked in place of a build output.
+# be checked in place of a build output. SEEDS lists the seeds of the runs
+# with drawn offsets from a drawn start state, UNKNOWN_SEEDS those with drawn
+# offsets from an unknown one.
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
 out=${OUT:-build/gatesim/reset}
 top_netlist=${TOP_NETLIST:-build/dre_top/final/dre_top.v}
 stripe_netlist=${STRIPE_NETLIST:-build/dre_stripe/final/dre_stripe.v}
+seeds=${SEEDS:-1 2 3 4 5 6}
+unknown_seeds=${UNKNOWN_SEEDS:-7 8}
 
 fail() {
     echo "reset-xcheck FAIL $1"
@@ -20,18 +24,36 @@ fail() {
 for file in "$top_netlist" "$stripe_netlist" tb/dre_ahb_master.sv tb/gate/dre_gate_reset_tb.sv; do
     [ -s "$file" ] || fail "missing input $file"
 done
+for seed in $seeds $unknown_seeds; do
+    [[ $seed =~ ^[1-9][0-9]*$ ]] || fail "seed '$seed' is not a positive number"
+done
 mkdir -p "$out"
-rm -f "$out/reset.log"
+rm -f "$out"/reset_seed*.log
 
-# Every register and memory starts unknown
-start=$(date +%s)
-timeout 900 tools/gatesim.sh "$out" "$top_netlist $stripe_netlist tb/dre_ahb_master.sv tb/gate/dre_gate_reset_tb.sv" \
-    dre_gate_reset_tb "" > "$out/reset.log" 2>&1
-status=$?
-echo "simulation: exit $status after $(( $(date +%s) - start )) s, log $out/reset.log"
-[ "$status" -eq 0 ] || fail "simulation exit $status (log $out/reset.log)"
+# Seed 0 has the fixed offsets and every flop unknown at the start; the other
+# seeds draw the offsets, and with a drawn start every flop and latch too
+runs="0:unknown"
+for seed in $seeds; do
+    runs+=" $seed:random:$seed"
+done
+for seed in $unknown_seeds; do
+    runs+=" $seed:unknown"
+done
+logs=()
+for run in $runs; do
+    seed=${run%%:*}
+    start=${run#*:}
+    log=$out/reset_seed$seed.log
+    began=$(date +%s)
+    timeout 600 tools/gatesim.sh "$out" "$top_netlist $stripe_netlist tb/dre_ahb_master.sv tb/gate/dre_gate_reset_tb.sv" \
+        dre_gate_reset_tb "+seed=$seed +start=$start" "$start" > "$log" 2>&1
+    status=$?
+    echo "seed $seed, start $start: exit $status after $(( $(date +%s) - began )) s, log $log"
+    [ "$status" -eq 0 ] || fail "seed $seed: simulation exit $status (log $log)"
+    logs+=("$log")
+done
 
-python3 scripts/gate_reset.py "$out/reset.log" > "$out/reset_report.txt" 2>&1
+python3 scripts/gate_reset.py "${logs[@]}" > "$out/reset_report.txt" 2>&1
 status=$?
 cat "$out/reset_report.txt"
 

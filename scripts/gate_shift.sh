@@ -13,7 +13,6 @@ top_netlist=${TOP_NETLIST:-build/dre_top/final/dre_top.v}
 stripe_netlist=${STRIPE_NETLIST:-build/dre_stripe/final/dre_stripe.v}
 top_chains=${TOP_CHAINS:-build/dre_top/final/dre_top_chains.txt}
 stripe_chains=${STRIPE_CHAINS:-build/dre_stripe/final/dre_stripe_chains.txt}
-shifts=${SHIFTS:-1500}
 
 fail() {
     echo "shift-sim FAIL $1"
@@ -29,12 +28,19 @@ if [ -z "${TOP_CHAINS:-}${STRIPE_CHAINS:-}" ]; then
     cmp -s "$stripe_chains" doc/chains/dre_stripe.txt || fail "doc/chains/dre_stripe.txt differs from $stripe_chains"
 fi
 
+# Group of each chain and the longest chain, from the list; by default the
+# longest chain is compared over 600 shifts
+plan=$(python3 scripts/gate_shift.py plan "$top_chains")
+read -r groups longest <<< "$plan"
+[[ ${groups:-} =~ ^[0-9]+$ && ${longest:-} =~ ^[0-9]+$ ]] || fail "no groups from $top_chains ($plan)"
+shifts=${SHIFTS:-$(( longest + 600 ))}
+
 # Simulation
 mkdir -p "$out"
 rm -f "$out/shift_dump.txt"
 start=$(date +%s)
 timeout 900 tools/gatesim.sh "$out" "$top_netlist $stripe_netlist tb/gate/dre_gate_shift_tb.sv" dre_gate_shift_tb \
-    "+shifts=$shifts +dump=$out/shift_dump.txt" > "$out/shift.log" 2>&1
+    "+shifts=$shifts +groups=$groups +dump=$out/shift_dump.txt" > "$out/shift.log" 2>&1
 status=$?
 seconds=$(( $(date +%s) - start ))
 echo "simulation: exit $status after $seconds s, log $out/shift.log"

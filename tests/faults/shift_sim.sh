@@ -9,7 +9,8 @@ set -euo pipefail
 
 cd "$(dirname "$0")/../.."
 
-# Flops 200 and 600 of the partition's first chain trade their scan inputs
+# Flops at a fifth and at three fifths of the partition's first chain trade
+# their scan inputs
 python3 - build/dre_stripe/final/dre_stripe.v build/dre_stripe/final/dre_stripe_chains.txt build/dre_stripe/final/dre_stripe.v <<'PYTHON'
 import re
 import sys
@@ -23,7 +24,7 @@ with open(chains) as lines:
         match = re.match(r"\s+(\d+) (\S+)$", line)
         if match:
             names.append(match.group(2))
-first, second = names[199], names[599]
+first, second = names[len(names) // 5], names[3 * len(names) // 5]
 text = open(source).read()
 scan_inputs = {}
 for name in (first, second):
