@@ -38,6 +38,7 @@ module dre_dist_tb;
     dre_dist dut (
         .clk              (clk),
         .rst_n            (rst_n),
+        .scan_en          (1'b0),
         .vin_tdata        (vin_tdata),
         .vin_tvalid       (vin_tvalid),
         .vin_tuser        (vin_tuser),

@@ -39,6 +39,7 @@ module dre_mbist_tb;
     dre_mbist dut (
         .clk          (clk),
         .rst_n        (rst_n),
+        .scan_en      (1'b0),
         .start_toggle (start_toggle),
         .hclk_up      (hclk_up),
         .start_pin    (start_pin),

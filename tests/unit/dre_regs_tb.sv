@@ -100,6 +100,7 @@ module dre_regs_tb;
     dre_regs u_regs (
         .hclk              (hclk),
         .hresetn           (hresetn),
+        .scan_en           (1'b0),
         .ahb_hsel          (ahb_hsel),
         .ahb_haddr         (ahb_haddr),
         .ahb_htrans        (ahb_htrans),
@@ -129,6 +130,7 @@ module dre_regs_tb;
     dre_cfg_sync u_cfg_sync (
         .clk                 (pix_clk),
         .rst_n               (pix_rst_n),
+        .scan_en             (1'b0),
         .hresetn             (hresetn),
         .frame_start         (frame_start),
         .snapshot            (snapshot),

@@ -74,6 +74,7 @@ module dre_solver_tb;
     dre_hist_merge u_merge (
         .clk                 (clk),
         .rst_n               (rst_n),
+        .scan_en             (1'b0),
         .clear               (clear),
         .frame_start         (frame_start),
         .solver_busy         (solver_busy),
@@ -114,6 +115,7 @@ module dre_solver_tb;
     dre_solver u_solver (
         .clk              (clk),
         .rst_n            (rst_n),
+        .scan_en          (1'b0),
         .clear            (clear),
         .frame_start      (frame_start),
         .cfg_solve_enable (cfg_solve_enable),
@@ -143,6 +145,7 @@ module dre_solver_tb;
     dre_knot_bcast u_bcast (
         .clk        (clk),
         .rst_n      (rst_n),
+        .scan_en    (1'b0),
         .clear      (clear),
         .knot_valid (knot_valid),
         .knot_index (knot_index),
