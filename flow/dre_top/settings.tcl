@@ -167,8 +167,10 @@ set cts_cluster_size     8
 set cts_max_skew         0.15
 set sram_clock_pins      {}
 
+# Hold keeps 50 ps in hand: the flow's extraction is nominal, and sign-off
+# and flat timing reference the port budgets to other clock arrivals.
 set setup_margin         0.05
-set hold_margin          0.0
+set hold_margin          0.05
 
 # Slew and load keep a quarter of their limits in hand behind the tree: the
 # extraction here is at the rules' nominal values, sign-off's at maximum RC.
