@@ -167,10 +167,11 @@ set cts_cluster_size     8
 set cts_max_skew         0.15
 set sram_clock_pins      {}
 
-# Hold keeps 50 ps in hand: the flow's extraction is nominal, and sign-off
-# and flat timing reference the port budgets to other clock arrivals.
+# Hold keeps 100 ps in hand. The flow extracts at the rules' nominal values,
+# and sign-off, at 0.88 times the capacitance at the fast corner, read the
+# scan inputs into the partitions 25 to 40 ps worse than the flow.
 set setup_margin         0.05
-set hold_margin          0.05
+set hold_margin          0.10
 
 # Slew and load keep a quarter of their limits in hand behind the tree: the
 # extraction here is at the rules' nominal values, sign-off's at maximum RC.
