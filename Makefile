@@ -390,12 +390,28 @@ model:
 BENCH_RUNS := $(shell python3 -c "import json; print(' '.join(a.split('=')[1] for a in json.load(open('designs/dre_top.json'))['bench']['plusargs']))")
 TOP_SOURCES := $(shell python3 -c "import json; d = json.load(open('designs/dre_top.json')); print(' '.join(d['files'] + d['bench']['files']))")
 
+# The partition bench's runs
+STRIPE_RUNS := $(shell python3 -c "import json; print(' '.join(a.split('=')[1] for a in json.load(open('designs/dre_stripe.json'))['bench']['plusargs']))")
+STRIPE_SOURCES := $(shell python3 -c "import json; d = json.load(open('designs/dre_stripe.json')); print(' '.join(d['files'] + d['bench']['files']))")
+
 bench-simulator:
-	@mkdir -p build/simulator
+	@rm -rf build/simulator
+	@mkdir -p build/simulator/top build/simulator/stripe
 	@set -e; for run in $(BENCH_RUNS); do \
-	    $(call simulate,build/simulator,$(TOP_SOURCES),dre_tb,+test=$$run +period_ns=7.005) > build/simulator/$$run.log 2>&1 || true; \
-	    printf '%-14s %s\n' $$run "$$(grep -E '^BENCH (PASS|FAIL)' build/simulator/$$run.log | tail -n 1)"; \
-	done; ! grep -L '^BENCH PASS' build/simulator/*.log | grep -q .
+	    $(call simulate,build/simulator/top,$(TOP_SOURCES),dre_tb,+test=$$run +period_ns=7.005) > build/simulator/top/$$run.log 2>&1 || true; \
+	    printf 'top     %-14s %s\n' $$run "$$(grep -E '^BENCH (PASS|FAIL)' build/simulator/top/$$run.log | tail -n 1)"; \
+	done
+	@set -e; for run in $(STRIPE_RUNS); do \
+	    $(call simulate,build/simulator/stripe,$(STRIPE_SOURCES),dre_stripe_tb,+test=$$run) > build/simulator/stripe/$$run.log 2>&1 || true; \
+	    printf 'stripe  %-14s %s\n' $$run "$$(grep -E '^BENCH (PASS|FAIL)' build/simulator/stripe/$$run.log | tail -n 1)"; \
+	done; ! grep -L '^BENCH PASS' build/simulator/*/*.log | grep -q .
+
+# The partition bench's reference frames must match their generator
+.PHONY: stripe-cases
+stripe-cases:
+	@rm -rf build/stripe_cases
+	python3 tests/stripe/gen_stripe_cases.py --out build/stripe_cases
+	diff -r build/stripe_cases tests/cases/stripe
 
 #------------------------------------------------------------------------------
 # Simulation of the routed netlists

@@ -28,42 +28,29 @@
     "sync": false
   },
   "bench": {
-    "top": "dre_tb",
+    "top": "dre_stripe_tb",
     "files": [
-      "rtl/dre_clkmux.sv",
-      "rtl/dre_testclk.sv",
-      "rtl/dre_rst.sv",
-      "rtl/dre_regs.sv",
-      "rtl/dre_cfg_sync.sv",
-      "rtl/dre_mbist.sv",
-      "rtl/dre_dist.sv",
-      "rtl/dre_hist_merge.sv",
-      "rtl/dre_solver.sv",
-      "rtl/dre_knot_bcast.sv",
-      "rtl/dre_top.sv",
-      "tb/dre_ahb_master.sv",
-      "tb/dre_video_source.sv",
-      "tb/dre_tb.sv"
+      "tb/stripe/dre_stripe_model_pkg.sv",
+      "tb/stripe/dre_stripe_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases/stripe"
     ],
     "seconds": 40,
-    "instance": "dut.u_stripe0",
     "plusargs": [
       "+test=workload",
-      "+test=frame_edges",
-      "+test=scene_types",
-      "+test=framing",
-      "+test=reset_pix",
-      "+test=reset_ahb",
-      "+test=reset_both",
-      "+test=registers",
-      "+test=bist_reg",
-      "+test=bist_pin",
+      "+test=reference",
+      "+test=knots",
+      "+test=histogram",
+      "+test=reset_running",
+      "+test=reset_stopped",
+      "+test=bist",
+      "+test=gaps",
+      "+test=margin",
       "+test=test_modes",
-      "+test=hist_collide"
+      "+test=random_a",
+      "+test=random_b"
     ]
   },
   "spec": "doc/specification.rst",

@@ -613,9 +613,10 @@ histograms of a frame whose next start of frame arrives before the read-out ends
 
 A stripe row takes 992 + D/2 steps (1,024 at D = 64), and the next ``in_sol`` restarts the reader. The minimum line
 period is therefore 1,040 cycles, measured between beat 0 of consecutive lines of one eye, and leaves a margin of
-1,040 - 992 - D/2 cycles (16 at D = 64, 24 at D = 48). Gaps in ``tvalid`` inside a line delay the row by at most
-their total length, so the gaps of one line may total at most that margin. With a shorter period or longer gaps the
-last positions of a row are cut when the next row starts, and the row after that is complete.
+1,040 - 992 - D/2 cycles (16 at D = 64, 24 at D = 48). A gap in ``tvalid`` inside a line delays the row by its
+length, and a gap among the first beats of a line by up to three cycles more, so the gaps of one line may total at
+most that margin less three cycles (13 at D = 64, 21 at D = 48). With a shorter period or longer gaps the last
+positions of a row are cut when the next row starts, and the row after that is complete.
 
 5.3 Largest Eye Skew
 --------------------

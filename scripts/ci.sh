@@ -31,6 +31,7 @@ step() {
 
 step lock              signoff lock
 step model             make model
+step stripe-cases      make stripe-cases
 step units             make units
 step function-stripe   signoff run signoff/dre_stripe.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_dre_stripe
 step function-top      signoff run signoff/dre_top.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_dre_top
