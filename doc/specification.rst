@@ -680,7 +680,13 @@ group 0.
 7 Scan
 ======
 
-Scan is full, with clock gating throughout (``sg13g2_slgcp_1``, test enable from the gated ``scan_en``). The four
+Scan is full, with clock gating throughout (``sg13g2_slgcp_1``, test enable from the gated ``scan_en``). Every
+register bank that loads under a shared enable of two bits or more is behind a gate, except three of the top's
+banks that load in every cycle of the workload (the merge's read address, the knot broadcast's address and data,
+and the AHB write register). In the partition the window entries and knot banks have gates in the RTL and synthesis
+gates the other banks. At the top every clock passes a clock multiplexer, so its banks have ``dre_icg`` gates in the
+RTL. Every gate opens while ``scan_en`` is 1, and the RTL's gates of the top and of the curve also open while
+their bank's reset is asserted, so that a reset from power-up reaches the bank. The four
 partitions and the top form scan groups 0 to 4, and each group's flops, the top's ``hclk`` flops included, are
 clocked in the scan modes by that group's clock. The chains are listed below. A chain holds at most 1,100 flops,
 stays within its group and is balanced with the other chains of its group, so that their lengths differ by one flop

@@ -67,3 +67,37 @@ Video in capture mode is read from the constraints (the capture SDC times the vi
 interface does not state it. The test of the inverted SRAM clock depends on one placement of ``scan_en`` and on
 frame 1's content. Only two gap patterns exist, both in ``framing``. Top control survivors 91, 102, 103 and 104
 were not worked on, since the top's bars pass.
+
+5 Third Attempt: the Partition's Own Bench
+------------------------------------------
+
+Through the top's ports the partition's histogram read-out, its own reset behaviour and its BIST pins are hidden
+behind the merge and the BIST controller. The partition now has a self-checking bench with ``dre_stripe`` as the
+unit under test (``tb/stripe/``), written from the specification and the interface, and it is the main bench of
+the partition's sign-off configuration. It drives the stripe video, knot writes, histogram read-out, BIST collar
+and test ports as the top does, and checks every output in every cycle where the specification fixes it, also while
+``rst_n`` is low after an assertion in mid-traffic and in mid read-out, with the clock running and stopped. Its
+model is checked against the reference model's frames in the ``workload`` and ``reference`` runs. The table gives
+the sign-off figures of the bench, coverage and mutants checks before and after, at the same seed.
+
+=============================  ======================  ======================
+Figure                         Top bench (355c667)     Own bench (e2d5d55)
+=============================  ======================  ======================
+Main draw                      25 of 30 (83.3%)        26 of 30 (86.7%)
+Control draw                   19 of 20                19 of 20
+Line coverage                  98.9%                   100%
+Branch coverage                96.8%                   99.4%
+RTL simulation, all runs       14.5 s (1ab7820)        5.2 s (11 runs)
+=============================  ======================  ======================
+
+Survivor 4, ``hist_valid`` never reset, is caught: the bench asserts ``rst_n`` in mid read-out and checks that
+``hist_valid`` falls with it. Survivors 1, 2, 11 and 25 stay, for the reasons of section 3, and control survivor 103
+(``sram_bist_read`` stuck at 1) adds BIST reads whose data no compare uses. With 26 of 30 the main draw is exactly
+at the bar, so one more survivor in a later draw would reopen the check.
+
+The bench also found a fault of the specification. An early gap in ``tvalid`` delays the row by up to three cycles
+more than its length, so gaps of 14 to 16 cycles at the start of a line cut stripe 1's last one to three pixels,
+where section 5.2 allowed 16. Section 5.2 now allows gaps totalling 13 cycles at D = 64, and the ``margin`` run
+plays early gaps at that limit, which must leave the rows whole, and up to three cycles beyond it, where the row may
+be cut and the next row must be whole. With the limit set one cycle higher the run fails on the missing pixel 959.
+The limit of D = 48 (21 cycles) follows from the same rule but was not simulated.
