@@ -26,3 +26,12 @@ top_11,dre_top,9bc9e5f,test inputs held and their trees raised,GDS,0.840,1.040,1
 flat_3,both,9bc9e5f,flat timing,GDS,0.716,0.798,1.433,0.716,0.000,0.009,0,0,not run,signoff_second.rst
 signoff_stripe_4,dre_stripe,355c667,whole sign-off,GDS,1.087,3.489,44.082,1.087,0.000,0.102,0,0,394576,mutants.rst
 signoff_top_6,dre_top,9bc9e5f,whole sign-off,GDS,0.664,0.936,1.344,0.664,0.000,0.027,0,0,283810,signoff_second.rst
+signoff_stripe_5,dre_stripe,1ab7820,whole sign-off after synthesis clock gating,GDS,1.154,2.279,44.149,1.154,0.000,0.099,0,0,394182,clock_gating.rst
+top_12,dre_top,df97716 trial,group 4 cut into four equal chains,GDS,0.802,1.305,1.716,0.802,0.000,0.023,0,0,283658,signoff_third.rst
+top_13,dre_top,df97716 trial,50 ps hold margin,GDS,0.815,1.391,1.788,0.815,0.000,0.084,0,0,283921,signoff_third.rst
+top_14,dre_top,3e6e926,clock gates in the top's RTL,GDS,0.808,0.799,0.799,0.808,0.000,0.050,0,0,274521,clock_gating.rst
+signoff_top_7,dre_top,3e6e926,whole sign-off after clock gating,GDS,0.786,0.668,0.668,0.786,0.000,0.026,0,0,274520,signoff_third.rst
+top_15,dre_top,7dc7679,100 ps hold margin,GDS,0.769,0.761,0.761,0.769,0.000,0.141,0,0,277745,signoff_third.rst
+signoff_stripe_6,dre_stripe,9068689,whole sign-off with the partition's own bench,GDS,1.154,2.279,44.149,1.154,0.000,0.099,0,0,394182,signoff_third.rst
+signoff_top_8,dre_top,9068689,whole sign-off,GDS,0.557,0.594,0.594,0.557,0.000,0.132,0,0,277745,signoff_third.rst
+flat_4,both,9068689,flat timing,GDS,0.556,0.109,0.109,0.556,0.000,0.085,0,0,not run,signoff_third.rst

@@ -1,30 +1,30 @@
 name,figure,value
-dre_stripe,bench_latency_cycles,549
+dre_stripe,bench_latency_cycles,545
 dre_stripe,bench_row_cycles,959
-dre_stripe,cell_area_um2,394576
+dre_stripe,cell_area_um2,394182
 dre_stripe,core_area_um2,1.58972e+06
 dre_stripe,die_area_um2,1.61243e+06
 dre_stripe,excepted_endpoints,0
 dre_stripe,exceptions,9
-dre_stripe,hold_slack_ns,0.101655
+dre_stripe,hold_slack_ns,0.099355
 dre_stripe,period_ns,7.005
-dre_stripe,power_mw,26.121
-dre_stripe,setup_slack_ns,1.0875
-dre_stripe,synth_cells,11474
-dre_stripe,timed_endpoints,45542
-dre_stripe,wire_length_um,1.18592e+06
+dre_stripe,power_mw,27.6353
+dre_stripe,setup_slack_ns,1.15392
+dre_stripe,synth_cells,11194
+dre_stripe,timed_endpoints,45792
+dre_stripe,wire_length_um,1.19889e+06
 dre_top,bench_latency_cycles,549
 dre_top,bench_row_cycles,959
-dre_top,cell_area_um2,283810
+dre_top,cell_area_um2,277745
 dre_top,core_area_um2,7.65994e+06
 dre_top,die_area_um2,7.78064e+06
-dre_top,excepted_endpoints,522
+dre_top,excepted_endpoints,526
 dre_top,exceptions,24
-dre_top,hold_slack_ns,0.026938
+dre_top,hold_slack_ns,0.132008
 dre_top,max_delays_ns,17
 dre_top,period_ns,7.005
-dre_top,power_mw,129.67
-dre_top,setup_slack_ns,0.663682
-dre_top,synth_cells,10236
-dre_top,timed_endpoints,34851
-dre_top,wire_length_um,1.52302e+06
+dre_top,power_mw,126.914
+dre_top,setup_slack_ns,0.557306
+dre_top,synth_cells,8534
+dre_top,timed_endpoints,35152
+dre_top,wire_length_um,1.52729e+06

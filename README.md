@@ -14,65 +14,74 @@ the hand-off notes in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The design is **not signed off**. Both levels are routed to GDS and have passed every sign-off check but one:
-
-* `dre_stripe`: SIGNOFF OPEN, 28 checks passed, open: mutants. The bench catches 25 of the main draw's 30 mutants
-  (83.3%), one short of the bar of 85%, and 19 of 20 of the control draw. The second round of bench work caught
-  two of the first whole run's seven survivors. The five left change nothing at the ports under the
-  specification's resets, clocks, frame timing and BIST, as far as reading the RTL shows, which is no proof
-  ([runs/mutants.rst](runs/mutants.rst)).
-* `dre_top`: SIGNOFF OPEN, 30 checks passed, open: levels, which waits for the partition's run to say PASS.
-
-Both open items stand in [signoff/pending](signoff/pending). The project's own checks all pass on the same layouts.
-
-The figures below come from the whole sign-off runs of commit `355c667` (partition, whose layout has not changed
-since) and `9bc9e5f` (top), both recorded in [runs/signoff.csv](runs/signoff.csv), and from `make own` on the same
-layouts. SRAM timing rests on the kit's Liberty views.
+Both levels are **signed off**: the whole sign-off runs of commit `9068689` end SIGNOFF PASS at the partition (30
+checks passed) and at the top (31 passed, `levels` included), and [signoff/pending](signoff/pending) is empty. The
+project's own checks (`make own`) pass on the same layouts. The layout files and settings are unchanged from that
+commit to the README's commit, and the figures below come from those runs, recorded in
+[runs/signoff.csv](runs/signoff.csv), with the worst paths of every mode and corner in
+[runs/worst_paths.rst](runs/worst_paths.rst). SRAM timing rests on the kit's Liberty views.
 
 | Target | Required | Partition | Top | Run |
 |---|---|---|---|---|
-| Setup, slow corner (1.08 V, 125 C), 5% OCV, 210 ps | slack >= 0 in every mode | +1.087 ns | +0.664 ns (func), +0.936 ns (shift) | sign-off `slack` |
-| Hold, slow, typical and fast corners, 50 ps | slack >= 0 in every mode | +0.102 ns | +0.027 ns (shift, fast) | sign-off `slack` |
-| Flat timing across both levels, every mode, slow and fast | slack >= 0 | setup +0.716 ns (func), +0.798 ns (shift); hold +0.009 ns (video input, func, fast) | | `make flat-timing` |
-| Video in / stripe out / AHB budgets | 2.8 / 3.2 / 5.0 ns | in the SDC | in the SDC | sign-off `sdc` |
-| Partition outline | about 1.5:1 at 53% | 1,035 x 1,557 um, 54.3% | | sign-off `placement`, `make final-dre_stripe` |
+| Setup, slow corner (1.08 V, 125 C), 5% OCV, 210 ps | slack >= 0 in every mode | +1.154 ns | +0.557 ns (func, scan input), +0.594 ns (shift, reset recovery) | sign-off `slack` |
+| Hold, slow, typical and fast corners, 50 ps | slack >= 0 in every mode | +0.099 ns | +0.132 ns (fast) | sign-off `slack` |
+| Flat timing across both levels, every mode, slow and fast | slack >= 0 | setup +0.109 ns (shift, `scan_en` to an SRAM enable), +0.556 ns (func); hold +0.085 ns | | `make flat-timing` |
+| Die area | at most 1,652,000 and 7,952,000 um2 | 1,612,400 um2 (1,035 x 1,557 um, 54%) | 7,780,600 um2 (2,340 x 3,325 um) | sign-off `goals` |
 | Partition ports | one long edge, facing the top | all on the east edge | | `make final-dre_stripe` |
 | Video pins | south edge, byte-interleaved order | | 242 pins in order | `make final-dre_top` |
 | Channels between partitions | at most 40 um | | at most 40 um | `make final-dre_top` |
 | Routing layers | Metal1 to TopMetal1; TopMetal2 power only | passes | passes | sign-off `routing` |
-| Hold buffers | under 10% of cell area | 1.12% | 0.88% | `make final-dre_stripe`, `make final-dre_top` |
-| Static IR drop, workload power | 0.3% partition, 1.3% top | 0.136% (1.63 mV) | 0.580% (6.96 mV) | sign-off `ir` |
-| Static IR, each scan group in its slot | same shares | shift 2.05 mV, capture 1.91 mV | worst capture, group 2, 14.33 mV (1.19%) | `make shift-ir` |
-| Static IR, BIST | same shares | 1.34 mV | worst 13.80 mV (1.15%) | `make shift-ir` |
+| Hold buffers | under 10% of cell area | 1.12% | 2.14% | `make final-dre_stripe`, `make final-dre_top` |
+| Static IR drop, workload power | 0.3% partition, 1.3% top | 0.092% (1.1 mV) | 0.487% (5.85 mV) | sign-off `ir` |
+| Static IR, each scan group in its slot | same shares | shift 2.84 mV, capture 3.15 mV | worst capture, group 2, 14.50 mV | `make shift-ir` |
+| Static IR, BIST | same shares | 0.90 mV | worst 13.50 mV | `make shift-ir` |
 | Row output span | at most 1,040 cycles | 959 | 959 | `FIGURE row_cycles`, bench workload |
-| Latency, beat 0 to first pixel out | at most 1,120 cycles | 549 | 549 | `FIGURE latency_cycles`, bench workload |
-| Scan chains | at most 1,100 flops, balanced in group | 4 x 1,064 to 1,065 | 3 x 818 and 1 x 327 (hclk branch) | doc/chains/ |
-| Scan shift on the final netlists | every chain at its length | | all 20 chains, 16 of them the partitions', 1,500 shifts each | `make shift-sim` |
-| BIST on the final netlists | pass, and fail on a fault | | pass; fault at partition 3's last address found | `make bist-sim` |
-| Four-state reset | no control output unknown | | 10 control outputs known | `make reset-xcheck` |
-| Cells | about 17,000 and 13,000 | 17,019 routed | 14,535 routed | sign-off `placement` |
+| Latency, beat 0 to first pixel out | at most 1,120 cycles | 545 | 549 | `FIGURE latency_cycles`, bench workload |
+| Scan chains | at most 1,100 flops, balanced in group | 4 x 1,064 to 1,065 | 4 x 695 to 696 | doc/chains/, `make check-dre_top` |
+| Clock gating | throughout | 2,911 of 4,259 flops behind a gate | 1,431 of 2,786 | [runs/clock_gating.rst](runs/clock_gating.rst) |
+| Scan shift on the final netlists | every chain at its length | | all 20 chains, 1,665 shifts each | `make shift-sim` |
+| BIST on the final netlists | pass, and fail on a fault | | 2 good runs (register, pin), a fault in each of the 20 SRAMs found at its place | `make bist-sim` |
+| Four-state reset | no control output unknown | | 10 control outputs known, 9 seeds, 63 resets at the minimum length | `make reset-xcheck` |
 | DRC and LVS | clean, no waiver | clean | clean, extra rules included | sign-off `drc`, `lvs` |
-| Power, workload | | 26.1 mW | 129.7 mW (all levels) | sign-off `power` |
-| Mutants | 26 of 30 and 14 of 20 | 25 of 30, 19 of 20 | 29 of 30, 16 of 20 | sign-off `mutants` |
-| Coverage | 90% of lines and branches | 98.9% and 96.8% | 98.6% and 96.3% | sign-off `coverage` |
+| Power, workload | | 27.6 mW (own bench) | 126.9 mW (all levels) | sign-off `power` |
+| Mutants | 26 of 30 and 14 of 20 | 26 of 30, 19 of 20 | 28 of 30, 16 of 20 | sign-off `mutants` |
+| Coverage | 90% of lines and branches | 100% and 99.4% | 99.4% and 98.2% | sign-off `coverage` |
 
-What is closed: the RTL (frozen, below), the testbench (12 runs, passing in Verilator, in the simulator and on the
-final netlists), the reference model, constraints for all four modes at both levels, the flow from RTL to GDS and
-the hand-off views at both levels, and every sign-off check but the partition's mutant score. The own checks are
-the routed floorplan rules with the hold-cell share, the scan shift, BIST and four-state simulations on the final
-netlists, flat timing in every mode at both corners, and static IR for each scan group and for BIST. Sign-off's
-`faults` check plants a fault for each of them and sees it fail, with the hold-cell rule standing for the floorplan
-rules, whose pin rule also fails on a bad DEF in CI (`make check-cases`).
+The static IR of every case, per rail, with the partition's and the top's drop and their sum at 1.25 times,
+from sign-off's `ir` (functional) and `make shift-ir` on the same layouts ([runs/ir.rst](runs/ir.rst)):
 
-What is open: the partition's mutant score, and with it the top's `levels` check. The thinnest margins are in hold:
-+0.027 ns on the top's shift paths at the fast corner, and +0.009 ns at the video inputs in flat timing. The records
-in [runs/](runs/) list what each check leaves out.
+| Case | VDD partition (mV) | VDD top (mV) | VDD 1.25 x sum (mV) | VSS partition (mV) | VSS top (mV) | VSS 1.25 x sum (mV) | Limit (mV) | Result |
+|---|---|---|---|---|---|---|---|---|
+| Functional, workload power | 0.61 | 5.85 | 8.07 | 1.10 | 4.02 | 6.40 | 24 | PASS |
+| Shift, group 0 | 2.69 | 8.97 | 14.57 | 2.84 | 12.63 | 19.34 | 24 | PASS |
+| Shift, group 1 | 2.69 | 4.85 | 9.42 | 2.84 | 7.17 | 12.51 | 24 | PASS |
+| Shift, group 2 | 2.69 | 9.12 | 14.75 | 2.84 | 12.80 | 19.55 | 24 | PASS |
+| Shift, group 3 | 2.69 | 4.80 | 9.36 | 2.84 | 7.26 | 12.62 | 24 | PASS |
+| Shift, group 4 | 0.00 | 11.40 | 14.25 | 0.00 | 7.22 | 9.03 | 24 | PASS |
+| Capture, group 0 | 2.89 | 13.94 | 21.04 | 3.15 | 14.50 | 22.06 | 24 | PASS |
+| Capture, group 1 | 2.89 | 8.57 | 14.33 | 3.15 | 8.53 | 14.60 | 24 | PASS |
+| Capture, group 2 | 2.89 | 14.01 | 21.14 | 3.15 | 14.50 | 22.06 | 24 | PASS |
+| Capture, group 3 | 2.89 | 8.54 | 14.29 | 3.15 | 8.52 | 14.59 | 24 | PASS |
+| Capture, group 4 | 0.00 | 10.74 | 13.43 | 0.00 | 6.77 | 8.46 | 24 | PASS |
+| BIST, u_stripe0 marched | 0.52 | 12.50 | 16.27 | 0.90 | 13.50 | 18.00 | 24 | PASS |
+| BIST, u_stripe1 marched | 0.52 | 8.95 | 11.83 | 0.90 | 8.86 | 12.20 | 24 | PASS |
+| BIST, u_stripe2 marched | 0.52 | 12.60 | 16.40 | 0.90 | 13.50 | 18.00 | 24 | PASS |
+| BIST, u_stripe3 marched | 0.52 | 8.91 | 11.79 | 0.90 | 8.83 | 12.17 | 24 | PASS |
+
+What is closed: both levels' sign-off in every mode at the customer's targets, the own checks, the partition's own
+bench (12 runs) and the top bench (12 runs), clock gating at both levels, balanced chains in every group, and the
+hand-off views (`make`), listed with their hashes in [doc/handoff.rst](doc/handoff.rst).
+
+What is open: the release run from a clean checkout (`make signoff` into an empty `build/`) and `signoff run
+--release` have not been run yet, and no release is tagged. The thinnest margins are flat setup in shift, +0.109
+ns from `scan_en` to a partition SRAM's enable, and the partition's main draw of mutants at exactly the bar (26 of
+30). The records in [runs/](runs/) list what each check leaves out.
 
 ## RTL Freeze
 
-The RTL is frozen as of commit `d92784d`, which is the last to change `rtl/`, and the freeze is declared by the
-commit tagged `rtl-freeze`. Coverage is 98.9% of lines and 96.8% of branches at the partition and 98.6% and 96.3% at
-the top, with no exclusion, and it runs in CI. A later RTL change needs a reason from a report, a review or a failing
+The RTL was frozen as of commit `d92784d`, declared by the commit tagged `rtl-freeze`. One change followed, for a
+review finding: commit `9d69893` puts the top's register banks behind clock gates (runs/clock_gating.rst), and the
+new netlist is proved equal to the frozen RTL. Coverage is 100% of lines and 99.4% of branches at the partition and 99.4% and 98.2% at the top, with no exclusion, and it runs in CI. A later RTL change needs a reason from a report, a review or a failing
 test, named in its commit.
 
 ## Required tools
