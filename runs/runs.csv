@@ -34,4 +34,4 @@ signoff_top_7,dre_top,3e6e926,whole sign-off after clock gating,GDS,0.786,0.668,
 top_15,dre_top,7dc7679,100 ps hold margin,GDS,0.769,0.761,0.761,0.769,0.000,0.141,0,0,277745,signoff_third.rst
 signoff_stripe_6,dre_stripe,9068689,whole sign-off with the partition's own bench,GDS,1.154,2.279,44.149,1.154,0.000,0.099,0,0,394182,signoff_third.rst
 signoff_top_8,dre_top,9068689,whole sign-off,GDS,0.557,0.594,0.594,0.557,0.000,0.132,0,0,277745,signoff_third.rst
-flat_4,both,9068689,flat timing,GDS,0.556,0.109,0.109,0.556,0.000,0.085,0,0,not run,signoff_third.rst
+flat_4,both,9068689,flat timing,GDS,0.556,0.109,0.652,0.556,0.000,0.085,0,0,not run,signoff_third.rst
