@@ -761,43 +761,43 @@ The partition uses Metal1 to TopMetal1. All its ports sit on its long east edge,
 
 The macros have all their pins on one long edge (the south edge at R0). Rotated, a column of the five would be
 4 x 784.48 + 702.83 = 3,841 um tall, more than twice the partition's height, so they stand unrotated (R0 or MX) in
-one column along the partition's west (outer) edge, with their pins facing north or south. The column runs from the
-partition's north edge down, in the order listed below.
+one column along the partition's west (outer) edge, with their pins facing north or south. The column starts 3.78 um
+above the partition's south edge and runs north, in the order listed below (y of the lower edge, in um).
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 12 20 38
+   :widths: 24 12 14 50
 
    * - Macro
      - Orientation
-     - Height (um)
-     - Next to it
+     - y
+     - North of it
    * - ``u_bank0_even``
-     - R0
-     - 118.78
-     - register channel, about 120 um
+     - MX
+     - 3.78
+     - register channel of 120.96 um, pins facing
    * - ``u_bank0_odd``
-     - MX
-     - 118.78
-     - blocked gap to the next back, about 10 um
+     - R0
+     - 243.52
+     - blocked gap of 7.56 um, backs facing
    * - ``u_bank1_even``
-     - R0
-     - 118.78
-     - register channel, about 120 um
-   * - ``u_bank1_odd``
      - MX
-     - 118.78
-     - blocked gap, about 10 um
-   * - ``u_bins``
+     - 369.86
+     - register channel of 120.96 um, pins facing
+   * - ``u_bank1_odd``
      - R0
-     - 136.97
-     - pin channel of about 60 um facing the logic region
+     - 609.60
+     - blocked gap of 7.56 um, backs facing
+   * - ``u_bins``
+     - MX
+     - 735.94
+     - logic region, pins facing
 
 The two macros of a bank face each other across one channel that holds both their port registers. A channel between
-two facing pin edges is planned at 110 to 125 um and one facing a single pin edge at 55 to 65 um (estimates from
-the register count of about 200 a macro). The column is about 930 um tall and 784 um wide. The logic region takes
-the partition's south part (about 600 um tall) and a strip of about 240 um along the east edge, about 0.87 mm2 in
-all, so the cells sit at about 44% there. The partition's Metal5 straps cross each macro's Metal4 supply pins.
+two facing pin edges was planned at 110 to 125 um from the register count of about 200 a macro, and is 120.96 um.
+The column is 869 um tall and 784 um wide. The logic region takes the partition's north part (about 680 um tall)
+and a strip of about 236 um along the east edge, about 0.91 mm2 in all, so the cells (0.39 mm2 after routing) sit
+at about 43% there. The partition's Metal5 straps cross each macro's Metal4 supply pins.
 
 8.3 Die
 -------
@@ -857,7 +857,8 @@ buses of about 760 boundary bits.
 The video ports are on the south edge, in the order of the neighbouring video pipe's pins, from west to east. For
 byte j = 0, 1 and 2 the order is byte j of ``vin_l_tdata``, ``vin_r_tdata``, ``vout0_tdata`` to ``vout3_tdata``.
 Bytes 3 to 7 hold the two input streams alone. Each stream's sideband bits (``tvalid``, ``tuser``, ``tlast``)
-follow its last byte, byte 2 for an output and byte 7 for an input. The 242 pins take about 9.7 um each.
+follow its last byte, byte 2 for an output and byte 7 for an input. The 242 pins lie evenly over 1,452 um centred
+on the spine (x = 444 to 1,896 um), 6.02 um apart, which keeps the distributor's wires short.
 
 The AHB ports, ``irq``, ``pix_clk``, ``hclk`` and ``hresetn`` (90 pins) are on the west edge at the mouth of the
 west channel. The channel's 40 um carry about 190 horizontal tracks on Metal3 and Metal5, so these 90 nets use about
