@@ -67,31 +67,32 @@ VIEW_SOURCE := build/dre_stripe/7_repair.odb
 else
 VIEWS := build/dre_stripe/views
 VIEW_SOURCE := build/dre_stripe/11_finish.odb
-VIEW_SPEF := build/dre_stripe/final/dre_stripe.spef
+VIEW_SPEF := build/dre_stripe/final/dre_stripe
 endif
 BLOCK_LEF := $(VIEWS)/dre_stripe.lef
 BLOCK_LIB := $(VIEWS)/dre_stripe_slow.lib
 PARTITION_LIBS := $(foreach corner,slow typ fast,$(VIEWS)/dre_stripe_$(corner).lib)
 
 # One corner a session, each from its own copy of the functional constraints
-$(VIEWS)/key: $(VIEW_SOURCE) flow/abstract.tcl constraints/dre_stripe/func.sdc constraints/dre_stripe/partition.sdc FORCE
+# and each from that corner's parasitics
+$(VIEWS)/key: $(VIEW_SOURCE) $(if $(VIEW_SPEF),$(foreach corner,slow typ fast,$(VIEW_SPEF)_$(corner).spef)) flow/abstract.tcl constraints/dre_stripe/func.sdc constraints/dre_stripe/partition.sdc FORCE
 	$(call key,$(call layout,dre_stripe,flow/abstract.tcl))
 
-$(VIEWS)/dre_stripe.lef $(VIEWS)/dre_stripe_slow.lib &: $(VIEWS)/key
+$(VIEWS)/dre_stripe.lef $(PARTITION_LIBS) &: $(VIEWS)/key
 	for corner in slow typ fast; do \
-	    VIEWS=$(VIEWS) SOURCE=$(VIEW_SOURCE) $(if $(VIEW_SPEF),SPEF=$(VIEW_SPEF)) CORNER=$$corner $(call layout,dre_stripe,flow/abstract.tcl) > $(VIEWS)/$$corner.log 2>&1 || exit 1; \
+	    VIEWS=$(VIEWS) SOURCE=$(VIEW_SOURCE) $(if $(VIEW_SPEF),SPEF=$(VIEW_SPEF)_$$corner.spef) CORNER=$$corner $(call layout,dre_stripe,flow/abstract.tcl) > $(VIEWS)/$$corner.log 2>&1 || exit 1; \
 	done
 
 # The top's own views, for the chip, from its routed layout
 TOP_VIEWS := build/dre_top/views
 
-$(TOP_VIEWS)/key: build/dre_top/11_finish.odb flow/abstract.tcl $(wildcard constraints/dre_top/*.sdc) $(PARTITION_LIBS) FORCE
+$(TOP_VIEWS)/key: build/dre_top/11_finish.odb $(foreach corner,slow typ fast,build/dre_top/final/dre_top_$(corner).spef) flow/abstract.tcl $(wildcard constraints/dre_top/*.sdc) $(PARTITION_LIBS) FORCE
 	$(call key,$(call layout,dre_top,flow/abstract.tcl))
 
 $(TOP_VIEWS)/dre_top.lef $(foreach corner,slow typ fast,$(TOP_VIEWS)/dre_top_$(corner).lib) &: $(TOP_VIEWS)/key
 	@mkdir -p $(TOP_VIEWS)
 	for corner in slow typ fast; do \
-	    VIEWS=$(TOP_VIEWS) SOURCE=build/dre_top/11_finish.odb SPEF=build/dre_top/final/dre_top.spef CORNER=$$corner \
+	    VIEWS=$(TOP_VIEWS) SOURCE=build/dre_top/11_finish.odb SPEF=build/dre_top/final/dre_top_$$corner.spef CORNER=$$corner \
 	        BLOCK_LEF=$(BLOCK_LEF) BLOCK_LIB=$(BLOCK_LIB) $(call layout,dre_top,flow/abstract.tcl) > $(TOP_VIEWS)/$$corner.log 2>&1 || exit 1; \
 	done
 
@@ -228,6 +229,11 @@ build/$(1)/final/$(1).gds: build/$(1)/final/gds.key
 build/$(1)/final/$(1)_chains.txt: build/$(1)/11_finish.odb scripts/chain_list.tcl $(CHAINS_$(1))
 	$$(call chain_list,$(1),build/$(1)/final/$(1).def,$$@,$(GDS_LEF_$(1)),$(CHAINS_$(1))) > build/$(1)/final/chains.log 2>&1 || (tail -5 build/$(1)/final/chains.log; exit 1)
 
+# Slow, typical and fast parasitics from the nominal extraction of the
+# finish stage
+$(foreach corner,slow typ fast,build/$(1)/final/$(1)_$(corner).spef) &: build/$(1)/11_finish.odb scripts/spef_corners.py
+	python3 scripts/spef_corners.py build/$(1)/final/$(1).spef build/$(1)/final/$(1)
+
 # The committed copy of the chain list
 doc/chains/$(1).txt: build/$(1)/final/$(1)_chains.txt
 	@mkdir -p $$(@D)
@@ -257,10 +263,10 @@ HANDOFF_dre_top    := build/dre_top/views/dre_top.lef $(foreach corner,slow typ 
 # GDS, DEF, netlists, SPEF, chain list and mode SDCs of a level, and the
 # partition's LEF and Liberty, in build/handoff/LEVEL
 define handoff_views
-build/handoff/$(1)/manifest.txt: build/$(1)/final/$(1).gds build/$(1)/final/$(1)_chains.txt scripts/write_sdc.tcl $(wildcard constraints/$(1)/*.sdc) $(HANDOFF_$(1)) $(if $(filter dre_top,$(1)),$(PARTITION_VIEWS))
+build/handoff/$(1)/manifest.txt: build/$(1)/final/$(1).gds build/$(1)/final/$(1)_chains.txt $(foreach corner,slow typ fast,build/$(1)/final/$(1)_$(corner).spef) scripts/write_sdc.tcl $(wildcard constraints/$(1)/*.sdc) $(HANDOFF_$(1)) $(if $(filter dre_top,$(1)),$(PARTITION_VIEWS))
 	rm -rf $$(@D)
 	mkdir -p $$(@D)
-	cp $(foreach kind,.gds .def .v _power.v .spef _chains.txt,build/$(1)/final/$(1)$(kind)) $(HANDOFF_$(1)) $$(@D)
+	cp $(foreach kind,.gds .def .v _power.v _slow.spef _typ.spef _fast.spef _chains.txt,build/$(1)/final/$(1)$(kind)) $(HANDOFF_$(1)) $$(@D)
 	for mode in $(MODES); do \
 	    $(call write_sdc,$(1),$$$$mode,build/$(1)/final/$(1).def,$$(@D),$(if $(filter dre_top,$(1)),$(BLOCK_LEF)),$(BLOCK_LIB)) > build/$(1)/final/write_sdc_$$$$mode.log 2>&1 \
 	        || { tail -5 build/$(1)/final/write_sdc_$$$$mode.log; exit 1; }; \
