@@ -30,12 +30,12 @@ the top's own build and are given for reference. The views are listed below.
      - abstract with pins, obstructions and the supply taps
    * - Liberty
      - slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C) corners, each written in a session of
-       its own, with ``scan_en`` left free so that its arcs are in the model
+       its own from that corner's SPEF, with ``scan_en`` left free so that its arcs are in the model
    * - netlist
      - scan-stitched Verilog, the top with the partitions as instances, and a copy with supply pins
    * - SPEF
-     - parasitics at the extraction rules' nominal values, which sign-off scales by 1.12 and 0.88 in capacitance for
-       the slow and fast corners
+     - slow, typical and fast corners, from one extraction at the rules' nominal values with every capacitance
+       scaled by 1.12, 1.00 and 0.88 (resistance unscaled), as sign-off scales its own extraction
    * - SDC
      - one file for each of ``func``, ``shift``, ``capture`` and ``mbist``, written out whole
    * - chain list
