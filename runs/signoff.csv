@@ -15,16 +15,16 @@ dre_stripe,timed_endpoints,45792
 dre_stripe,wire_length_um,1.19889e+06
 dre_top,bench_latency_cycles,549
 dre_top,bench_row_cycles,959
-dre_top,cell_area_um2,277745
+dre_top,cell_area_um2,280621
 dre_top,core_area_um2,7.65994e+06
 dre_top,die_area_um2,7.78064e+06
 dre_top,excepted_endpoints,526
 dre_top,exceptions,24
-dre_top,hold_slack_ns,0.132008
+dre_top,hold_slack_ns,0.086329
 dre_top,max_delays_ns,17
 dre_top,period_ns,7.005
-dre_top,power_mw,126.914
-dre_top,setup_slack_ns,0.557306
+dre_top,power_mw,127.081
+dre_top,setup_slack_ns,0.842362
 dre_top,synth_cells,8534
 dre_top,timed_endpoints,35152
-dre_top,wire_length_um,1.52729e+06
+dre_top,wire_length_um,1.5053e+06
