@@ -342,6 +342,11 @@ The block has the limits listed below.
   (``make flat-timing`` on the layouts of commit ``9bc9e5f``). The chip's video path must keep that minimum.
 - The functional drop at the top is sign-off's, which loads each partition at one point. That model read low in the
   group IR check, so the functional top figure may be low (Static IR Drop by Mode, Scan Group and Rail, section 4).
-- Capture is timed at both levels and flat, but only shift and BIST are simulated on the final netlists.
+- Capture is timed at both levels and flat. On the final netlists it is simulated only by sign-off's runs of the
+  top bench, one of which runs a frame in ``capture`` on the group clocks and then shifts and captures random chain
+  data. No pattern generator's patterns were simulated.
+- In a capture cycle, random chain data can select a partition's BIST ports with both read and write set, and the
+  histogram macro then reads and writes one address in the same cycle. Its read data is undefined there, so a
+  pattern generator must treat the SRAMs' read data as unknown in capture.
 - The fast corner uses the SRAMs' -55 C views, since the kit has none at -40 C.
 - The block is not signed off until both levels' sign-off says PASS. The README gives the status.
