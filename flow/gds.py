@@ -58,5 +58,8 @@ for index in layout.layer_indexes():
 result = pya.Layout()
 result.dbu = layout.dbu
 result.create_cell(design).copy_tree(top)
-result.write(out)
+# No timestamps, so that a rebuild gives the same file and checksum
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+result.write(out, options)
 print(f"gds: {out}, {len(list(result.each_cell()))} cells")
