@@ -135,9 +135,9 @@ At the top a TopMetal2 strap 28 um wide runs north-south over every partition st
 3.3 Supply and Drop
 -------------------
 
-The supply is 1.2 V nominal. The workload draws 129.7 mW, about 108 mA on each rail (sign-off's power check in the
-top's whole run of commit ``9bc9e5f``). The block's static drop from its taps is held to 2% at 1.25 times the load,
-shared between the partition and the top (the Specification, section 9), so the chip must hold the supply at the
+The supply is 1.2 V nominal. The workload draws 127.1 mW, about 106 mA on each rail (sign-off's power check at the
+top in the release run, commit ``ad76550``). The block's static drop from its taps is held to 2% at 1.25 times the
+load, shared between the partition and the top (the Specification, section 9), so the chip must hold the supply at the
 taps within its own share. The drops of every mode, scan group and BIST case on each rail are given in the run
 record Static IR Drop by Mode, Scan Group and Rail.
 
@@ -325,8 +325,9 @@ The memory BIST tests all 20 SRAMs with March C- on the functional clocks. A run
 
 A start during a run is ignored, and a register start and a pin start together give one run. The video outputs stop
 during a run, and a row in progress is cut. They resume at a start of frame once both video inputs have been idle
-together for 1,100 ``pix_clk`` cycles after the run. On the final netlists a good run took 20,499 cycles, and a
-planted fault was reported in partition 3, SRAM 3 (``make bist-sim`` on the layouts of commit ``9bc9e5f``).
+together for 1,100 ``pix_clk`` cycles after the run. On the final netlists a good run took 20,503 cycles from the
+register and 20,499 from the pin, and a stuck bit planted in each of the 20 SRAMs in turn was reported at its
+partition and SRAM index (``make bist-sim`` in the release run, commit ``ad76550``).
 
 
 7 Known Limits
@@ -338,8 +339,8 @@ The block has the limits listed below.
   cycles, a vertical blanking of at least 4 lines and an eye skew of at most 1,040 cycles are required, with the
   gaps in ``tvalid`` of a line within the margin of the Specification, section 5.2. The outcome of shorter ones is
   given there.
-- Hold at the video inputs is thin at the fast corner, +0.009 ns in flat timing with the 0 ns minimum input delay
-  (``make flat-timing`` on the layouts of commit ``9bc9e5f``). The chip's video path must keep that minimum.
+- Hold at the video inputs is +0.216 ns at the fast corner in flat timing with the 0 ns minimum input delay
+  (``make flat-timing`` in the release run, commit ``ad76550``). The chip's video path must keep that minimum.
 - The functional drop at the top is sign-off's, which loads each partition at one point. That model read low in the
   group IR check, so the functional top figure may be low (Static IR Drop by Mode, Scan Group and Rail, section 4).
 - Capture is timed at both levels and flat. On the final netlists it is simulated only by sign-off's runs of the
@@ -349,4 +350,6 @@ The block has the limits listed below.
   histogram macro then reads and writes one address in the same cycle. Its read data is undefined there, so a
   pattern generator must treat the SRAMs' read data as unknown in capture.
 - The fast corner uses the SRAMs' -55 C views, since the kit has none at -40 C.
+- The block holds no metal fill, and sign-off's ``drc`` did not check density. The chip's fill must cover the block
+  and meet the kit's density rules.
 - The block is not signed off until both levels' sign-off says PASS. The README gives the status.
