@@ -35,3 +35,6 @@ top_15,dre_top,7dc7679,100 ps hold margin,GDS,0.769,0.761,0.761,0.769,0.000,0.14
 signoff_stripe_6,dre_stripe,9068689,whole sign-off with the partition's own bench,GDS,1.154,2.279,44.149,1.154,0.000,0.099,0,0,394182,signoff_third.rst
 signoff_top_8,dre_top,9068689,whole sign-off,GDS,0.557,0.594,0.594,0.557,0.000,0.132,0,0,277745,signoff_third.rst
 flat_4,both,9068689,flat timing,GDS,0.556,0.109,0.652,0.556,0.000,0.085,0,0,not run,signoff_third.rst
+release_stripe,dre_stripe,ad76550,clean build and whole sign-off (make signoff),GDS,1.154,2.279,44.149,1.154,0.000,0.099,0,0,394182,release.rst
+release_top,dre_top,ad76550,clean build and whole sign-off (make signoff),GDS,0.842,1.293,1.293,0.842,0.000,0.086,0,0,280621,release.rst
+release_flat,both,ad76550,flat timing in make signoff,GDS,0.787,0.138,1.356,0.787,0.000,0.105,0,0,not run,release.rst
