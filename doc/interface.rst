@@ -409,6 +409,13 @@ The fields are listed below. Disparities are in quarter pixels, and knot slopes 
      - RO
      - 0
      - as bit 6 for the right eye
+   * - STATUS
+     - [8]
+     - last broadcast a cut
+     - RO
+     - 0
+     - the most recent solve that broadcast was a scene cut (the Specification, section 4.4.1). Cleared by a BIST
+       start. Release 1.1 and later.
    * - IRQ_STATUS
      - [0]
      - solve done
@@ -451,6 +458,15 @@ The fields are listed below. Disparities are in quarter pixels, and knot slopes 
      - RW
      - 0x28
      - comfort maximum, signed (40). CMIN > CMAX skips every solve.
+   * - COMFORT
+     - [23:16]
+     - CUT_THR (C)
+     - RW
+     - 0
+     - scene-cut threshold, unsigned. A solve whose low or high percentile moves by more than this from the last
+       broadcast solve's takes its targets at once (the Specification, section 4.4.1). 0 and 255 detect no cut.
+       Release 1.1 and later. ID is unchanged, and release 1.0 reads this field as 0 whatever is written, so
+       software tells the releases apart by writing it and reading it back.
    * - PERCENTILE
      - [7:0]
      - PCT_LO (C)
@@ -580,7 +596,7 @@ While ``pix_rst_n`` is 0 and ``hresetn`` is 1:
 
 - Every ``vout<k>_tvalid``, ``mbist_done`` and ``mbist_fail`` is 0 from the assertion on, and the video inputs are
   ignored.
-- The AHB slave works as usual and every register keeps its value, but STATUS[5:1] and BIST_RESULT read 0. A BIST
+- The AHB slave works as usual and every register keeps its value, but STATUS[5:1], STATUS[8] and BIST_RESULT read 0. A BIST
   run in progress ends without a done event. An event that would have crossed is not raised.
 - A configuration handshake in progress is abandoned by both sides.
 
@@ -597,7 +613,7 @@ While ``hresetn`` is 0 and ``pix_rst_n`` is 1:
 
 - ``ahb_hreadyout`` is 1, ``ahb_hresp`` is OKAY, every transfer is ignored and ``irq`` is 0.
 - Every register of the ``hclk`` domain returns to its reset value, the snapshot, IRQ_STATUS, FRAME_COUNT and
-  STATUS[7:6] included. STATUS[5:1] and BIST_RESULT keep showing the pixel domain's state.
+  STATUS[7:6] included. STATUS[5:1], STATUS[8] and BIST_RESULT keep showing the pixel domain's state.
 - The video path keeps running on the configuration that the pixel domain holds, and solves and BIST runs go on.
   An event raised while ``hresetn`` is 0, or within 4 ``pix_clk`` cycles of either of its edges, can be lost, and
   no event is reported twice or falsely after the release.

@@ -476,7 +476,7 @@ the following.
 5. Comfort limit. ``T_i = clamp(T_i, 4*CMIN, 4*CMAX)``.
 6. Change limit. ``T_i = clamp(T_i, 4*x_i - 8D, 4*x_i + 8D)``, plus or minus D/2 pixels of change, as in the
    partition's resampling.
-7. Temporal filter (section 4.4), which gives the knots K_i.
+7. Temporal filter (section 4.4), which gives the knots K_i. A scene cut (section 4.4.1) runs it with a = 0.
 8. Last-segment bound on K_31 (section 4.5).
 9. Broadcast (section 4.6).
 
@@ -499,6 +499,64 @@ floor(e / 2^a) is -1 or less for every e <= -1, so F_i moves until e = 0. The ro
 from 0 to 8, and 2^a - 1 <= 7 for every a <= 3, so both directions give K_i = T_i. With a = 4 the filter could
 stop up to 15 below the target and round to one knot unit short, so FILTER_SHIFT is limited to 0 to 3.
 
+4.4.1 Scene Cuts
+^^^^^^^^^^^^^^^^
+
+At a scene cut the percentile range jumps, and the filter would take many frames to follow it. With a = 3 a jump of
+200 knot units comes within one unit only after about 40 frames, a third of a second at 120 Hz, and the new scene
+is shown for that time on the old scene's curve. The solver therefore detects a cut and takes the new targets at
+once. Detection was added in release 1.1. With CUT_THR = 0, its reset value, the solver behaves exactly as in
+release 1.0.
+
+The solver keeps the previous range (P_lo, P_hi), the d_lo and d_hi of the last solve that broadcast, and a flag
+that says whether the previous range exists. A solve is a cut when all of the following hold:
+
+- CUT_THR is not 0,
+- the previous range exists,
+- ``|d_lo - P_lo| > CUT_THR`` or ``|d_hi - P_hi| > CUT_THR``, with d and CUT_THR in quarter pixels.
+
+The test uses the d_lo, d_hi and configuration of the solve's skip test (section 4.3, step 1). A cut
+runs the filter with a = 0, so F_i = 16*T_i and K_i = T_i, and the last-segment bound then applies to K_31 as for
+any other solve. A solve that is not a cut runs the filter with a = FILTER_SHIFT.
+
+The previous range and STATUS[8] change only when a solve broadcasts, in the cycle that the solver writes the
+solve's knot 31 (the cycle that raises solve-done). The solve's d_lo and d_hi then become the previous range,
+whatever CUT_THR is, and STATUS[8] is set to 1 if the solve was a cut and cleared if it was not. The identity
+broadcast after a BIST run is not a solve and changes neither. A pixel reset and a BIST start clear the previous
+range's flag and STATUS[8], and take precedence. Because |d_lo - P_lo| is at most 255, CUT_THR = 255 never detects
+a cut. The cases are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Case
+     - Outcome
+   * - first solve after a pixel reset
+     - no previous range, so not a cut. The filter starts from the identity with a = FILTER_SHIFT.
+   * - first solve after a BIST run
+     - no previous range, so not a cut. A BIST start forgets the previous range and clears STATUS[8], as it
+       returns F to the identity.
+   * - skipped solve (section 4.3, step 1)
+     - nothing is broadcast, and the previous range and STATUS[8] are unchanged
+   * - late or abandoned solve (section 4.6)
+     - nothing is broadcast, and the previous range and STATUS[8] are unchanged
+   * - skipped or late frames between two scenes
+     - the next solve that broadcasts is compared with the last one that broadcast, however many frames lie between
+   * - d_lo or d_hi moves by exactly CUT_THR
+     - not a cut. One code more is a cut, in either direction and at either end of the range, for CUT_THR from 1
+       to 254.
+   * - CUT_THR committed between frames
+     - applies from the solve that uses the new configuration (section 4.7). The previous range is kept, so a
+       threshold set after a run of solves with CUT_THR = 0 compares with the last of them.
+   * - AHB reset alone
+     - CUT_THR returns to 0 in the registers, and the pixel domain takes 0 with the reset configuration at the first
+       start of frame after the release. The previous range and STATUS[8] are in the pixel domain and are kept,
+       though STATUS[8], like STATUS[5:1], reads 0 for the first two ``hclk`` cycles after the release while its
+       synchronizer refills.
+   * - range that already fits (identity target)
+     - a cut takes the identity knots at once
+
 4.5 Last-Segment Bound
 ----------------------
 
@@ -510,7 +568,8 @@ pixels with CMAX = 60 give about 64 at d = 127. The solver therefore lowers the 
           and K_31 + (((K_31 - K_30) * 7) >>> 3) > 4*CMAX:
         K_31 = K_31 - 1
 
-In the example K_31 goes from 240 to 232 and the curve at d = 127 is then 60. The loop stops at the change limit,
+In the example K_31 goes from 240 to 233, where 233 + ((9 * 7) >>> 3) = 240 is no longer above 4*CMAX, and the
+curve at d = 127 is then 60. The loop stops at the change limit,
 which takes precedence, and leaves K_31 above K_30. It runs at most K_31 - K_30 times (fewer than 1,024).
 
 4.6 Knot Broadcast and Commit
@@ -523,8 +582,9 @@ curve. The broadcast starts only if no ``tuser`` has been seen on either eye sin
 solve is abandoned, the knots and F are unchanged, and STATUS bit 5 (late) is set. A solve that broadcasts sets the
 solve-done interrupt and counts in FRAME_COUNT.
 
-After a pixel reset the working banks, the shadow banks and F are at the identity. After a BIST run F is returned to
-the identity and the top broadcasts the identity set (32 writes, committed), so each partition takes it at its first
+After a pixel reset the working banks, the shadow banks and F are at the identity, and there is no previous range
+(section 4.4.1). After a BIST run F is returned to the identity, the previous range is forgotten, and the top
+broadcasts the identity set (32 writes, committed), so each partition takes it at its first
 start of frame after the run. That broadcast raises no event and is not counted. A BIST start abandons any merge,
 solve or broadcast in progress without writing knot 31. Because the histograms are cleared after a reset or a run
 and count from the next start of frame, the knots stay at the identity until one whole frame has been counted and
@@ -710,12 +770,13 @@ at most. The flop counts are estimates until stitching, which sets the final cha
      - top, pixel and AHB branches
      - 4
      - ``scan_in[19:16]``, ``scan_out[19:16]``
-     - 2,781 (stitched)
+     - 2,781 (stitched), 2,850 from release 1.1
 
 Four chains of 1,100 flops give a partition 4,400 places for about 3,800 flops, a margin of about 14%. The plan's
 three chains at the top, 19 in all, were set before stitching. The top's 2,781 stitched flops are cut into four
 chains of 695 or 696, 20 in all, which keeps them shorter than the partitions' chains, so group 4 never sets the
-shift length. The pixel branch's flops come
+shift length. Release 1.1 adds 69 flops to group 4, which its ECO stitches into the same four chains, now of 712 or
+713 flops, with the pixel branch still first. The pixel branch's flops come
 first in the stitching order and the AHB branch's last, so chain 19 passes from the pixel branch to the AHB branch.
 Both branches run on ``scan_clk4`` in the scan modes, and that link needs no lock-up latch, since its hold is met
 with margin at the fast corner. The chain list (``doc/chains/``) gives each chain's flops in order. The
