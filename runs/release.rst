@@ -38,7 +38,40 @@ port B wrote BIST address 0 together. Silicon returns undefined read data there,
 captured. The bench now turns the macro checks off from the first random shift until the pixel reset is released
 (``$assertoff``/``$asserton`` on ``dut``, seen to work in both simulators on a small case), and the integration
 notes tell a pattern generator to treat SRAM read data as unknown in capture. No collision check covers random
-capture now. The old netlist passed the same run, and why its capture cycles missed that state was not traced.
+capture now.
+
+The old netlist (the top built on the nominal views at commit ``9068689``) passed the same run, and both netlists
+were run again with a copy of the testbench that keeps the check on and prints the BIST registers of every partition
+at each of its clock edges. The run simulates the partitions from their RTL, so their own chains take no part: the
+registers ``bist_sel_q``, ``bist_we_q``, ``bist_re_q`` and ``bist_addr_q`` of ``u_stripe1`` and the collar's
+``select_macro`` take the top's ``u_mbist.north_sel[0]``, ``north_we[0]``, ``north_re[0]`` and ``north_addr[7:0]``
+at each group 1 edge. Each window of the run gives every group 19 shift pulses and one capture pulse, so ``scan_in``
+reaches only the first 76 flops of the top's chains of 695, and the BIST flops (positions 345 to 367 of chain 19)
+hold the top's own captured state moved along the chain rather than random data. At the group 1 capture of the second window (570.265 us, and
+again at 571.265 and 572.265 us) ``select_macro`` holds what ``north_sel[0]`` held after the window's 17th shift,
+and ``bist_we_q`` and ``bist_re_q`` what ``north_we[0]`` and ``north_re[0]`` held after the 18th. In the new chain
+order those values come from BIST issue flops that had captured 1 (video data of ``north_data`` shifted into them
+before), and in the old order from histogram merge and video data flops that captured 0. Both ports then used BIST
+address 0, and since both take the one BIST address in BIST mode, select, read and write at 1 always collide. The
+functional enables were off in those cycles, because the guard was 1, as sections 3.1 and 7 of the Disparity
+Retargeting Engine Specification require. The controller never issues a read and a write to one partition in one
+cycle, so the state arises only from a chain load, and the collision is a property of capture from arbitrary chain
+data rather than a design fault. The random chain data and the start state played no part, since seeds 1 to 3 gave
+the same three failing cycles. On a pattern for the partition netlist the same state is loaded directly into the
+partition's chain 2 (``select_macro`` at position 83, ``bist_sel_q`` at 97, ``bist_addr_q`` at 525 to 541,
+``bist_we_q`` at 531 and ``bist_re_q`` at 540).
+
+The flops of the top's chain 19 that fed ``u_stripe1``'s BIST registers at that capture are listed below, with the
+position of each, the flop it was shifted from and the value that flop had captured.
+
+======================  ===========================  ===============================================  ===========================================
+Register in u_stripe1   Top flop                     Old netlist                                      New netlist
+======================  ===========================  ===============================================  ===========================================
+``select_macro``        ``u_mbist.north_sel[0]``     348, from 331 ``north_data[35]``, 0              354, from 337 ``u_mbist.north_re[1]``, 1
+``bist_we_q`` (port B)  ``u_mbist.north_we[0]``      346, from 328 ``u_hist_merge.data_q[1][30]``, 0  357, from 339 ``u_mbist.north_addr[10]``, 1
+``bist_re_q`` (port A)  ``u_mbist.north_re[0]``      345, from 327 ``u_hist_merge.data_q[1][23]``, 0  358, from 340 ``u_mbist.north_addr[13]``, 1
+``bist_addr_q``         ``u_mbist.north_addr[7:0]``  338 to 344 and 350, 0                            351 to 367, 0
+======================  ===========================  ===============================================  ===========================================
 
 2 Clean Builds
 --------------

@@ -60,6 +60,16 @@ LIMIT_NS = 0.0
 DERATE = 0.05
 LIMITS = ["signoff/dre_top.limits.toml", "signoff/dre_stripe.limits.toml"]
 
+# Unconstrained endpoints that are right, by mode, with the reason. Any other
+# fails, at either level and flat.
+RING_STOPPED = "test_clk is held at 0 by case analysis and test_mode at 0 holds the ring in reset"
+EXPECTED_UNCONSTRAINED = {
+    "func": [(r"u_testclk\.ring\[[0-4]\]\$_DFF_PN[01]_/D", RING_STOPPED),
+             (r"u_testclk\.g_group\[[0-4]\]\.u_gate\.u_cell/GATE", RING_STOPPED)],
+    "mbist": [(r"u_testclk\.ring\[[0-4]\]\$_DFF_PN[01]_/D", RING_STOPPED),
+              (r"u_testclk\.g_group\[[0-4]\]\.u_gate\.u_cell/GATE", RING_STOPPED)],
+}
+
 
 #------------------------------------------------------------------------------
 # Inputs
@@ -84,8 +94,9 @@ def level_inputs(level):
         netlist = signoff / "layout/final.v"
         spefs = {corner: signoff / f"parasitics/{CORNER_NAMES[corner][0]}.spef" for corner in CORNERS}
     elif source == "flow":
-        netlist = Path(f"build/{level}/final/{level}.v")
-        spefs = {corner: Path(f"build/{level}/final/{level}.spef") for corner in CORNERS}
+        folder = Path(setting(f"{prefix}_DIR", f"build/{level}/final"))
+        netlist = folder / f"{level}.v"
+        spefs = {corner: folder / f"{level}.spef" for corner in CORNERS}
     else:
         fail(f"{prefix}_SOURCE is {source}, not signoff or flow")
         return source, None, {}
@@ -172,7 +183,8 @@ def sta_run(name, variables):
 
 def parse(name):
     folder = OUT / name
-    result = {"slack": {}, "unconstrained": None, "references": [], "cases": [], "reads": [], "ended": False}
+    result = {"slack": {}, "unconstrained": None, "references": [], "cases": [], "reads": [], "drivers": [],
+              "ended": False}
     path = folder / "result.tsv"
     if not path.is_file():
         fail(f"{name}: no result.tsv")
@@ -199,9 +211,11 @@ def parse(name):
                 "tns": float(tns), "role": role, "start": start, "end": end}
         elif kind == "pulse_width":
             result["pulse_width"] = int(fields[1])
+        elif kind == "unannotated" and len(fields) == 3 and fields[2] in {"open", "connected", "partial"}:
+            result["drivers"].append((fields[1], fields[2]))
         elif kind == "end":
             result["ended"] = True
-        elif kind not in {"unannotated", "error"}:
+        elif kind != "error":
             fail(f"{name}: unparsed line in result.tsv: {line}")
     if not result["ended"]:
         fail(f"{name}: sta did not finish")
@@ -326,14 +340,15 @@ def finish(started, results, partition_source, top_source):
                         continue
                     slack = "-" if entry["slack"] is None else f"{entry['slack']:+.3f}"
                     levels = level_figure(results, mode, corner, side, area)
+                    basis = "estimate" if estimated(results, mode, corner, area) else "extracted"
                     lines.append(f"{mode:8s} {corner:5s} {word:6s} {area:10s} {slack:>8s} {entry['tns']:9.3f} "
-                                 f"{entry['failing']:5d} {entry['count']:6d} {levels:>8s}  "
+                                 f"{entry['failing']:5d} {entry['count']:6d} {levels:>8s} {basis:9s}  "
                                  f"{entry['start']} -> {entry['end']}")
 
     header = (f"{'mode':8s} {'corner':5s} {'check':6s} {'paths':10s} {'worst':>8s} {'TNS':>9s} "
-              f"{'viol':>5s} {'ends':>6s} {'level':>8s}  worst path")
+              f"{'viol':>5s} {'ends':>6s} {'level':>8s} {'wires':9s}  worst path")
     table = "\n".join([header, "-" * len(header)] + lines)
-    notes = notes_text(results)
+    notes = notes_text(results) + "\n\n" + listings(results)
     seconds = time.monotonic() - started
     verdict = "PASS" if not failures else "FAIL"
     reasons = "; ".join(failures[:6]) + (f"; and {len(failures) - 6} more" if len(failures) > 6 else "")
@@ -358,6 +373,58 @@ def level_figure(results, mode, corner, side, area):
         if entry and entry["slack"] is not None:
             values.append(entry["slack"])
     return f"{min(values):+.3f}" if values else "-"
+
+
+def estimated(results, mode, corner, area):
+    """A figure rests on unannotated wires where a run behind it has connected
+    drivers without parasitics, or with partial ones."""
+    levels = {"partition": ["dre_stripe"], "top": ["dre_top"], "edge": ["dre_top", "dre_stripe"]}[area]
+    for name in [f"flat/{mode}_{corner}"] + [f"{level}/{mode}_{corner}" for level in levels]:
+        result = results.get(name)
+        if result and any(kind != "open" for _, kind in result["drivers"]):
+            return True
+    return False
+
+
+def explained(mode, endpoint):
+    for pattern, reason in EXPECTED_UNCONSTRAINED.get(mode, []):
+        if re.fullmatch(pattern, endpoint):
+            return reason
+    return None
+
+
+def grouped(results, key):
+    """Runs that share one list, so that each list is printed once."""
+    groups = {}
+    for name, result in sorted(results.items()):
+        entries = tuple(key(name, result))
+        if entries:
+            groups.setdefault(entries, []).append(name)
+    return groups
+
+
+def listings(results):
+    lines = ["Unconstrained endpoints"]
+    groups = grouped(results, lambda name, result: result["unconstrained"] or [])
+    for endpoints, names in groups.items():
+        modes = {name.split("/")[1].rsplit("_", 1)[0] for name in names}
+        lines.append(f"  {len(endpoints)} in {', '.join(names)}")
+        for endpoint in endpoints:
+            reasons = {explained(mode, endpoint) for mode in modes}
+            reason = reasons.pop() if len(reasons) == 1 else None
+            lines.append(f"    {endpoint}: {reason or 'not explained'}")
+    if not groups:
+        lines.append("  none")
+    lines += ["", "Unannotated drivers (open: no net or no load, so no wire to annotate)"]
+    groups = grouped(results, lambda name, result: result["drivers"])
+    for drivers, names in groups.items():
+        kinds = sorted({kind for _, kind in drivers})
+        lines.append(f"  {len(drivers)} ({', '.join(kinds)}) in {', '.join(names)}")
+        for driver, kind in drivers:
+            lines.append(f"    {driver} {kind}")
+    if not groups:
+        lines.append("  none")
+    return "\n".join(lines)
 
 
 def required_uncertainty():
@@ -431,6 +498,12 @@ def judge(mode, corner, result, results):
         fail(f"{name}: no parasitic annotation figures")
     elif annotation[1] or annotation[2]:
         fail(f"{name}: {annotation[1]} connected drivers without and {annotation[2]} with partial parasitics")
+    for run in [name, f"dre_top/{mode}_{corner}", f"dre_stripe/{mode}_{corner}"]:
+        drivers_listed(run, results.get(run))
+        unexplained = [endpoint for endpoint in (results.get(run) or {}).get("unconstrained") or []
+                       if explained(mode, endpoint) is None]
+        if unexplained:
+            fail(f"{run}: {len(unexplained)} unconstrained endpoints not explained: {' '.join(unexplained[:4])}")
     if result["unconstrained"] is None:
         fail(f"{name}: no unconstrained endpoint count")
         return
@@ -447,6 +520,17 @@ def judge(mode, corner, result, results):
     if len(result["unconstrained"]) > counted or new:
         fail(f"{name}: {len(result['unconstrained'])} unconstrained endpoints against {counted} in the level runs"
              + (f", new: {' '.join(new[:4])}" if new else ""))
+
+
+def drivers_listed(name, result):
+    """The listed drivers agree with the timer's counts."""
+    if result is None or result.get("annotation") is None:
+        return
+    listed, connected, partial = result["annotation"]
+    kinds = [kind for _, kind in result["drivers"]]
+    if (len(kinds) - kinds.count("partial"), kinds.count("connected"), kinds.count("partial")) != (
+            listed, connected, partial):
+        fail(f"{name}: unannotated driver list does not match the counts {listed}, {connected}, {partial}")
 
 
 def notes_text(results):

@@ -122,7 +122,9 @@ read_parasitics
 # Annotation
 #------------------------------------------------------------------------------
 
-# Unused macro outputs drive nets without loads, which have no wire
+# Unused macro outputs drive nets without loads, or no net at all, which have
+# no wire. Every other driver the report lists counts, a port or a name that
+# can't be found included.
 report_parasitic_annotation -report_unannotated > $out/annotation.rpt
 set text [report_text $out/annotation.rpt]
 if {![regexp {Found (\d+) unannotated drivers} $text -> listed]
@@ -130,21 +132,35 @@ if {![regexp {Found (\d+) unannotated drivers} $text -> listed]
     error "cannot parse $out/annotation.rpt"
 }
 set unannotated 0
+set section none
 foreach line [split $text \n] {
     set name [string trim $line]
-    if {$name eq "" || [string match Found* $name]} {
+    if {[string match "Found * partially unannotated drivers*" $name]} {
+        set section partial
+        continue
+    } elseif {[string match "Found * unannotated drivers*" $name]} {
+        set section whole
+        continue
+    } elseif {$name eq ""} {
+        continue
+    } elseif {$section ne "whole"} {
+        emit unannotated $name partial
         continue
     }
     set pin [get_pins -quiet $name]
-    if {$pin eq "" || [$pin net] eq "NULL"} {
+    if {$pin ne "" && [$pin net] eq "NULL"} {
+        emit unannotated $name open
         continue
     }
-    set net [$pin net]
-    if {[llength [get_pins -quiet -of_objects $net]] < 2 && ![llength [get_ports -quiet -of_objects $net]]} {
-        continue
+    if {$pin ne ""} {
+        set net [$pin net]
+        if {[llength [get_pins -quiet -of_objects $net]] < 2 && ![llength [get_ports -quiet -of_objects $net]]} {
+            emit unannotated $name open
+            continue
+        }
     }
     incr unannotated
-    emit unannotated $name
+    emit unannotated $name connected
 }
 emit annotation $listed $unannotated $partial
 

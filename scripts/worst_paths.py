@@ -4,6 +4,8 @@
 # Worst setup and hold paths of a sign-off run
 #------------------------------------------------------------------------------
 import argparse
+import hashlib
+import json
 import re
 import sys
 import tomllib
@@ -26,6 +28,13 @@ TAIL_LINES = 4
 CAPTURE_LINES = 4
 
 NUMBER = re.compile(r"^-?\d+(\.\d+)?$")
+
+# Functional paths that can toggle: scan ports and pins stay out, since case
+# analysis holds scan_en at 0 but still times the scan data inputs
+FUNCTIONAL_MODE = "func"
+SCAN_START = re.compile(r"^(scan_in\[\d+\]|scan_en|test_mode)$")
+SCAN_END = re.compile(r"(^|/)(scan_in\[\d+\]|scan_out\[\d+\]|scan_en|test_mode|SCD|SCE)$")
+HELD_LOW = ["scan_en", "test_mode"]
 
 
 class Unread(Exception):
@@ -113,6 +122,66 @@ def read_report(path, path_type):
     return [parse_path(block, path_type) for block in blocks]
 
 
+def read_endpoints(path):
+    """Worst setup path to every endpoint, from sign-off's endpoint table."""
+    rows = []
+    held = set()
+    worst = None
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        fields = line.split("\t")
+        if fields[0] == "slack":
+            if len(fields) != 7 or fields[1] not in ("max", "min"):
+                raise Unread(f"line {number}: unparsed slack row")
+            try:
+                slack = float(fields[4])
+            except ValueError:
+                raise Unread(f"line {number}: slack {fields[4]} is no number") from None
+            if fields[1] == "max":
+                rows.append({"check": fields[2], "slack": slack, "end": fields[5], "start": fields[6]})
+        elif fields[:2] == ["sdc", "set_case_analysis"] and len(fields) == 4 and fields[2] == "0":
+            held.add(fields[3].removeprefix("ports:"))
+        elif fields[:2] == ["worst", "max"]:
+            worst = float(fields[2])
+    if not rows:
+        raise Unread("no setup slack rows")
+    if worst is None or abs(min(row["slack"] for row in rows) - worst) > 1e-6:
+        raise Unread(f"the slack rows do not reach the worst setup slack {worst}")
+    missing = [port for port in HELD_LOW if port not in held]
+    if missing:
+        raise Unread(f"{', '.join(missing)} not held at 0 by case analysis, so paths through it can't be told")
+    return rows
+
+
+def toggling(rows):
+    paths = [row for row in rows if not SCAN_START.match(row["start"]) and not SCAN_END.search(row["end"])]
+    if not paths:
+        raise Unread("no functional path left")
+    return min(paths, key=lambda row: row["slack"])
+
+
+def digest(path):
+    hasher = hashlib.sha256()
+    with open(path, "rb") as file:
+        for block in iter(lambda: file.read(1 << 20), b""):
+            hasher.update(block)
+    return hasher.hexdigest()
+
+
+def check_build(folder, build, level):
+    """The sign-off run read this build's final layout."""
+    layout = build / level / "final" / f"{level}.def"
+    with open(folder / "report.json") as report:
+        recorded = json.load(report).get("inputs", {})
+    keys = [key for key in recorded if key.endswith(f"{level}/final/{level}.def")]
+    if len(keys) != 1:
+        raise Unread(f"{folder / 'report.json'} names {len(keys)} final layouts of {level}")
+    if not layout.is_file():
+        raise Unread(f"no layout {layout}")
+    if digest(layout) != recorded[keys[0]]:
+        raise Unread(f"{layout} is not the layout that the run read ({keys[0]})")
+    return keys[0]
+
+
 #------------------------------------------------------------------------------
 # Run
 #------------------------------------------------------------------------------
@@ -125,8 +194,8 @@ def modes_of(level):
     return modes
 
 
-def read_level(run, level, failures):
-    timing = run / level / "timing"
+def read_level(folder, level, failures):
+    timing = folder / "timing"
     if not timing.is_dir():
         failures.append(f"{level}: no folder {timing}")
         return {}
@@ -158,6 +227,20 @@ def read_level(run, level, failures):
     return worst
 
 
+def read_toggling(folder, level, failures):
+    found = {}
+    for corner in CORNERS:
+        path = folder / "timing" / FUNCTIONAL_MODE / corner / "sta.tsv"
+        if not path.is_file():
+            failures.append(f"{level}: endpoint table missing ({path})")
+            continue
+        try:
+            found[corner] = toggling(read_endpoints(path))
+        except (Unread, OSError, UnicodeDecodeError) as error:
+            failures.append(f"{level}: {path}: {error}")
+    return found
+
+
 #------------------------------------------------------------------------------
 # Record
 #------------------------------------------------------------------------------
@@ -174,17 +257,26 @@ def table(rows):
     return [rule, text[0], rule] + text[1:] + [rule]
 
 
-def write_record(out, run, commits, results):
+def write_record(out, run_name, sources, commits, results, toggles):
+    described = ", ".join(f"{level} in ``{folder}`` at commit ``{commits[level]}``"
+                          for level, (folder, _) in sources.items())
     lines = title("Worst timing paths of a sign-off run", "=")
     lines += [
-        f".. Generated by scripts/worst_paths.py from {run}; edits are lost when it runs again.",
+        f".. Generated by scripts/worst_paths.py; edits are lost when it runs again.",
         "",
-        f"This record is generated by ``scripts/worst_paths.py`` from the timing reports of the sign-off run in "
-        f"``{run}``, " + ", ".join(f"{level} at commit ``{commits[level]}``" for level in results) + ".",
+        f"This record is generated by ``scripts/worst_paths.py`` from the timing reports of {run_name}, "
+        f"{described}. Each level's final layout was checked against the one that the run read.",
         "It gives the worst setup and hold path of every mode and corner, with the lines of each path "
         "from the startpoint to the arrival time and the capture side's last lines. The setup side covers "
         "every maximum-delay check of the report (setup, recovery, clock gating, output ports and path "
         "delays), and the hold side every minimum-delay check. Slack is in ns.",
+        "",
+        f"In {FUNCTIONAL_MODE} mode case analysis holds scan_en and test_mode at 0, but the scan data pins "
+        "(SCD) and the partitions' scan inputs are still timed, so the worst setup path can be one that never "
+        "toggles in functional operation. Each level therefore also gives the worst setup path that can toggle, "
+        "taken from sign-off's slack of every endpoint. Paths that start at a scan input, scan_en or test_mode, "
+        "or end on a scan data or scan enable pin, a partition's scan input or a scan output, are left out. "
+        "No timed path passes through scan_en or test_mode, which are held by case analysis.",
         "",
     ]
     for number, (level, worst) in enumerate(results.items(), 1):
@@ -194,6 +286,13 @@ def write_record(out, run, commits, results):
             rows.append([mode, corner, side, f"{entry['slack']:+.4f}", f"``{entry['start'].split(' (')[0]}``",
                          f"``{entry['end']}``", entry["group"]])
         lines += [f"The worst paths of {level} are listed below.", ""] + table(rows)
+        lines.append("")
+        rows = [["Corner", "Slack", "Worst setup", "Startpoint", "Endpoint", "Check"]]
+        for corner, entry in toggles[level].items():
+            rows.append([corner, f"{entry['slack']:+.4f}", f"{worst[FUNCTIONAL_MODE, corner, 'setup']['slack']:+.4f}",
+                         f"``{entry['start']}``", f"``{entry['end']}``", entry["check"]])
+        lines += [f"The worst {FUNCTIONAL_MODE} setup path of {level} that can toggle is listed below for each "
+                  f"corner, beside the corner's worst setup slack.", ""] + table(rows)
         lines.append("")
         for section, ((mode, corner, side), entry) in enumerate(worst.items(), 1):
             lines += title(f"{number}.{section} {mode}, {corner}, {side}", "~")
@@ -209,33 +308,64 @@ def write_record(out, run, commits, results):
     out.write_text("\n".join(lines))
 
 
+def per_level(given, levels, default, failures, what):
+    """Values given as VALUE for every level or LEVEL=VALUE for one."""
+    values = {}
+    for entry in given or []:
+        level, _, value = entry.rpartition("=")
+        if level and level not in levels:
+            failures.append(f"{what} {entry} names no level of {' '.join(levels)}")
+        for name in ([level] if level else levels):
+            values[name] = value
+    for level in levels:
+        if not values.get(level):
+            if default is None:
+                failures.append(f"{level}: no {what} given")
+            else:
+                values[level] = default(level)
+    return values
+
+
 def main():
     parser = argparse.ArgumentParser(description="Worst setup and hold path of each level, mode and corner "
-                                     "of a sign-off run, from RUN/LEVEL/timing/MODE/CORNER/{setup,hold}.rpt")
-    parser.add_argument("run", help="sign-off output folder holding one folder for each level (build/signoff)")
+                                     "of a sign-off run, from SIGNOFF/timing/MODE/CORNER/{setup,hold}.rpt, and "
+                                     "the worst functional setup path that can toggle, from sta.tsv")
+    parser.add_argument("run", nargs="?", default="build/signoff",
+                        help="sign-off output folder holding one folder for each level (build/signoff)")
+    parser.add_argument("--signoff", action="append",
+                        help="sign-off output folder of a level, LEVEL=DIR (build/signoff/dre_top_eco), "
+                        "in place of RUN/LEVEL")
+    parser.add_argument("--build", action="append",
+                        help="build folder holding LEVEL/final/LEVEL.def, DIR for every level or LEVEL=DIR "
+                        "(build/eco for dre_top); build by default")
     parser.add_argument("--commit", action="append", required=True,
                         help="commit of the run, or LEVEL=SHA for each level")
     parser.add_argument("--levels", nargs="+", default=LEVELS)
+    parser.add_argument("--run-name", default="a sign-off run",
+                        help="what made the reports, for the record's first paragraph")
     parser.add_argument("--out", default=str(ROOT / "runs" / "worst_paths.rst"))
     arguments = parser.parse_args()
 
     failures = []
-    commits = {}
-    for given in arguments.commit:
-        level, _, sha = given.rpartition("=")
-        for name in ([level] if level else arguments.levels):
-            commits[name] = sha
-    for level in arguments.levels:
-        if not commits.get(level):
-            failures.append(f"{level}: no commit given")
+    commits = per_level(arguments.commit, arguments.levels, None, failures, "commit")
+    folders = per_level(arguments.signoff, arguments.levels, lambda level: str(Path(arguments.run) / level),
+                        failures, "sign-off folder")
+    builds = per_level(arguments.build, arguments.levels, lambda level: "build", failures, "build folder")
 
     # Reports
-    run = Path(arguments.run)
     results = {}
+    toggles = {}
+    sources = {}
     for level in arguments.levels:
+        if level not in folders or level not in builds:
+            continue
+        folder = Path(folders[level])
+        sources[level] = (folders[level], builds[level])
         try:
-            results[level] = read_level(run, level, failures)
-        except (Unread, OSError, tomllib.TOMLDecodeError) as error:
+            check_build(folder, Path(builds[level]), level)
+            results[level] = read_level(folder, level, failures)
+            toggles[level] = read_toggling(folder, level, failures)
+        except (Unread, OSError, json.JSONDecodeError, tomllib.TOMLDecodeError) as error:
             failures.append(f"{level}: {error}")
 
     if failures:
@@ -244,9 +374,13 @@ def main():
         print(f"worst_paths: {len(failures)} failures, {arguments.out} not written", file=sys.stderr)
         return 1
 
-    write_record(Path(arguments.out), arguments.run, commits, results)
+    write_record(Path(arguments.out), arguments.run_name, sources, commits, results, toggles)
     count = sum(len(worst) for worst in results.values())
     print(f"worst_paths: {count} paths of {len(results)} levels written to {arguments.out}")
+    for level, found in toggles.items():
+        for corner, entry in found.items():
+            print(f"  {level} {FUNCTIONAL_MODE} {corner}: worst path that can toggle {entry['slack']:+.4f} ns, "
+                  f"{entry['start']} -> {entry['end']}")
     return 0
 
 
