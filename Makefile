@@ -281,6 +281,118 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_views,$(level))))
 handoff: $(foreach level,$(LEVELS),handoff-$(level))
 
 #------------------------------------------------------------------------------
+# Release 1.1: scene-cut ECO on the routed top
+#------------------------------------------------------------------------------
+
+# The patch applies to a copy of the sources, so that release 1.0's RTL and
+# benches stay as they are and make still rebuilds release 1.0.
+ECO_PATCH   := eco/scene_cut.patch
+ECO_SOURCE  := build/eco/source
+ECO_RTL     := $(addprefix $(ECO_SOURCE)/,$(RTL))
+ECO_BUILD   := build/eco/dre_top
+ECO_SYNTH   := build/eco/synth
+ECO_ORIGINS := $(sort $(shell find rtl tb tests model -type f -not -name '*.pyc'))
+
+$(ECO_SOURCE)/applied: $(ECO_PATCH) $(ECO_ORIGINS)
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r rtl tb tests model $(ECO_SOURCE)
+	patch -s -p1 -d $(ECO_SOURCE) < $(ECO_PATCH)
+	cd $(ECO_SOURCE) && find rtl tb tests model -type f | sort | xargs sha256sum > applied.new && mv applied.new applied
+
+$(ECO_SYNTH)/key: $(ECO_SOURCE)/applied tools/synth.tcl tools/tools.mk $(wildcard constraints/dre_top/*.sdc) $(BLOCK_LIB) FORCE
+	$(call key,$(call synthesize,dre_top,constraints/dre_top/func.sdc,$(ECO_SYNTH)/dre_top.v,$(ECO_SYNTH),$(ECO_RTL) $(BLOCK_LIB)))
+
+$(ECO_SYNTH)/dre_top.v: $(ECO_SYNTH)/key build/dre_stripe/lint/cells.sv
+	$(call lint,dre_top,build/dre_stripe/lint/cells.sv,$(ECO_RTL)) > $(ECO_SYNTH)/lint.log 2>&1 || (grep ERROR $(ECO_SYNTH)/lint.log; exit 1)
+	$(call synthesize,dre_top,constraints/dre_top/func.sdc,$@,$(ECO_SYNTH),$(ECO_RTL) $(BLOCK_LIB)) > $(ECO_SYNTH)/synth.log 2>&1
+
+# Logic patch: the new netlist's changed cones against the routed netlist
+KIT_LIBS_SLOW := $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+
+$(ECO_BUILD)/patch.tcl: build/dre_top/11_finish.odb $(ECO_SYNTH)/dre_top.v scripts/eco_cones.py $(BLOCK_LIB)
+	@mkdir -p $(@D)
+	python3 scripts/eco_cones.py --routed build/dre_top/final/dre_top.v --new $(ECO_SYNTH)/dre_top.v \
+	    --liberty $(KIT_LIBS_SLOW) --macro dre_stripe=$(BLOCK_LIB) --ignore-port 'scan_out*' \
+	    --out $(ECO_BUILD)/patch.json --tcl $@ > $(ECO_BUILD)/patch.log 2>&1 || (tail -5 $(ECO_BUILD)/patch.log; exit 1)
+
+# Stages on the routed top, each from the one before
+ECO_STAGES := 1_edit 2_route 3_finish
+ECO_INPUT_1_edit   := build/dre_top/11_finish.odb $(ECO_BUILD)/patch.tcl
+ECO_INPUT_2_route  := $(ECO_BUILD)/1_edit.odb
+ECO_INPUT_3_finish := $(ECO_BUILD)/2_route.odb
+
+define eco_stage
+$(ECO_BUILD)/$(1).key: $(ECO_INPUT_$(1)) flow/eco/$(2).tcl flow/open.tcl flow/dre_top/settings.tcl $(wildcard constraints/dre_top/*.sdc) $(BLOCK_LEF) $(BLOCK_LIB) FORCE
+	$$(call key,$$(call layout,dre_top,flow/eco/$(2).tcl))
+
+$(ECO_BUILD)/$(1).odb: $(ECO_BUILD)/$(1).key
+	ECO_BUILD=$(ECO_BUILD) PATCH=$(ECO_BUILD)/patch.tcl BLOCK_LEF=$(BLOCK_LEF) BLOCK_LIB=$(BLOCK_LIB) \
+	    $$(call layout,dre_top,flow/eco/$(2).tcl) > $(ECO_BUILD)/$(1).log 2>&1 || (tail -20 $(ECO_BUILD)/$(1).log; exit 1)
+endef
+$(eval $(call eco_stage,1_edit,edit))
+$(eval $(call eco_stage,2_route,route))
+$(eval $(call eco_stage,3_finish,finish))
+
+# Hand-off files of the ECO'd top, as for release 1.0's
+ECO_FINAL := $(ECO_BUILD)/final
+ECO_VIEWS := $(ECO_BUILD)/views
+
+$(foreach corner,slow typ fast,$(ECO_FINAL)/dre_top_$(corner).spef) &: $(ECO_BUILD)/3_finish.odb scripts/spef_corners.py
+	python3 scripts/spef_corners.py $(ECO_FINAL)/dre_top.spef $(ECO_FINAL)/dre_top
+
+$(ECO_FINAL)/gds.key: $(ECO_BUILD)/3_finish.odb flow/gds.py $(GDS_CELLS_dre_top) FORCE
+	$(call key,$(call gds_merge,dre_top,$(ECO_FINAL)/dre_top.def,$(ECO_FINAL)/dre_top.gds,$(GDS_LEF_dre_top),$(GDS_CELLS_dre_top)))
+
+$(ECO_FINAL)/dre_top.gds: $(ECO_FINAL)/gds.key
+	$(call gds_merge,dre_top,$(ECO_FINAL)/dre_top.def,$@,$(GDS_LEF_dre_top),$(GDS_CELLS_dre_top)) > $(ECO_FINAL)/gds.log 2>&1 || (tail -5 $(ECO_FINAL)/gds.log; exit 1)
+
+$(ECO_FINAL)/dre_top_chains.txt: $(ECO_BUILD)/3_finish.odb scripts/chain_list.tcl $(CHAINS_dre_top)
+	$(call chain_list,dre_top,$(ECO_FINAL)/dre_top.def,$@,$(GDS_LEF_dre_top),$(CHAINS_dre_top)) > $(ECO_FINAL)/chains.log 2>&1 || (tail -5 $(ECO_FINAL)/chains.log; exit 1)
+
+$(ECO_VIEWS)/key: $(ECO_BUILD)/3_finish.odb $(foreach corner,slow typ fast,$(ECO_FINAL)/dre_top_$(corner).spef) flow/abstract.tcl $(wildcard constraints/dre_top/*.sdc) $(PARTITION_LIBS) FORCE
+	$(call key,$(call layout,dre_top,flow/abstract.tcl))
+
+$(ECO_VIEWS)/dre_top.lef $(foreach corner,slow typ fast,$(ECO_VIEWS)/dre_top_$(corner).lib) &: $(ECO_VIEWS)/key
+	@mkdir -p $(ECO_VIEWS)
+	for corner in slow typ fast; do \
+	    VIEWS=$(ECO_VIEWS) SOURCE=$(ECO_BUILD)/3_finish.odb SPEF=$(ECO_FINAL)/dre_top_$$corner.spef CORNER=$$corner \
+	        BLOCK_LEF=$(BLOCK_LEF) BLOCK_LIB=$(BLOCK_LIB) $(call layout,dre_top,flow/abstract.tcl) > $(ECO_VIEWS)/$$corner.log 2>&1 || exit 1; \
+	done
+
+# Release 1.1's hand-off: the ECO'd top's views and release 1.0's partition
+ECO_HANDOFF := build/handoff_1.1
+
+$(ECO_HANDOFF)/dre_top/manifest.txt: $(ECO_FINAL)/dre_top.gds $(ECO_FINAL)/dre_top_chains.txt $(foreach corner,slow typ fast,$(ECO_FINAL)/dre_top_$(corner).spef) $(ECO_VIEWS)/dre_top.lef scripts/write_sdc.tcl $(wildcard constraints/dre_top/*.sdc) $(PARTITION_VIEWS)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp $(foreach kind,.gds .def .v _power.v _slow.spef _typ.spef _fast.spef _chains.txt,$(ECO_FINAL)/dre_top$(kind)) $(ECO_VIEWS)/dre_top.lef $(foreach corner,slow typ fast,$(ECO_VIEWS)/dre_top_$(corner).lib) $(PARTITION_VIEWS) $(@D)
+	for mode in $(MODES); do \
+	    $(call write_sdc,dre_top,$$mode,$(ECO_FINAL)/dre_top.def,$(@D),$(BLOCK_LEF),$(BLOCK_LIB)) > $(ECO_FINAL)/write_sdc_$$mode.log 2>&1 \
+	        || { tail -5 $(ECO_FINAL)/write_sdc_$$mode.log; exit 1; }; \
+	done
+	cd $(@D) && sha256sum $$(ls | grep -v manifest.txt) > manifest.txt
+
+$(ECO_HANDOFF)/dre_stripe/manifest.txt: build/handoff/dre_stripe/manifest.txt
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp build/handoff/dre_stripe/* $(@D)
+
+# The ECO's cells on the spine, from the routed layout without fill
+doc/figures/dre_top_eco_cells.png: $(ECO_BUILD)/3_finish.odb flow/picture.tcl
+	AREA='880 1180 1460 1760' PINS=0 POWER=0 FILL=0 LABELS=groups LABEL_SIZE=12 \
+	    HIGHLIGHT='eco_* u_solver.current_* u_solver.previous_* u_regs.cut_threshold*' \
+	    CAPTION='dre_top release 1.1, routed: cells added by the ECO (eco_*) and new registers' \
+	    $(call picture,dre_top,$(ECO_FINAL)/dre_top.def,$@,1600,Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2,$(BLOCK_LEF)) > $(ECO_BUILD)/picture.log 2>&1
+
+.PHONY: eco-source eco-synth eco-edit eco-route eco
+eco-source: $(ECO_SOURCE)/applied
+eco-synth:  $(ECO_SYNTH)/dre_top.v
+eco-edit:   $(ECO_BUILD)/1_edit.odb
+eco-route:  $(ECO_BUILD)/2_route.odb
+eco:        $(ECO_HANDOFF)/dre_top/manifest.txt $(ECO_HANDOFF)/dre_stripe/manifest.txt
+
+#------------------------------------------------------------------------------
 # Checks and pictures
 #------------------------------------------------------------------------------
 
@@ -462,17 +574,53 @@ OWN_CHECKS := final-dre_stripe final-dre_top shift-sim bist-sim reset-xcheck shi
 
 SIGNOFF_CORES ?= 8
 
-# Whole sign-off of the partition, then of the top, which reads the
-# partition's verdict, then the own checks; every step runs whatever failed
+# Whole sign-off of the partition, of release 1.0's top, which reads the
+# partition's verdict, and of release 1.1's top, then the own checks on
+# release 1.1's top; every step runs whatever failed
 .PHONY: signoff own
-signoff: handoff
+signoff: handoff eco
 	@status=0; \
 	signoff run signoff/dre_stripe.toml -j $(SIGNOFF_CORES) || status=1; \
 	signoff run signoff/dre_top.toml -j $(SIGNOFF_CORES) || status=1; \
-	$(MAKE) -k own || status=1; \
+	signoff run signoff/dre_top_eco.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) -k eco-own || status=1; \
 	exit $$status
 
 own: $(OWN_CHECKS)
+
+#------------------------------------------------------------------------------
+# Own checks on the release 1.1 top
+#------------------------------------------------------------------------------
+
+# The ECO'd top with release 1.0's partition, each check into a folder of its
+# own. As above, no build output is a prerequisite, and every check runs
+# whatever failed.
+ECO_OWN        := build/eco/own
+ECO_OWN_CHECKS := eco-final-dre_top eco-shift-sim eco-bist-sim eco-reset-xcheck eco-shift-ir eco-flat-timing
+
+eco_top = TOP_FINAL=$(ECO_FINAL) TOP_SOURCE=$(ECO_SOURCE)
+
+.PHONY: eco-own $(ECO_OWN_CHECKS)
+eco-own:
+	@$(MAKE) -k $(ECO_OWN_CHECKS)
+
+eco-final-dre_top:
+	$(call check_floorplan,dre_top,$(ECO_FINAL)/dre_top.def,$(BLOCK_LEF),$(BLOCK_LIB))
+
+eco-shift-sim:
+	$(eco_top) OUT=$(ECO_OWN)/shift scripts/gate_shift.sh
+
+eco-bist-sim:
+	$(eco_top) OUT=$(ECO_OWN)/bist scripts/gate_bist.sh
+
+eco-reset-xcheck:
+	$(eco_top) OUT=$(ECO_OWN)/reset scripts/gate_reset.sh
+
+eco-shift-ir:
+	TOP_FINAL=$(ECO_FINAL) OUT=$(ECO_OWN)/shift_ir scripts/group_ir.py
+
+eco-flat-timing:
+	FLAT_TOP_DIR=$(ECO_FINAL) FLAT_OUT=$(ECO_OWN)/flat python3 scripts/flat_timing.py
 
 #------------------------------------------------------------------------------
 # Continuous integration

@@ -7,6 +7,7 @@
 # BLOCK_LIB at the top, RULES to run only some). Prints one line a rule and
 # exits 1 if any rule fails.
 set level    $::env(LEVEL)
+set def      $::env(DEF)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
@@ -19,7 +20,13 @@ read_lef $sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 if {[info exists ::env(BLOCK_LEF)]} {
     read_lef $::env(BLOCK_LEF)
 }
-read_def $::env(DEF)
+
+# TOP_FINAL stands for the top's final folder, so that another top's routed
+# layout is checked by the same make target
+if {$level eq "dre_top" && [info exists ::env(TOP_FINAL)] && [file dirname $def] eq "build/dre_top/final"} {
+    set def [file join $::env(TOP_FINAL) [file tail $def]]
+}
+read_def $def
 
 set block [ord::get_db_block]
 set failed 0

@@ -4,21 +4,26 @@
 # Memory BIST simulation of the routed netlists
 #------------------------------------------------------------------------------
 # Inputs may be replaced through the environment, so that a damaged copy can
-# be checked in place of a build output.
+# be checked in place of a build output. TOP_FINAL names another top's final
+# folder and TOP_SOURCE the root that holds its benches.
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
 out=${OUT:-build/gatesim/bist}
-top_netlist=${TOP_NETLIST:-build/dre_top/final/dre_top.v}
+top_final=${TOP_FINAL:-build/dre_top/final}
+benches=${TOP_SOURCE:-.}/tb
+benches=${benches#./}
+top_netlist=${TOP_NETLIST:-$top_final/dre_top.v}
 stripe_netlist=${STRIPE_NETLIST:-build/dre_stripe/final/dre_stripe.v}
-bench=${BENCH:-tb/gate/dre_gate_bist_tb.sv}
+bench=${BENCH:-$benches/gate/dre_gate_bist_tb.sv}
+bus_master=$benches/dre_ahb_master.sv
 
 fail() {
     echo "bist-sim FAIL $1"
     exit 1
 }
 
-for file in "$top_netlist" "$stripe_netlist" "$bench" tb/dre_ahb_master.sv; do
+for file in "$top_netlist" "$stripe_netlist" "$bench" "$bus_master"; do
     [ -s "$file" ] || fail "missing input $file"
 done
 mkdir -p "$out"
@@ -29,7 +34,7 @@ python3 scripts/gate_bist.py map "$top_netlist" "$stripe_netlist" "$out/dre_gate
 
 # Two good runs and one fault run for each SRAM, in one simulation
 start=$(date +%s)
-timeout 900 tools/gatesim.sh "$out" "$top_netlist $stripe_netlist tb/dre_ahb_master.sv $out/dre_gate_bist_srams.sv $bench" \
+timeout 900 tools/gatesim.sh "$out" "$top_netlist $stripe_netlist $bus_master $out/dre_gate_bist_srams.sv $bench" \
     dre_gate_bist_tb "" > "$out/bist.log" 2>&1
 status=$?
 echo "simulation: exit $status after $(( $(date +%s) - start )) s, log $out/bist.log"

@@ -4,15 +4,22 @@
 # Four-state reset simulations of the routed netlists
 #------------------------------------------------------------------------------
 # Inputs may be replaced through the environment, so that a damaged copy can
-# be checked in place of a build output. SEEDS lists the seeds of the runs
-# with drawn offsets from a drawn start state, UNKNOWN_SEEDS those with drawn
-# offsets from an unknown one.
+# be checked in place of a build output. TOP_FINAL names another top's final
+# folder and TOP_SOURCE the root that holds its benches. SEEDS lists the seeds
+# of the runs with drawn offsets from a drawn start state, UNKNOWN_SEEDS those
+# with drawn offsets from an unknown one.
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
 out=${OUT:-build/gatesim/reset}
-top_netlist=${TOP_NETLIST:-build/dre_top/final/dre_top.v}
+top_final=${TOP_FINAL:-build/dre_top/final}
+benches=${TOP_SOURCE:-.}/tb
+benches=${benches#./}
+top_netlist=${TOP_NETLIST:-$top_final/dre_top.v}
 stripe_netlist=${STRIPE_NETLIST:-build/dre_stripe/final/dre_stripe.v}
+reference_netlist=${REFERENCE_NETLIST:-build/dre_top/final/dre_top.v}
+bus_master=$benches/dre_ahb_master.sv
+bench=$benches/gate/dre_gate_reset_tb.sv
 seeds=${SEEDS:-1 2 3 4 5 6}
 unknown_seeds=${UNKNOWN_SEEDS:-7 8}
 
@@ -21,14 +28,28 @@ fail() {
     exit 1
 }
 
-for file in "$top_netlist" "$stripe_netlist" tb/dre_ahb_master.sv tb/gate/dre_gate_reset_tb.sv; do
+for file in "$top_netlist" "$stripe_netlist" "$bus_master" "$bench"; do
     [ -s "$file" ] || fail "missing input $file"
 done
 for seed in $seeds $unknown_seeds; do
     [[ $seed =~ ^[1-9][0-9]*$ ]] || fail "seed '$seed' is not a positive number"
 done
 mkdir -p "$out"
-rm -f "$out"/reset_seed*.log
+rm -f "$out"/reset_seed*.log "$out/dre_gate_reset_probe.sv" "$out/reset_probed.txt"
+
+# Registers that another top adds to release 1.0's need not reach an output
+# that the bench samples, so each is watched at its own reset pins
+sources="$top_netlist $stripe_netlist $bus_master $bench"
+judged=()
+if [ ! "$top_netlist" -ef "$reference_netlist" ]; then
+    [ -s "$reference_netlist" ] || fail "missing input $reference_netlist"
+    python3 scripts/gate_reset.py probe "$top_netlist" "$reference_netlist" "$out/dre_gate_reset_probe.sv" \
+        "$out/reset_probed.txt" || exit 1
+    if [ -s "$out/reset_probed.txt" ]; then
+        sources+=" $out/dre_gate_reset_probe.sv"
+        judged=(--probed "$out/reset_probed.txt")
+    fi
+fi
 
 # Seed 0 has the fixed offsets and every flop unknown at the start; the other
 # seeds draw the offsets, and with a drawn start every flop and latch too
@@ -45,15 +66,14 @@ for run in $runs; do
     start=${run#*:}
     log=$out/reset_seed$seed.log
     began=$(date +%s)
-    timeout 600 tools/gatesim.sh "$out" "$top_netlist $stripe_netlist tb/dre_ahb_master.sv tb/gate/dre_gate_reset_tb.sv" \
-        dre_gate_reset_tb "+seed=$seed +start=$start" "$start" > "$log" 2>&1
+    timeout 600 tools/gatesim.sh "$out" "$sources" dre_gate_reset_tb "+seed=$seed +start=$start" "$start" > "$log" 2>&1
     status=$?
     echo "seed $seed, start $start: exit $status after $(( $(date +%s) - began )) s, log $log"
     [ "$status" -eq 0 ] || fail "seed $seed: simulation exit $status (log $log)"
     logs+=("$log")
 done
 
-python3 scripts/gate_reset.py "${logs[@]}" > "$out/reset_report.txt" 2>&1
+python3 scripts/gate_reset.py "${judged[@]}" "${logs[@]}" > "$out/reset_report.txt" 2>&1
 status=$?
 cat "$out/reset_report.txt"
 

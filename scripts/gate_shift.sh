@@ -4,15 +4,20 @@
 # Scan shift simulation of the routed netlists
 #------------------------------------------------------------------------------
 # Inputs may be replaced through the environment, so that a damaged copy can
-# be checked in place of a build output.
+# be checked in place of a build output. TOP_FINAL names another top's final
+# folder and TOP_SOURCE the root that holds its benches.
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
 out=${OUT:-build/gatesim/shift}
-top_netlist=${TOP_NETLIST:-build/dre_top/final/dre_top.v}
+top_final=${TOP_FINAL:-build/dre_top/final}
+benches=${TOP_SOURCE:-.}/tb
+benches=${benches#./}
+top_netlist=${TOP_NETLIST:-$top_final/dre_top.v}
 stripe_netlist=${STRIPE_NETLIST:-build/dre_stripe/final/dre_stripe.v}
-top_chains=${TOP_CHAINS:-build/dre_top/final/dre_top_chains.txt}
+top_chains=${TOP_CHAINS:-$top_final/dre_top_chains.txt}
 stripe_chains=${STRIPE_CHAINS:-build/dre_stripe/final/dre_stripe_chains.txt}
+bench=$benches/gate/dre_gate_shift_tb.sv
 
 fail() {
     echo "shift-sim FAIL $1"
@@ -20,11 +25,18 @@ fail() {
 }
 
 # Inputs
-for file in "$top_netlist" "$stripe_netlist" "$top_chains" "$stripe_chains" tb/gate/dre_gate_shift_tb.sv; do
+for file in "$top_netlist" "$stripe_netlist" "$top_chains" "$stripe_chains" "$bench"; do
     [ -s "$file" ] || fail "missing input $file"
 done
+
+# The committed chain lists are release 1.0's, so another top's list is not
+# held to doc/chains/dre_top.txt
 if [ -z "${TOP_CHAINS:-}${STRIPE_CHAINS:-}" ]; then
-    cmp -s "$top_chains" doc/chains/dre_top.txt || fail "doc/chains/dre_top.txt differs from $top_chains"
+    if [ "$top_final" = build/dre_top/final ]; then
+        cmp -s "$top_chains" doc/chains/dre_top.txt || fail "doc/chains/dre_top.txt differs from $top_chains"
+    else
+        echo "chain list $top_chains not compared with doc/chains/dre_top.txt (release 1.0)"
+    fi
     cmp -s "$stripe_chains" doc/chains/dre_stripe.txt || fail "doc/chains/dre_stripe.txt differs from $stripe_chains"
 fi
 
@@ -39,7 +51,7 @@ shifts=${SHIFTS:-$(( longest + 600 ))}
 mkdir -p "$out"
 rm -f "$out/shift_dump.txt"
 start=$(date +%s)
-timeout 900 tools/gatesim.sh "$out" "$top_netlist $stripe_netlist tb/gate/dre_gate_shift_tb.sv" dre_gate_shift_tb \
+timeout 900 tools/gatesim.sh "$out" "$top_netlist $stripe_netlist $bench" dre_gate_shift_tb \
     "+shifts=$shifts +groups=$groups +dump=$out/shift_dump.txt" > "$out/shift.log" 2>&1
 status=$?
 seconds=$(( $(date +%s) - start ))

@@ -4,7 +4,8 @@
 # Scan group and BIST IR drop runs and report
 #------------------------------------------------------------------------------
 # Inputs may be replaced through the environment, so that a damaged copy can
-# be checked in place of a build output.
+# be checked in place of a build output. TOP_FINAL names another top's final
+# folder.
 
 import concurrent.futures
 import csv
@@ -90,11 +91,12 @@ def main():
     out = os.environ.get("OUT", "build/shift_ir")
     stripe_lef = os.environ.get("BLOCK_LEF", "build/dre_stripe/views/dre_stripe.lef")
     stripe_lib = os.environ.get("BLOCK_LIB", "build/dre_stripe/views/dre_stripe_typ.lib")
+    top_final = os.environ.get("TOP_FINAL", "build/dre_top/final")
     inputs = {
         "dre_stripe": (os.environ.get("STRIPE_DEF", "build/dre_stripe/final/dre_stripe.def"),
                        os.environ.get("STRIPE_SPEF", "build/dre_stripe/final/dre_stripe.spef")),
-        "dre_top": (os.environ.get("TOP_DEF", "build/dre_top/final/dre_top.def"),
-                    os.environ.get("TOP_SPEF", "build/dre_top/final/dre_top.spef")),
+        "dre_top": (os.environ.get("TOP_DEF", os.path.join(top_final, "dre_top.def")),
+                    os.environ.get("TOP_SPEF", os.path.join(top_final, "dre_top.spef"))),
     }
     for path in [*inputs["dre_stripe"], *inputs["dre_top"], stripe_lef, stripe_lib, "scripts/group_ir.tcl"]:
         if not os.path.isfile(path) or os.path.getsize(path) == 0:

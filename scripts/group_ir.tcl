@@ -5,17 +5,22 @@
 
 # Run in openroad from the project's root with LEVEL, CASE and OUT set (DEF,
 # SPEF and, at the top, BLOCK_LEF, BLOCK_LIB and LOADS may replace the
-# defaults). Prints RESULT, LOAD and NET lines for scripts/group_ir.py and
-# exits 1 on any error. MODEL=block, FEED=centre and IDLE=none give
-# comparison figures that the report does not judge.
+# defaults, and TOP_FINAL the top's final folder). Prints RESULT, LOAD and NET
+# lines for scripts/group_ir.py and exits 1 on any error. MODEL=block,
+# FEED=centre and IDLE=none give comparison figures that the report does not
+# judge.
 set level    $::env(LEVEL)
 set case     $::env(CASE)
 set out      $::env(OUT)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set macros   {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
-set def      [expr {[info exists ::env(DEF)] ? $::env(DEF) : "build/$level/final/$level.def"}]
-set spef     [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "build/$level/final/$level.spef"}]
+set final    build/$level/final
+if {$level eq "dre_top" && [info exists ::env(TOP_FINAL)]} {
+    set final $::env(TOP_FINAL)
+}
+set def      [expr {[info exists ::env(DEF)] ? $::env(DEF) : "$final/$level.def"}]
+set spef     [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "$final/$level.spef"}]
 set supply   1.2
 
 set_thread_count 1
