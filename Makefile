@@ -298,14 +298,37 @@ $(ECO_SOURCE)/applied: $(ECO_PATCH) $(ECO_ORIGINS)
 	mkdir -p $(ECO_SOURCE)
 	cp -r rtl tb tests model $(ECO_SOURCE)
 	patch -s -p1 -d $(ECO_SOURCE) < $(ECO_PATCH)
+	python3 $(ECO_SOURCE)/tests/gen_cases.py --out $(ECO_SOURCE)/tests/cases > $(ECO_SOURCE)/cases.log
 	cd $(ECO_SOURCE) && find rtl tb tests model -type f | sort | xargs sha256sum > applied.new && mv applied.new applied
 
-$(ECO_SYNTH)/key: $(ECO_SOURCE)/applied tools/synth.tcl tools/tools.mk $(wildcard constraints/dre_top/*.sdc) $(BLOCK_LIB) FORCE
+$(ECO_RTL): $(ECO_SOURCE)/applied ;
+
+$(ECO_SYNTH)/key: $(ECO_RTL) tools/synth.tcl tools/tools.mk $(wildcard constraints/dre_top/*.sdc) $(BLOCK_LIB) FORCE
 	$(call key,$(call synthesize,dre_top,constraints/dre_top/func.sdc,$(ECO_SYNTH)/dre_top.v,$(ECO_SYNTH),$(ECO_RTL) $(BLOCK_LIB)))
 
 $(ECO_SYNTH)/dre_top.v: $(ECO_SYNTH)/key build/dre_stripe/lint/cells.sv
 	$(call lint,dre_top,build/dre_stripe/lint/cells.sv,$(ECO_RTL)) > $(ECO_SYNTH)/lint.log 2>&1 || (grep ERROR $(ECO_SYNTH)/lint.log; exit 1)
 	$(call synthesize,dre_top,constraints/dre_top/func.sdc,$@,$(ECO_SYNTH),$(ECO_RTL) $(BLOCK_LIB)) > $(ECO_SYNTH)/synth.log 2>&1
+
+# The patched model's tests, against release 1.0's model where they compare
+.PHONY: eco-model
+eco-model: $(ECO_SOURCE)/applied
+	DRE_RELEASE_MODEL=$(CURDIR)/model/dre_model.py python3 -m unittest discover -s $(ECO_SOURCE)/model
+
+# CUT_THR = 0 must give release 1.0's behaviour exactly: release 1.0's RTL,
+# renamed, and the patched RTL side by side on one stimulus, every output
+# compared in every cycle
+ECO_TOP_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/dre_top.json'))['files']))")
+ECO_LOCKSTEP  := build/eco/lockstep
+
+.PHONY: eco-lockstep
+eco-lockstep: $(ECO_SOURCE)/applied
+	rm -rf $(ECO_LOCKSTEP)
+	python3 $(ECO_SOURCE)/tests/rename_release.py --source rtl --out $(ECO_LOCKSTEP)/release > /dev/null
+	$(call simulate,$(ECO_LOCKSTEP),$$(tr '\n' ' ' < $(ECO_LOCKSTEP)/release/files.f) $(addprefix $(ECO_SOURCE)/,$(ECO_TOP_FILES) tb/dre_ahb_master.sv tb/dre_video_source.sv tb/dre_lockstep_tb.sv),dre_lockstep_tb,+cases=$(ECO_SOURCE)/tests/cases/) \
+	    > $(ECO_LOCKSTEP)/run.log 2>&1 || true
+	@grep -E '^run |^LOCKSTEP' $(ECO_LOCKSTEP)/run.log | tail -3
+	@grep -q '^LOCKSTEP PASS' $(ECO_LOCKSTEP)/run.log
 
 # Logic patch: the new netlist's changed cones against the routed netlist
 KIT_LIBS_SLOW := $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
@@ -596,7 +619,7 @@ own: $(OWN_CHECKS)
 # own. As above, no build output is a prerequisite, and every check runs
 # whatever failed.
 ECO_OWN        := build/eco/own
-ECO_OWN_CHECKS := eco-final-dre_top eco-shift-sim eco-bist-sim eco-reset-xcheck eco-shift-ir eco-flat-timing
+ECO_OWN_CHECKS := eco-lockstep eco-final-dre_top eco-shift-sim eco-bist-sim eco-reset-xcheck eco-shift-ir eco-flat-timing
 
 eco_top = TOP_FINAL=$(ECO_FINAL) TOP_SOURCE=$(ECO_SOURCE)
 

@@ -73,13 +73,13 @@
       "+test=scene_types",
       "+test=framing",
       "+test=reset_pix",
-      "+test=reset_ahb",
-      "+test=reset_both",
+      "+test=reset_both_ahb",
       "+test=registers",
       "+test=bist_reg",
       "+test=bist_pin",
       "+test=test_modes",
-      "+test=hist_collide"
+      "+test=hist_collide",
+      "+test=scene_cut"
     ]
   },
   "spec": "doc/specification.rst",

@@ -326,3 +326,86 @@ fixes now in the design are listed below.
      - The arming rule's 1,100-cycle idle window starts only once every partition has left reset and BIST has
        ended, and it is longer than the 256-cycle clear.
      - bench run reset_pix, bench run bist_reg (video offered during the clear)
+
+3 Findings of the Release 1.1 Review
+====================================
+
+Scene-cut detection (release 1.1) was reviewed before its patch was written, by a reader who had no part in it and
+read only the Specification's new section 4.4.1, the Interface's new fields and the ECO method (``eco/README.rst``).
+The findings and what was done about each are listed below. The bench runs named here are the patched bench's
+(``build/eco/source/tb``), whose run scene_cut plays six cases in turn.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 8 31 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix in the design
+     - Covering test or run
+   * - DR-40
+     - The ECO method copied only registers' next-state cones, so the new clock gate's enable was never built, and a
+       clock joined by location near the spine's centre could put pixel flops on an ``hclk`` gate.
+     - high
+     - Every input pin of a new register or gate is an endpoint whose cone is copied. A clock pin joins the tree of
+       the routed registers that share its clock in the new netlist, and the new gate joins a gate of its own unit.
+     - sign-off ``equiv``, ``rtl``, ``clocks`` and ``crossings`` on the release 1.1 top
+   * - DR-41
+     - "The cycle that knot 31 is written" also matched the identity broadcast after BIST, which would restore a
+       cut solve's range and STATUS[8], so the first solve after BIST could be a cut.
+     - medium
+     - The previous range and STATUS[8] change only in the cycle that the solver writes its own knot 31, and a pixel
+       reset or a BIST start clears them first.
+     - bench run scene_cut, case cut_first (a cut solve, BIST, then a range change past CUT_THR)
+   * - DR-42
+     - The method legalized the new cells into free sites before it removed the fill, and the routed top has none.
+     - medium
+     - The fill is removed first and put back before detailed routing. The stage fails if any cell of release 1.0
+       moves.
+     - ECO stage (0 cells moved), sign-off ``frozen`` and ``goals`` (cells_moved at 0)
+   * - DR-43
+     - Stitching each new flop next to the nearest chain flop would leave group 4's chains unbalanced (the solver's
+       flops lie mostly on one chain) and could join the pixel and AHB branches more than once. Section 7 still gave
+       695 and 696 flops.
+     - medium
+     - New flops follow the nearest flop of their own branch, and the joined order is cut again into four chains of
+       712 and 713. Section 7 gives the new lengths.
+     - ``make eco-final-dre_top`` (scan-balance), ``make eco-shift-sim`` at the new lengths
+   * - DR-44
+     - CUT_THR in COMFORT's order would move 68 bits of the snapshot, staging and applied copies, so 204 registers'
+       cones would count as changed.
+     - medium
+     - CUT_THR takes the snapshot's bits [92:85], above every existing field.
+     - the ECO's patch report (35 changed endpoints, none in the copy), sign-off ``equiv``
+   * - DR-45
+     - The frozen table's exceptions covered neither the cone gates nor the repair's buffers, nor cells that the
+       repair would resize.
+     - medium
+     - The ECO's cells and buffers are named ``eco_*``, the added registers and swept cells are listed from the
+       stage's report, and the repair leaves every cell of release 1.0 in place and at its size.
+     - sign-off ``frozen`` and ``goals`` (cells_resized at 0)
+   * - DR-46
+     - The last-segment example of section 4.5 gave 232, where the rule stops at 233.
+     - low
+     - The example now gives 233.
+     - bench run scene_cut, case cut_scene (a cut followed by the bound), model tests
+   * - DR-47
+     - After an AHB reset alone STATUS[8] reads 0 for two ``hclk`` cycles while its synchronizer refills, which the
+       text called kept.
+     - low
+     - Section 4.4.1 states the two-cycle window, as for STATUS[5:1].
+     - bench run scene_cut, case cut_commit reads STATUS[8] = 1 after the window. The reads inside the window are not checked,
+       since the text does not fix the edge that starts it.
+   * - DR-48
+     - The method named three changed units, but ``dre_top`` also carries CUT_THR and STATUS[8] and widens the
+       snapshot.
+     - low
+     - The method lists four RTL files.
+     - sign-off ``rtl`` on the release 1.1 top
+   * - DR-49
+     - Software cannot tell release 1.1 from 1.0 by ID, and CUT_THR = 255 can never detect a cut.
+     - low
+     - ID stays, since CUT_THR = 0 must match release 1.0 at every port. The Interface tells the releases apart by
+       writing COMFORT[23:16] and reading it back, and states that 0 and 255 detect no cut.
+     - bench run registers (COMFORT reads back 0x00FFFFFF), model tests at CUT_THR = 254 and 255

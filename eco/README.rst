@@ -101,7 +101,7 @@ whole design.
    links that changed. The new flops' scan enables join the scan-enable tree like any other pin.
 8. Remove the wires of every net whose pins changed, end the incremental global route, and repair antennas.
 9. Put the fill back, route in detail (existing wires stay), and repair slew, load, setup and hold on the extracted
-   wires. The new cells' paths keep 0.3 ns of setup in hand, since they sit in the sites that were left.
+   wires. The new cells' paths keep 0.5 ns of setup in hand, since they sit in the sites that were left.
 10. Check, extract the three corners and write the GDS, netlists, SPEF, LEF, Liberty, chain list and SDC.
 
 3 Sign-Off

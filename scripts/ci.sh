@@ -37,6 +37,12 @@ step function-stripe   signoff run signoff/dre_stripe.toml --only lock,design,be
 step function-top      signoff run signoff/dre_top.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_dre_top
 step simulator         make bench-simulator
 
+# Release 1.1's patched sources, with the model's tests
+step eco-source        make eco-source
+step eco-model         make eco-model
+step eco-lockstep      make eco-lockstep
+step function-eco      signoff run signoff/dre_top_eco.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_dre_top_eco
+
 #------------------------------------------------------------------------------
 # Flow through placement of both levels
 #------------------------------------------------------------------------------

@@ -38,16 +38,22 @@ def fail(text):
 # Probe of the registers added to the reference netlist
 #------------------------------------------------------------------------------
 
+def net_name(text):
+    return text.strip().lstrip("\\")
+
+
 def flops(path):
     try:
         with open(path) as file:
             text = file.read()
     except OSError as error:
         fail(str(error))
+    # Nets that a tie-high cell drives: a reset pin on one is tied off
+    tied = set(net_name(net) for net in re.findall(r"sg13g2_tiehi\s+\S+\s*\(\s*\.L_HI\((\\\S+\s|[^)\s]+)\s*\)", text))
     found = {}
     for _, name, pins in re.findall(FLOP, text, re.S | re.M):
-        connected = set(re.findall(r"\.(\w+)\s*\(", pins))
-        found[name.strip().lstrip("\\")] = [pin for pin in RESET_PINS if pin in connected]
+        connected = dict((pin, net_name(net)) for pin, net in re.findall(r"\.(\w+)\s*\((\\\S+\s|[^)\s]*)\s*\)", pins))
+        found[name.strip().lstrip("\\")] = [pin for pin in RESET_PINS if pin in connected and connected[pin] not in tied]
     if not found:
         fail(f"{path}: no flops")
     return found
@@ -57,10 +63,15 @@ def write_probe(top_netlist, reference_netlist, target, listing):
     added = flops(top_netlist)
     for name in flops(reference_netlist):
         added.pop(name, None)
-    names = sorted(added)
+    # Registers without a reset in the RTL have their reset pins tied off;
+    # they are named, and left out of the probe
+    unreset = sorted(name for name, pins in added.items() if not pins)
+    names = sorted(name for name, pins in added.items() if pins)
     with open(listing, "w") as file:
         file.writelines(f"{name}\n" for name in names)
     print(f"{len(names)} registers of {top_netlist} not in {reference_netlist}, each watched at its reset pins")
+    if unreset:
+        print(f"{len(unreset)} added registers have no reset (reset pin tied off), not watched: {', '.join(unreset)}")
     if not names:
         return
 

@@ -403,3 +403,28 @@ except = [
     "rebuffer4517",
     "remap3721",
 ]
+
+# ECO targets, derived in runs/eco_scene_cut.rst: the 70 registers and gate,
+# the patch's 355 cone gates, up to 40 tree buffers and 200 repair buffers
+# added; at most the 410 gates of the 35 replaced cones removed; no cell of
+# release 1.0 moved or resized; the 712 nets whose pins change, the repair's
+# nets and the router's neighbours rerouted.
+[[goal]]
+figure = "cells_added"
+max = 700
+
+[[goal]]
+figure = "cells_removed"
+max = 410
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1500

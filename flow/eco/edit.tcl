@@ -225,13 +225,24 @@ proc attach_clock {iterm start x y {limit 8} {reach 60.0}} {
     error "eco: no leaf of [$start getName]'s clock tree has room"
 }
 
+# A net that reaches a partition pin takes no new load: its timing goes on
+# inside the partition, where the top's repair does not see it
+proc reaches_block {net} {
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc attach {iterm start x y {limit 8}} {
     global block db added_buffers
     if {[[$iterm getMTerm] getName] eq "CLK"} {
         return [attach_clock $iterm $start $x $y $limit]
     }
     lassign [tree_root $start] root polarity
-    set tree [lmap item [tree_nets $root] { expr {[lindex $item 1] == $polarity ? [lindex $item 0] : [continue]} }]
+    set tree [lmap item [tree_nets $root] { expr {[lindex $item 1] == $polarity && ![reaches_block [lindex $item 0]] ? [lindex $item 0] : [continue]} }]
     set best ""
     set best_distance 1e30
     foreach net $tree {
@@ -251,7 +262,7 @@ proc attach {iterm start x y {limit 8}} {
         set best_distance 1e30
         foreach item [tree_nets $root] {
             lassign $item net parity
-            if {[llength [$net getBTerms]] || [load_count $net] >= $limit} continue
+            if {[llength [$net getBTerms]] || [load_count $net] >= $limit || [reaches_block $net]} continue
             lassign [place_of $net] nx ny
             set distance [expr {abs($nx - $x) + abs($ny - $y)}]
             if {$distance < $best_distance} {

@@ -27,12 +27,12 @@ puts "eco: routed timing before repair"
 report_scenes
 
 # The new cells went into the sites that were left, away from their cones'
-# neighbours, so their paths keep 0.3 ns in hand rather than the flow's
+# neighbours, so their paths keep 0.5 ns in hand rather than the flow's
 # margin. Every path of release 1.0 has more than that at sign-off, so only
 # paths short of the margins change.
 # Cells of release 1.0 neither move nor change size: the repair works with
 # buffers and with the ECO's own cells.
-set eco_setup_margin 0.30
+set eco_setup_margin 0.50
 set block [ord::get_db_block]
 set held {}
 set channel [open $build/reports/start_cells.txt]
