@@ -353,3 +353,26 @@ The block has the limits listed below.
 - The block holds no metal fill, and sign-off's ``drc`` did not check density. The chip's fill must cover the block
   and meet the kit's density rules.
 - The block is not signed off until both levels' sign-off says PASS. The README gives the status.
+
+
+8 Release 1.1
+=============
+
+Release 1.1 adds scene-cut detection to the curve solver (Specification, section 4.4.1). It was made as an ECO on
+release 1.0's routed top, so the block's outline, pins, pin order, partitions, power grid and clock tree are
+release 1.0's, and the partitions' views are unchanged. For an integrator the changes are listed below.
+
+- Registers: CUT_THR at COMFORT[23:16] and STATUS[8] (Interface, section 4.2). COMFORT's reset value is unchanged,
+  and with CUT_THR at 0 the block behaves at its ports exactly as release 1.0. ID is unchanged. Software tells the
+  releases apart by writing COMFORT[23:16] and reading it back, since release 1.0 reads 0 there.
+- Views: every view of ``dre_top`` is new (GDS, DEF, LEF, Liberty, netlists, SPEF, SDC, chain list), and
+  ``make eco`` writes them to ``build/handoff_1.1/``. The LEF has release 1.0's pins, with new antenna areas on
+  some pins and new obstruction shapes where the ECO's wires run. The SDC hold release 1.0's constraints, except
+  that each port budget's reference register is picked anew, as the register nearest the new mean clock arrival.
+- Scan: group 4 holds 2,850 flops in chains 16 to 19 of 713, 713, 712 and 712 flops, in place of 696 and 695. The
+  shift length is still set by the partitions' chains of 1,065 flops, so a test program's shift count is unchanged,
+  but its chain list and patterns must come from release 1.1's chain list.
+- Timing: setup at the top is +0.463 ns and hold +0.122 ns at sign-off. Flat shift setup from ``scan_en`` to a
+  partition SRAM's enable is +0.098 ns (+0.138 ns in release 1.0).
+- Power and drop: 127.1 mW on the workload and 5.12 mV of functional drop at the top, as in release 1.0.
+

@@ -28,3 +28,18 @@ dre_top,setup_slack_ns,0.842362
 dre_top,synth_cells,8534
 dre_top,timed_endpoints,35152
 dre_top,wire_length_um,1.5053e+06
+dre_top_eco,bench_latency_cycles,549
+dre_top_eco,bench_row_cycles,959
+dre_top_eco,cell_area_um2,287708
+dre_top_eco,core_area_um2,7.65994e+06
+dre_top_eco,die_area_um2,7.78064e+06
+dre_top_eco,excepted_endpoints,562
+dre_top_eco,exceptions,24
+dre_top_eco,hold_slack_ns,0.121915
+dre_top_eco,max_delays_ns,17
+dre_top_eco,period_ns,7.005
+dre_top_eco,power_mw,127.141
+dre_top_eco,setup_slack_ns,0.463125
+dre_top_eco,synth_cells,8846
+dre_top_eco,timed_endpoints,36022
+dre_top_eco,wire_length_um,1.54773e+06
