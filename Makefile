@@ -389,7 +389,7 @@ ECO_HANDOFF := build/handoff_1.1
 $(ECO_HANDOFF)/dre_top/manifest.txt: $(ECO_FINAL)/dre_top.gds $(ECO_FINAL)/dre_top_chains.txt $(foreach corner,slow typ fast,$(ECO_FINAL)/dre_top_$(corner).spef) $(ECO_VIEWS)/dre_top.lef scripts/write_sdc.tcl $(wildcard constraints/dre_top/*.sdc) $(PARTITION_VIEWS)
 	rm -rf $(@D)
 	mkdir -p $(@D)
-	cp $(foreach kind,.gds .def .v _power.v _slow.spef _typ.spef _fast.spef _chains.txt,$(ECO_FINAL)/dre_top$(kind)) $(ECO_VIEWS)/dre_top.lef $(foreach corner,slow typ fast,$(ECO_VIEWS)/dre_top_$(corner).lib) $(PARTITION_VIEWS) $(@D)
+	cp $(foreach kind,.gds .def .v _power.v _slow.spef _typ.spef _fast.spef _chains.txt,$(ECO_FINAL)/dre_top$(kind)) $(ECO_VIEWS)/dre_top.lef $(foreach corner,slow typ fast,$(ECO_VIEWS)/dre_top_$(corner).lib) $(@D)
 	for mode in $(MODES); do \
 	    $(call write_sdc,dre_top,$$mode,$(ECO_FINAL)/dre_top.def,$(@D),$(BLOCK_LEF),$(BLOCK_LIB)) > $(ECO_FINAL)/write_sdc_$$mode.log 2>&1 \
 	        || { tail -5 $(ECO_FINAL)/write_sdc_$$mode.log; exit 1; }; \

@@ -173,6 +173,9 @@ def check_build(folder, build, level):
     with open(folder / "report.json") as report:
         recorded = json.load(report).get("inputs", {})
     keys = [key for key in recorded if key.endswith(f"{level}/final/{level}.def")]
+    # An ECO's run also reads the layout it started from
+    if str(layout) in keys:
+        keys = [str(layout)]
     if len(keys) != 1:
         raise Unread(f"{folder / 'report.json'} names {len(keys)} final layouts of {level}")
     if not layout.is_file():
