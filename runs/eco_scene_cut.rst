@@ -103,8 +103,46 @@ checks' figures are in section 5.
 8. The design check failed the patched bench at 18 runs, against 12 at most, and the cut runs were folded into
    the bench's twelve.
 
-5 Runs
+5 Goals
+-------
+
+The bounds of the ``goals`` entries in ``signoff/dre_top_eco.toml`` follow from the patch and the stage's steps:
+
+* cells added, at most 700: the 70 registers and clock gate, the patch's 355 cone gates, up to 40 tree buffers
+  (two repeated stages for each of about 20 leaves) and up to 200 repair buffers; 537 were added;
+* cells removed, at most 410: no more than the gates of the 35 replaced cones; 167 were removed;
+* cells moved and cells resized, 0: every cell of release 1.0 is locked through the stage;
+* nets rerouted, at most 1,500: the 712 nets whose pins change, the repair's new nets, and the neighbours that the
+  router reroutes around them (about as many again); 1,304 were rerouted.
+
+6 Bench on the Patched RTL
+--------------------------
+
+The patched bench plays twelve runs, the six cases of the scene cut in one of them. Sign-off's mutants of the
+patched RTL left six survivors at ``68b5b6d`` (28 of 30 and 16 of 20). Two more tests, in the ``registers`` and
+``reset_pix`` runs, now catch main 12 and control 102, and the argument for each of the other four, main 7 and
+control 92, 103 and 104, is given in ``runs/mutants.rst``, section 6. None of the four got a test that catches it,
+and they stay survivors. Coverage of the patched RTL is 99.46% of lines and 98.19% of branches, with no exclusion.
+
+7 Runs
 ------
 
 The sign-off and own-check runs of the ECO'd top are recorded in ``runs/runs.csv`` (``eco_top``, ``eco_flat``) and
-in ``runs/signoff.csv``.
+in ``runs/signoff.csv``. The figures of sections 3, 5 and 6 come from these runs:
+
+* the whole sign-off of ``signoff/dre_top_eco.toml`` with ``--record`` at commit ``bc3794c``, SIGNOFF PASS with 31
+  checks passed (``rebuilt``, ``faults`` and ``record`` not applicable): setup +0.463 ns, hold +0.122 ns, cell area
+  287,708 um2, power 127.14 mW, IR 0.427% (5.12 mV), cells added 537, removed 167, moved 0, resized 0, nets
+  rerouted 1,304, mutants 29 of 30 and 17 of 20, coverage 99.46% and 98.19%;
+* ``make signoff`` from a clean clone of ``bc3794c`` into an empty ``build/`` (``runs/release_1.1.rst``), whose
+  ECO'd top sign-off gave the same figures, and whose own checks on the ECO'd top gave the figures below.
+
+* ``make eco-lockstep``: PASS, 180,086 comparisons with release 1.0 at CUT_THR = 0;
+* ``make eco-final-dre_top``: 0 rules failed, hold and delay cells 2.43% of cell area, group 4 in chains of 713,
+  713, 712 and 712 flops;
+* ``make eco-shift-sim``: 20 chains at their listed lengths, 1,665 shifts each;
+* ``make eco-bist-sim``: 2 good runs and 20 fault runs, each fault reported at its partition and SRAM;
+* ``make eco-reset-xcheck``: 10 control outputs known in 9 runs, 61 added registers watched at their reset pins,
+  the 8 staging bits without reset named;
+* ``make eco-shift-ir``: worst capture (group 2) 14.50 mV and BIST 13.51 mV against 15.6 mV, as release 1.0;
+* ``make eco-flat-timing``: setup +0.098 ns (shift), +0.338 ns (func), hold +0.105 ns.

@@ -101,3 +101,54 @@ where section 5.2 allowed 16. Section 5.2 now allows gaps totalling 13 cycles at
 plays early gaps at that limit, which must leave the rows whole, and up to three cycles beyond it, where the row may
 be cut and the next row must be whole. With the limit set one cycle higher the run fails on the missing pixel 959.
 The limit of D = 48 (21 cycles) follows from the same rule but was not simulated.
+
+6 Release 1.1's Top
+-------------------
+
+Sign-off draws the ECO'd top's mutants from the patched RTL (``signoff/dre_top_eco.toml``). Its first whole
+sign-off, at commit ``68b5b6d``, caught 28 of 30 in the main draw and 16 of 20 in the control draw, above the bars
+of 26 and 14. The survivors were main 7 and 12 and control 92, 102, 103 and 104. The patched bench now catches two
+of them, and the other four are argued below from the RTL and the interface. Each argument was read against the
+RTL and is not a proof. The figures after the change are from the whole sign-off named in
+``runs/eco_scene_cut.rst``, section 7.
+
+* Main 12, ``u_cfg_sync.copy_now`` stuck at 0: after a pixel reset the pixel domain no longer requests a copy at
+  once, and copies only at the first ``tuser``, since the reset's synchronizer makes ``hclk`` look reset. The
+  configuration it holds until then is the reset configuration. The ``reset_pix`` run now resets the pixel domain
+  in line 1 of a frame whose commit has already been copied, and resets the AHB side two ``hclk`` cycles after the
+  next ``tuser``. The interface (sections 4.3, 6.1 and 6.2) has that frame run on the committed configuration, so
+  it ends after its two lines and its solve broadcasts. With the mutant the copy at that ``tuser`` is abandoned,
+  the frame runs with FRAME_LINES = 1080, and the run fails on frames 20 and 21 (no solve, no expected output).
+* Control 102, the CTRL case item stuck at 1 in the logic of SOLVE_EN: every register write also writes SOLVE_EN
+  from bit 0 of the data. The ``registers`` run now reads CTRL back after writes to COMFORT, BIST_RESULT,
+  IRQ_STATUS and WEIGHT_MIN with bit 0 at 1 and then at 0, and fails twice with the mutant.
+* Main 7, ``~drain_done`` inverted in ``u_mbist.state_hold``: the state's clock gate opens in the drain's first
+  cycle, so the drain lasts one cycle in place of eight (DRAIN_LAST = 7) and the run ends 7 cycles early. The
+  compares of the last reads of the final March element may then be lost, so a fault that only those reads see
+  would not be flagged. The bench's memories have no fault, and no port of the block can put one into an SRAM, so
+  no run of the sign-off bench can tell. The interface gives the run's length only as "about 20,490" cycles. The
+  fault runs of ``make bist-sim`` put faults into the kit's SRAM models on the netlists, where no mutant is
+  applied. Not caught.
+* Control 92, ``u_stripe1.u_hist.a_read`` stuck at 1: port A of the histogram SRAM reads at ``a_bin`` in every
+  cycle outside DONE. Each update still uses the data of its own read, and a read that the design suppresses,
+  because a pending update writes that bin, is replaced by the forwarded sum, so no output changes. Such a read
+  meets port B's write of the same address in one cycle, which the kit's datasheet rules out and which
+  ``dre_sram_dp256x32``'s assertion ``a_no_collision`` flags. Sign-off simulates mutants without assertions and
+  with the kit's ideal SRAM model. The same change written into a copy of the patched ``dre_hist`` (all four
+  partitions, not only ``u_stripe1``) and simulated with the bench and its assertions failed ``hist_collide`` and
+  ``workload`` at 1.13 us on that assertion. This run is outside sign-off's count, and the mutant stays a
+  survivor there.
+* Control 103, ``u_stripe1.u_curve.knot_we`` stuck at 1 in the commit: knot address 31 alone commits the shadow
+  bank. The knot address rests at 31 after every broadcast, so the bank is copied at every ``in_sof``. That differs
+  from the design only if ``u_stripe1`` sees an ``in_sof`` while a broadcast is writing its shadow bank. A solve
+  broadcasts only if it starts before the next ``tuser`` (interface, section 7), it writes one knot a cycle, and
+  ``u_stripe1``'s ``in_sof`` comes with beat 464 of its eye's first line (``STRIPE1_FIRST``), at least 464 cycles
+  after that ``tuser``. The ``hist_collide`` case was played with the blanking of its broadcast frame cut from
+  1,162 cycles to 1,160, 1,156, 1,150, 1,140, 1,139 and 1,138 down to 1,120: at 1,139 and above every stripe 1 took
+  the new knots, and at 1,138 and below the solve was late. No legal or illegal input timing reaches the case, so
+  the mutant is not caught.
+* Control 104, ``~bist_guard`` stuck at 1 in ``u_stripe0.u_rowbuf.pixel_ready``: the row buffer may emit a pixel in
+  the first cycle of the BIST guard, since the guard clears ``read_open`` from the next cycle on. The guard starts
+  after ``bist_running`` has risen, which holds every video output of the distributor low, and the row buffer's
+  macro enables are held off in the guard, so that pixel reads no SRAM. After the run the rows restart from ``in_sol``, and an output opens only with a ``tuser``. No output
+  changes, and the mutant is not caught.

@@ -38,3 +38,7 @@ flat_4,both,9068689,flat timing,GDS,0.556,0.109,0.652,0.556,0.000,0.085,0,0,not 
 release_stripe,dre_stripe,ad76550,clean build and whole sign-off (make signoff),GDS,1.154,2.279,44.149,1.154,0.000,0.099,0,0,394182,release.rst
 release_top,dre_top,ad76550,clean build and whole sign-off (make signoff),GDS,0.842,1.293,1.293,0.842,0.000,0.086,0,0,280621,release.rst
 release_flat,both,ad76550,flat timing in make signoff,GDS,0.787,0.138,1.356,0.787,0.000,0.105,0,0,not run,release.rst
+eco_top,dre_top,68b5b6d,scene-cut ECO on release 1.0's routed top and whole sign-off,GDS,0.463,1.293,1.293,0.463,0.000,0.122,0,0,287708,eco_scene_cut.rst
+eco_flat,both,68b5b6d,flat timing of the ECO'd top (make eco-flat-timing),GDS,0.338,0.098,1.356,0.338,0.000,0.105,0,0,not run,eco_scene_cut.rst
+release11_top,dre_top,bc3794c,clean build and whole sign-off of the ECO'd top (make signoff),GDS,0.463,1.293,1.293,0.463,0.000,0.122,0,0,287708,release_1.1.rst
+release11_flat,both,bc3794c,flat timing of the ECO'd top in make signoff,GDS,0.338,0.098,1.356,0.338,0.000,0.105,0,0,not run,release_1.1.rst

@@ -14,14 +14,21 @@ the hand-off notes in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-Release 1.0 is tagged `v1.0`. Its layouts and hand-off views are built by commit `ad76550`. From a clean clone of
-that commit with an empty `build/`, `make signoff` ended with exit 0 in 34 minutes: the partition's whole sign-off
-ends SIGNOFF PASS (31 checks passed), the top's ends SIGNOFF PASS (32 passed, `levels` included), and every own
-check (`make own`) passes. `signoff run --release` passes at both levels on the same build, and
-[signoff/pending](signoff/pending) is empty. Every figure below comes from that release run, recorded in
-[runs/release.rst](runs/release.rst) and [runs/signoff.csv](runs/signoff.csv), with the worst paths of every mode and
-corner in [runs/worst_paths.rst](runs/worst_paths.rst). The commits after `ad76550` up to the tag change only
-records and documents, which no build step reads. SRAM timing rests on the kit's Liberty views.
+The block has two releases, listed below. Release 1.1 adds scene-cut detection to the curve solver (the
+specification, section 4.4.1) as a functional ECO on release 1.0's routed top ([eco/README.rst](eco/README.rst)),
+and release 1.0 still builds exactly as it was released.
+
+| Release | Commit | What it holds | Sign-off |
+|---|---|---|---|
+| 1.0 | `ad76550` (records up to `d969da4`) | both levels built from `rtl/`, hand-off views in `build/handoff/` | clean `make signoff`: SIGNOFF PASS at both levels, own checks PASS; `--release` PASS at both levels ([runs/release.rst](runs/release.rst)) |
+| 1.1 | `bc3794c` (records after it) | release 1.0's partition and the ECO'd top (`make eco`), hand-off views in `build/handoff_1.1/` | clean `make signoff`: SIGNOFF PASS on the partition, release 1.0's top and the ECO'd top, own checks PASS; `--release` PASS on the ECO'd top ([runs/release_1.1.rst](runs/release_1.1.rst)) |
+
+The table of targets gives release 1.0's figures from its release run, with release 1.1's top where it differs.
+Release 1.1's figures come from the whole sign-off of `signoff/dre_top_eco.toml` with `--record` and the clean
+`make signoff` (own checks included), both at commit `bc3794c`, recorded in [runs/eco_scene_cut.rst](runs/eco_scene_cut.rst) and
+[runs/signoff.csv](runs/signoff.csv), with the worst paths of every mode and corner in
+[runs/worst_paths.rst](runs/worst_paths.rst) (release 1.0) and [runs/worst_paths_1.1.rst](runs/worst_paths_1.1.rst)
+(release 1.1). SRAM timing rests on the kit's Liberty views.
 
 | Target | Required | Partition | Top | Run |
 |---|---|---|---|---|
@@ -49,6 +56,25 @@ records and documents, which no build step reads. SRAM timing rests on the kit's
 | Mutants | 26 of 30 and 14 of 20 | 26 of 30, 19 of 20 | 28 of 30, 16 of 20 | sign-off `mutants` |
 | Coverage | 90% of lines and branches | 100% and 99.4% | 99.4% and 98.2% | sign-off `coverage` |
 
+Release 1.1's top differs from release 1.0's in the figures below; every other row above holds for it as well
+(same die, pins, channels, layers and partitions).
+
+| Target | Required | Release 1.1 top | Run |
+|---|---|---|---|
+| Setup, slow corner, 5% OCV | slack >= 0 in every mode | +0.463 ns (func, FILTER_SHIFT to the filter's update), +1.293 ns (shift) | sign-off `slack` |
+| Hold, every corner | slack >= 0 in every mode | +0.122 ns | sign-off `slack` |
+| Flat timing, every mode | slack >= 0 | setup +0.098 ns (shift, `scan_en` to an SRAM enable), +0.338 ns (func); hold +0.105 ns | `make eco-flat-timing` |
+| ECO goals | as derived in the ECO record | 537 cells added (at most 700), 167 removed (410), 0 moved, 0 resized, 1,304 nets rerouted (1,500) | sign-off `goals`, `frozen` |
+| Hold buffers | under 10% of cell area | 2.43% | `make eco-final-dre_top` |
+| Static IR, workload | 1.3% | 0.427% (5.12 mV) | sign-off `ir` |
+| Static IR, scan and BIST | same shares | worst capture 14.50 mV, BIST 13.51 mV, as release 1.0 | `make eco-shift-ir` |
+| Scan chains | at most 1,100 flops, balanced in group | group 4: 713, 713, 712, 712 | `make eco-final-dre_top` |
+| Scan shift, BIST, four-state reset on the final netlists | pass | 20 chains; 2 good and 20 fault runs; 10 outputs and 61 new registers known | `make eco-own` |
+| CUT_THR = 0 equals release 1.0 | every output, every cycle | 180,086 comparisons, no difference | `make eco-lockstep` |
+| Power, workload | | 127.1 mW | sign-off `power` |
+| Mutants | 26 of 30 and 14 of 20 | 29 of 30, 17 of 20 | sign-off `mutants` |
+| Coverage | 90% of lines and branches | 99.5% and 98.2% | sign-off `coverage` |
+
 The static IR of every case, per rail, with the partition's and the top's drop and their sum at 1.25 times,
 from sign-off's `ir` (functional) and `make shift-ir` in the release run ([runs/ir.rst](runs/ir.rst)):
 
@@ -70,24 +96,29 @@ from sign-off's `ir` (functional) and `make shift-ir` in the release run ([runs/
 | BIST, u_stripe2 marched | 0.52 | 12.71 | 16.53 | 0.90 | 13.51 | 18.02 | 24 | PASS |
 | BIST, u_stripe3 marched | 0.52 | 8.97 | 11.86 | 0.90 | 8.85 | 12.20 | 24 | PASS |
 
-What is closed: both levels' sign-off in every mode at the customer's targets, the release bars at both levels,
-the own checks, the partition's own bench (12 runs) and the top bench (12 runs), clock gating at both levels,
-balanced chains in every group, and the hand-off views (`make`), with SPEF and Liberty at three corners, which a
-clean build reproduces byte for byte and [doc/handoff.rst](doc/handoff.rst) lists with their hashes.
+What is closed: both levels' sign-off in every mode at the customer's targets for release 1.0, with the release
+bars, the own checks, both benches, clock gating and the hand-off views, which a clean build reproduces byte for
+byte ([doc/handoff.rst](doc/handoff.rst)). For release 1.1: the ECO'd top's whole sign-off under its own
+configuration (`signoff/dre_top_eco.toml`, SIGNOFF PASS, `frozen` and the ECO's goals included), the own checks on
+it, the lockstep comparison with release 1.0 at CUT_THR = 0, and its hand-off views
+([doc/handoff_1.1.rst](doc/handoff_1.1.rst)).
 
-What is open: nothing in signoff/pending. The thinnest margins are flat setup in shift, +0.138 ns from `scan_en` to
-a partition SRAM's enable, the top's hold of +0.086 ns on a scan input, and the partition's main draw of mutants at
-exactly the bar (26 of 30). No pattern generator's patterns were simulated, and in capture with random chain data
-the histogram SRAM can read and write one address at once, which the top bench no longer checks there. Metal
-density was not checked, since the block holds no fill. The records in [runs/](runs/) list what each check leaves
-out.
+What is open: nothing in signoff/pending. The thinnest margins are flat setup in shift, +0.098 ns in release 1.1
+(+0.138 ns in release 1.0) from `scan_en` to a partition SRAM's enable, the top's hold of +0.086 ns in release 1.0,
+and the partition's main draw of mutants at exactly the bar (26 of 30). The top's mutant survivors of release 1.1 are main 7 and control 92, 103 and 104, each argued in
+[runs/mutants.rst](runs/mutants.rst), section 6, without a test that catches it (main 12 and control 102 are now
+caught); release 1.0's top survivors got no new test, since its bench is locked. No pattern generator's patterns were simulated, and in capture with random chain data the histogram SRAM can
+read and write one address at once, which the top bench does not check there (the cause is traced in
+[runs/release.rst](runs/release.rst)). Metal density was not checked, since the block holds no fill. The records in
+[runs/](runs/) list what each check leaves out.
 
 ## RTL Freeze
 
-The RTL was frozen as of commit `d92784d`, declared by the commit tagged `rtl-freeze`. One change followed, for a
-review finding: commit `9d69893` puts the top's register banks behind clock gates (runs/clock_gating.rst), and the
-new netlist is proved equal to the frozen RTL. Coverage is 100% of lines and 99.4% of branches at the partition and 99.4% and 98.2% at the top, with no exclusion, and it runs in CI. A later RTL change needs a reason from a report, a review or a failing
-test, named in its commit.
+The RTL was frozen as of commit `d92784d`. One change followed, for a review finding: commit `9d69893` puts the
+top's register banks behind clock gates (runs/clock_gating.rst), and the new netlist is proved equal to the frozen
+RTL. Coverage is 100% of lines and 99.4% of branches at the partition and 99.4% and 98.2% at the top, with no
+exclusion, and it runs in CI. Since release 1.0, `rtl/` and `tb/` are locked, and release 1.1's changes are the
+patch `eco/scene_cut.patch`, which make applies to a copy.
 
 ## Required tools
 
@@ -101,20 +132,24 @@ The test command is
 
     make ci
 
-It runs sign-off's function checks (lock, design, bench, coverage, mutants) at both levels, the reference model's
-tests, the unit benches, the top bench in the simulator, both levels through placement with the placed-design,
-floorplan and early sign-off checks, and the equivalence of the placed partition with its RTL. It takes about 15
-minutes.
+It runs sign-off's function checks (lock, design, bench, coverage, mutants) at both levels and on release 1.1's
+patched sources, the reference model's tests and the patched model's, the lockstep comparison of release 1.1 with
+release 1.0, the unit benches, the top bench in the simulator, both levels through placement with the
+placed-design, floorplan and early sign-off checks, and the equivalence of the placed partition with its RTL. It
+takes about 25 minutes.
 
-`make` builds both levels to GDS and writes the hand-off views of each (GDS, DEF, LEF, Liberty at three corners,
-netlists, SPEF, the four modes' SDC and the chain list) to `build/handoff/`. `make signoff` does that from a clean
-checkout, runs whole sign-off on the partition and then the top, and then the own checks (`make own`).
+`make` builds both levels to GDS and writes release 1.0's hand-off views of each (GDS, DEF, LEF, Liberty at three
+corners, netlists, SPEF, the four modes' SDC and the chain list) to `build/handoff/`. `make eco` applies release
+1.1's patch, runs the ECO stage on release 1.0's routed top and writes release 1.1's views to
+`build/handoff_1.1/`. `make signoff` does both from a clean checkout, runs whole sign-off on the partition, on
+release 1.0's top and on release 1.1's top, and then the own checks on release 1.1's top (`make eco-own`).
 
 ## Layout
 
 | Folder | Contents |
 |---|---|
 | rtl/ | SystemVerilog, one module per file |
+| eco/ | release 1.1's patch and its ECO method |
 | tb/, tests/ | top bench, netlist benches (tb/gate/), unit benches (tests/unit/), generated cases (tests/cases/), planted faults (tests/faults/) |
 | model/ | reference model and its tests |
 | constraints/ | SDC by level and mode |
