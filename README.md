@@ -105,12 +105,16 @@ it, the lockstep comparison with release 1.0 at CUT_THR = 0, and its hand-off vi
 
 What is open: nothing in signoff/pending. The thinnest margins are flat setup in shift, +0.098 ns in release 1.1
 (+0.138 ns in release 1.0) from `scan_en` to a partition SRAM's enable, the top's hold of +0.086 ns in release 1.0,
-and the partition's main draw of mutants at exactly the bar (26 of 30). The top's mutant survivors of release 1.1 are main 7 and control 92, 103 and 104, each argued in
-[runs/mutants.rst](runs/mutants.rst), section 6, without a test that catches it (main 12 and control 102 are now
-caught); release 1.0's top survivors got no new test, since its bench is locked. No pattern generator's patterns were simulated, and in capture with random chain data the histogram SRAM can
-read and write one address at once, which the top bench does not check there (the cause is traced in
-[runs/release.rst](runs/release.rst)). Metal density was not checked, since the block holds no fill. The records in
-[runs/](runs/) list what each check leaves out.
+and the partition's main draw of mutants at exactly the bar (26 of 30). The top's mutant survivors of release 1.1 are
+main 7 and control 92, 103 and 104, each argued in [runs/mutants.rst](runs/mutants.rst), section 6, without a test
+that catches it (main 12 and control 102 are now caught); release 1.0's top survivors got no new test, since its bench
+is locked. No pattern generator's patterns were simulated, and in capture with random chain data the histogram SRAM
+can read and write one address at once, which the top bench does not check there (the cause is traced in
+[runs/release.rst](runs/release.rst)). Metal density was not checked, since the block holds no fill. `faults` is not
+applicable to the ECO'd top, since no planted fault is listed for it, and the bench does not read STATUS[8] inside the
+two `hclk` cycles after an AHB reset alone, where it reads 0 (the design review table,
+[doc/design_review.rst](doc/design_review.rst)). The records in [runs/](runs/)
+list what each check leaves out.
 
 ## RTL Freeze
 
