@@ -1119,3 +1119,118 @@ output stages.
 The project's own scripts measure utilization, aspect, channel widths, pin order, the hold-buffer area, the chains,
 flat timing across the hierarchy, the shift simulation, the BIST simulation on the final netlists, the four-state
 reset check and the shift IR drop of each group.
+
+
+12 Spare Cells
+==============
+
+Releases 1.0 and 1.1 hold no spare cells. From release 1.2 on, both levels carry clusters of unused cells, so that
+a later fix can be made by changing metal alone, with every base layer kept. Release 1.2 lays out release 1.1's
+function (the RTL with the scene-cut patch applied) anew at both levels, with the floorplan, macro places, pins, grid
+and supply taps of release 1.0.
+
+12.1 Cluster Contents
+---------------------
+
+Each cluster holds the cells listed below, all from the cells that the flow already places, 25 cells and 321 um2
+before its tie cells. A cluster's cells sit together, within about 40 um of its centre, which is taken as the mean of
+their origins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 64
+
+   * - Cell
+     - Count
+     - Use in a metal-only fix
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - a register, of the scan flop with asynchronous reset that the design uses
+   * - ``sg13g2_slgcp_1``
+     - 1
+     - a clock gate for a new register bank
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``
+     - 2 each
+     - general logic
+   * - ``sg13g2_and2_1``, ``sg13g2_or2_1``, ``sg13g2_mux2_1``, ``sg13g2_xor2_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - general logic, a select and a compare bit
+   * - ``sg13g2_buf_1``, ``sg13g2_buf_4``
+     - 1 each
+     - a repeater, and a driver for a long or heavily loaded net
+   * - ``sg13g2_dlygate4sd3_1``
+     - 2
+     - hold repair on a changed path
+
+Every input of a spare is tied low through ``sg13g2_tielo`` cells of the cluster, eight inputs at most to a tie
+cell as the library's fanout limit asks, so a cluster has six tie cells and 365 um2 in all. Outputs are left open. A
+spare register's clock, reset, data and scan pins are tied, so it stays in reset, is in no scan chain and takes no
+branch of a clock tree. A fix that uses a spare moves its inputs from the tie net to the new logic in metal, and
+the tie cell keeps serving the others. Spares are named ``spare_<cluster>_<cell><index>``, so that sign-off and
+the hand-off can tell them from the design's cells.
+
+12.2 Placement
+--------------
+
+The clusters are spread over the rows of each level, so that every placed standard cell, fill included, has a
+cluster centre within 300 um (Manhattan distance from the cell's origin). The layout puts each cluster centre at a
+place listed below (um, rounded), after global placement and before repair, and legalization then settles its cells
+into the rows. A region with n clusters across and m along is cut into n by m equal tiles, with a cluster at the
+centre of each. A cell then lies at most half a tile's width plus half its height from a centre, which is kept under
+270 um so that 30 um remain for legalization.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 18 14 24
+
+   * - Level
+     - Region
+     - Rows (x, y)
+     - Clusters
+     - Largest distance by plan
+   * - partition
+     - east strip beside the macro column
+     - 800 to 1,031, 4 to 877
+     - 1 by 3
+     - 116 + 146 = 262
+   * - partition
+     - bank 0 and bank 1 register channels
+     - 5 to 800, 129 to 242 and 495 to 608
+     - 2 by 1 each
+     - 199 + 57 = 256
+   * - partition
+     - logic region, north of the column
+     - 5 to 1,031, 877 to 1,553
+     - 4 by 3
+     - 128 + 113 = 241
+   * - top
+     - spine
+     - 1,040 to 1,300, 120 to 3,275
+     - 1 by 12
+     - 130 + 131 = 261
+   * - top
+     - south strip
+     - 0 to 2,340, 4 to 117
+     - 6 by 1
+     - 195 + 57 = 252
+   * - top
+     - west and east channels
+     - 0 to 1,040 and 1,300 to 2,340, 1,682 to 1,716
+     - 3 by 1 each
+     - 173 + 17 = 190
+
+The partition has 19 clusters (6,935 um2, about 1.8% of its 394,000 um2 of cells in release 1.0) and the top 24
+(8,760 um2, about 3.0% of 288,000 um2 in release 1.1). The bound for both levels is 1% to 4% of the level's
+standard-cell area without spares. Two clusters would reach each channel's ends only at 277 um, so each channel
+has three. Utilization (section 8.1, with the macros counted as placed area) is 54.3% in release 1.0's
+partition and about 54.7% with its spares.
+
+12.3 Checks
+-----------
+
+The own spare check reads each level's routed DEF, finds every cluster and its centre, and fails if any placed
+standard cell lies more than 300 um from every centre, if a cluster lacks a listed cell, if a spare input is not on a
+tie cell's net, if a spare output is connected, or if the spare area lies outside 1% to 4%. It prints the worst cell
+and its distance. The chain check fails on a spare in any chain, and the hold-buffer share counts the design's delay
+cells without the spares'. Spares are counted in power and IR, since sign-off reads the final netlist with them. The
+spare list of each level (instance, cell, location and cluster) is a hand-off view, generated from the routed DEF.
