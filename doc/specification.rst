@@ -1166,7 +1166,7 @@ Every input of a spare is tied low through ``sg13g2_tielo`` cells of the cluster
 cell as the library's fanout limit asks, so a cluster has six tie cells and 365 um2 in all. Outputs are left open. A
 spare register's clock, reset, data and scan pins are tied, so it stays in reset, is in no scan chain and takes no
 branch of a clock tree. A fix that uses a spare moves its inputs from the tie net to the new logic in metal, and
-the tie cell keeps serving the others. Spares are named ``spare_<cluster>_<cell><index>``, so that sign-off and
+the tie cell keeps serving the others. Spares are named ``spare_<cluster>_<cell>_<index>``, so that sign-off and
 the hand-off can tell them from the design's cells.
 
 12.2 Placement
