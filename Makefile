@@ -155,8 +155,8 @@ SECTION_10_route     = Routing
 SECTION_10_eco       = Routing
 SECTION_11_finish    = Routing
 
-INPUT_1_floorplan = build/$(1)/synth/$(1).v $(wildcard constraints/$(1)/*.sdc)
-INPUT_6_place     = $(wildcard constraints/$(1)/*.sdc) flow/stitch.tcl
+INPUT_1_floorplan = $(2)/synth/$(1).v $(wildcard constraints/$(1)/*.sdc)
+INPUT_6_place     = $(wildcard constraints/$(1)/*.sdc) flow/stitch.tcl flow/spares.tcl
 INPUT_7_repair    = $(wildcard constraints/$(1)/*.sdc)
 INPUT_8_cts       = $(wildcard constraints/$(1)/*.sdc)
 INPUT_9_cts_repair = $(wildcard constraints/$(1)/*.sdc)
@@ -167,27 +167,33 @@ INPUT_11_finish    = $(wildcard constraints/$(1)/*.sdc)
 BLOCK_dre_stripe :=
 BLOCK_dre_top    := $(BLOCK_LEF) $(BLOCK_LIB)
 
+# One stage: level, stage, folder, environment, block views, extra inputs and
+# a command that prints extra settings for the key
 define stage
-build/$(1)/$(2).key: $(3) $(call SCRIPT_$(2),$(1)) $(call INPUT_$(2),$(1)) flow/open.tcl $(BLOCK_$(1)) FORCE
-	$$(call key,$$(call layout,$(1),$(call SCRIPT_$(2),$(1))),$$(call section,$(SECTION_$(2)),flow/$(1)/settings.tcl))
+$(3)/$(2).key: $(if $(PREVIOUS_$(2)),$(3)/$(PREVIOUS_$(2)).odb) $(call SCRIPT_$(2),$(1)) $(call INPUT_$(2),$(1),$(3)) flow/open.tcl $(5) $(6) FORCE
+	$$(call key,$(4) $$(call layout,$(1),$(call SCRIPT_$(2),$(1))),$$(call section,$(SECTION_$(2)),flow/$(1)/settings.tcl)$(7))
 
-build/$(1)/$(2).odb: build/$(1)/$(2).key
-	@mkdir -p build/$(1)/reports
-	BLOCK_LEF=$(BLOCK_LEF) BLOCK_LIB=$(BLOCK_LIB) $$(call layout,$(1),$(call SCRIPT_$(2),$(1))) > build/$(1)/$(2).log 2>&1 || (tail -20 build/$(1)/$(2).log; exit 1)
+$(3)/$(2).odb: $(3)/$(2).key
+	@mkdir -p $(3)/reports
+	$(4) $$(call layout,$(1),$(call SCRIPT_$(2),$(1))) > $(3)/$(2).log 2>&1 || (tail -20 $(3)/$(2).log; exit 1)
 endef
+
+STAGES := 1_floorplan 2_macros 3_pins 4_scan 5_grid 6_place 7_repair 8_cts 9_cts_repair 10_route 10_eco 11_finish
+
+PREVIOUS_2_macros     := 1_floorplan
+PREVIOUS_3_pins       := 2_macros
+PREVIOUS_4_scan       := 3_pins
+PREVIOUS_5_grid       := 4_scan
+PREVIOUS_6_place      := 5_grid
+PREVIOUS_7_repair     := 6_place
+PREVIOUS_8_cts        := 7_repair
+PREVIOUS_9_cts_repair := 8_cts
+PREVIOUS_10_route     := 9_cts_repair
+PREVIOUS_10_eco       := 10_route
+PREVIOUS_11_finish    := 10_eco
+
 define stages
-$(eval $(call stage,$(1),1_floorplan,))
-$(eval $(call stage,$(1),2_macros,build/$(1)/1_floorplan.odb))
-$(eval $(call stage,$(1),3_pins,build/$(1)/2_macros.odb))
-$(eval $(call stage,$(1),4_scan,build/$(1)/3_pins.odb))
-$(eval $(call stage,$(1),5_grid,build/$(1)/4_scan.odb))
-$(eval $(call stage,$(1),6_place,build/$(1)/5_grid.odb))
-$(eval $(call stage,$(1),7_repair,build/$(1)/6_place.odb))
-$(eval $(call stage,$(1),8_cts,build/$(1)/7_repair.odb))
-$(eval $(call stage,$(1),9_cts_repair,build/$(1)/8_cts.odb))
-$(eval $(call stage,$(1),10_route,build/$(1)/9_cts_repair.odb))
-$(eval $(call stage,$(1),10_eco,build/$(1)/10_route.odb))
-$(eval $(call stage,$(1),11_finish,build/$(1)/10_eco.odb))
+$(foreach name,$(STAGES),$(eval $(call stage,$(1),$(name),build/$(1),BLOCK_LEF=$(BLOCK_LEF) BLOCK_LIB=$(BLOCK_LIB),$(BLOCK_$(1)))))
 floorplan-$(1): build/$(1)/5_grid.odb
 place-$(1): build/$(1)/7_repair.odb
 cts-$(1): build/$(1)/9_cts_repair.odb
@@ -219,20 +225,26 @@ GDS_CELLS_dre_top    := build/dre_stripe/final/dre_stripe.gds
 CHAINS_dre_stripe    :=
 CHAINS_dre_top       := build/dre_stripe/final/dre_stripe_chains.txt
 
-define handoff
-build/$(1)/final/gds.key: build/$(1)/11_finish.odb flow/gds.py $(GDS_CELLS_$(1)) FORCE
-	$$(call key,$$(call gds_merge,$(1),build/$(1)/final/$(1).def,build/$(1)/final/$(1).gds,$(GDS_LEF_$(1)),$(GDS_CELLS_$(1))))
+# GDS, chain list and corner parasitics: level, folder, block LEF, block
+# GDS and block chain list
+define finals
+$(2)/final/gds.key: $(2)/11_finish.odb flow/gds.py $(4) FORCE
+	$$(call key,$$(call gds_merge,$(1),$(2)/final/$(1).def,$(2)/final/$(1).gds,$(3),$(4)))
 
-build/$(1)/final/$(1).gds: build/$(1)/final/gds.key
-	$$(call gds_merge,$(1),build/$(1)/final/$(1).def,$$@,$(GDS_LEF_$(1)),$(GDS_CELLS_$(1))) > build/$(1)/final/gds.log 2>&1 || (tail -5 build/$(1)/final/gds.log; exit 1)
+$(2)/final/$(1).gds: $(2)/final/gds.key
+	$$(call gds_merge,$(1),$(2)/final/$(1).def,$$@,$(3),$(4)) > $(2)/final/gds.log 2>&1 || (tail -5 $(2)/final/gds.log; exit 1)
 
-build/$(1)/final/$(1)_chains.txt: build/$(1)/11_finish.odb scripts/chain_list.tcl $(CHAINS_$(1))
-	$$(call chain_list,$(1),build/$(1)/final/$(1).def,$$@,$(GDS_LEF_$(1)),$(CHAINS_$(1))) > build/$(1)/final/chains.log 2>&1 || (tail -5 build/$(1)/final/chains.log; exit 1)
+$(2)/final/$(1)_chains.txt: $(2)/11_finish.odb scripts/chain_list.tcl $(5)
+	$$(call chain_list,$(1),$(2)/final/$(1).def,$$@,$(3),$(5)) > $(2)/final/chains.log 2>&1 || (tail -5 $(2)/final/chains.log; exit 1)
 
 # Slow, typical and fast parasitics from the nominal extraction of the
 # finish stage
-$(foreach corner,slow typ fast,build/$(1)/final/$(1)_$(corner).spef) &: build/$(1)/11_finish.odb scripts/spef_corners.py
-	python3 scripts/spef_corners.py build/$(1)/final/$(1).spef build/$(1)/final/$(1)
+$(foreach corner,slow typ fast,$(2)/final/$(1)_$(corner).spef) &: $(2)/11_finish.odb scripts/spef_corners.py
+	python3 scripts/spef_corners.py $(2)/final/$(1).spef $(2)/final/$(1)
+endef
+
+define handoff
+$(call finals,$(1),build/$(1),$(GDS_LEF_$(1)),$(GDS_CELLS_$(1)),$(CHAINS_$(1)))
 
 # The committed copy of the chain list
 doc/chains/$(1).txt: build/$(1)/final/$(1)_chains.txt
@@ -414,6 +426,91 @@ eco-synth:  $(ECO_SYNTH)/dre_top.v
 eco-edit:   $(ECO_BUILD)/1_edit.odb
 eco-route:  $(ECO_BUILD)/2_route.odb
 eco:        $(ECO_HANDOFF)/dre_top/manifest.txt $(ECO_HANDOFF)/dre_stripe/manifest.txt
+
+#------------------------------------------------------------------------------
+# Release 1.2: a new base with spare clusters
+#------------------------------------------------------------------------------
+
+# Release 1.1's sources laid out anew at both levels, with spare clusters, in
+# folders of their own. The top is built on release 1.2's partition views.
+R12                := build/r12
+R12_VIEWS          := $(R12)/dre_stripe/views
+R12_BLOCK_LEF      := $(R12_VIEWS)/dre_stripe.lef
+R12_BLOCK_LIB      := $(R12_VIEWS)/dre_stripe_slow.lib
+R12_PARTITION_LIBS := $(foreach corner,slow typ fast,$(R12_VIEWS)/dre_stripe_$(corner).lib)
+R12_TOP_VIEWS      := $(R12)/dre_top/views
+R12_HANDOFF        := build/handoff_1.2
+R12_LAYOUT          = BUILD=$(R12)/$(1) SPARES=1 BLOCK_LEF=$(R12_BLOCK_LEF) BLOCK_LIB=$(R12_BLOCK_LIB)
+
+R12_BLOCK_dre_stripe :=
+R12_BLOCK_dre_top    := $(R12_BLOCK_LEF) $(R12_BLOCK_LIB)
+R12_GDS_LEF_dre_stripe   :=
+R12_GDS_LEF_dre_top      := $(R12_BLOCK_LEF)
+R12_GDS_CELLS_dre_stripe :=
+R12_GDS_CELLS_dre_top    := $(R12)/dre_stripe/final/dre_stripe.gds
+R12_CHAINS_dre_stripe    :=
+R12_CHAINS_dre_top       := $(R12)/dre_stripe/final/dre_stripe_chains.txt
+R12_OWN_VIEWS_dre_stripe := $(R12_BLOCK_LEF) $(R12_PARTITION_LIBS)
+R12_OWN_VIEWS_dre_top    := $(R12_TOP_VIEWS)/dre_top.lef $(foreach corner,slow typ fast,$(R12_TOP_VIEWS)/dre_top_$(corner).lib)
+R12_HANDOFF_VIEWS_dre_stripe := $(R12_OWN_VIEWS_dre_stripe)
+R12_HANDOFF_VIEWS_dre_top    := $(R12_OWN_VIEWS_dre_top) $(R12_OWN_VIEWS_dre_stripe)
+
+define r12_level
+$(R12)/$(1)/synth/key: $(ECO_RTL) tools/synth.tcl tools/tools.mk $(wildcard constraints/$(1)/*.sdc) $(filter %.lib,$(R12_BLOCK_$(1))) FORCE
+	$$(call key,$$(call synthesize,$(1),constraints/$(1)/func.sdc,$(R12)/$(1)/synth/$(1).v,$(R12)/$(1)/synth,$(ECO_RTL) $(filter %.lib,$(R12_BLOCK_$(1)))))
+
+$(R12)/$(1)/synth/$(1).v: $(R12)/$(1)/synth/key build/dre_stripe/lint/cells.sv
+	$$(call lint,$(1),build/dre_stripe/lint/cells.sv,$(ECO_RTL)) > $(R12)/$(1)/synth/lint.log 2>&1 || (grep ERROR $(R12)/$(1)/synth/lint.log; exit 1)
+	$$(call synthesize,$(1),constraints/$(1)/func.sdc,$$@,$(R12)/$(1)/synth,$(ECO_RTL) $(filter %.lib,$(R12_BLOCK_$(1)))) > $(R12)/$(1)/synth/synth.log 2>&1
+
+$(foreach name,$(STAGES),$(eval $(call stage,$(1),$(name),$(R12)/$(1),$(call R12_LAYOUT,$(1)),$(R12_BLOCK_$(1)))))
+$(call finals,$(1),$(R12)/$(1),$(R12_GDS_LEF_$(1)),$(R12_GDS_CELLS_$(1)),$(R12_CHAINS_$(1)))
+
+# Each level's own views, one corner a session
+$(R12)/$(1)/views/key: $(R12)/$(1)/11_finish.odb $(foreach corner,slow typ fast,$(R12)/$(1)/final/$(1)_$(corner).spef) flow/abstract.tcl $(wildcard constraints/$(1)/*.sdc) $(filter %.lib,$(R12_BLOCK_$(1))) FORCE
+	$$(call key,$$(call layout,$(1),flow/abstract.tcl))
+
+$(R12_OWN_VIEWS_$(1)) &: $(R12)/$(1)/views/key
+	for corner in slow typ fast; do \
+	    VIEWS=$(R12)/$(1)/views SOURCE=$(R12)/$(1)/11_finish.odb SPEF=$(R12)/$(1)/final/$(1)_$$$$corner.spef CORNER=$$$$corner \
+	        $(if $(R12_BLOCK_$(1)),BLOCK_LEF=$(R12_BLOCK_LEF) BLOCK_LIB=$(R12_BLOCK_LIB)) $$(call layout,$(1),flow/abstract.tcl) > $(R12)/$(1)/views/$$$$corner.log 2>&1 || exit 1; \
+	done
+
+# Spare list
+$(R12)/$(1)/final/$(1)_spares.txt: $(R12)/$(1)/11_finish.odb scripts/spare_list.py
+	python3 scripts/spare_list.py --def $(R12)/$(1)/final/$(1).def --out $$@
+
+# Hand-off views
+$(R12_HANDOFF)/$(1)/manifest.txt: $(R12)/$(1)/final/$(1).gds $(R12)/$(1)/final/$(1)_chains.txt $(R12)/$(1)/final/$(1)_spares.txt $(foreach corner,slow typ fast,$(R12)/$(1)/final/$(1)_$(corner).spef) scripts/write_sdc.tcl $(wildcard constraints/$(1)/*.sdc) $(R12_HANDOFF_VIEWS_$(1))
+	rm -rf $$(@D)
+	mkdir -p $$(@D)
+	cp $(foreach kind,.gds .def .v _power.v _slow.spef _typ.spef _fast.spef _chains.txt _spares.txt,$(R12)/$(1)/final/$(1)$(kind)) $(R12_HANDOFF_VIEWS_$(1)) $$(@D)
+	for mode in $(MODES); do \
+	    $(call write_sdc,$(1),$$$$mode,$(R12)/$(1)/final/$(1).def,$$(@D),$(R12_GDS_LEF_$(1)),$(R12_BLOCK_LIB)) > $(R12)/$(1)/final/write_sdc_$$$$mode.log 2>&1 \
+	        || { tail -5 $(R12)/$(1)/final/write_sdc_$$$$mode.log; exit 1; }; \
+	done
+	cd $$(@D) && sha256sum $$$$(ls | grep -v manifest.txt) > manifest.txt
+
+# Committed copies of the chain and spare lists
+doc/chains/r12/$(1).txt: $(R12)/$(1)/final/$(1)_chains.txt
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+doc/spares/$(1).txt: $(R12)/$(1)/final/$(1)_spares.txt
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+r12-synth-$(1): $(R12)/$(1)/synth/$(1).v
+r12-place-$(1): $(R12)/$(1)/7_repair.odb
+r12-cts-$(1):   $(R12)/$(1)/9_cts_repair.odb
+r12-route-$(1): $(R12)/$(1)/11_finish.odb
+r12-handoff-$(1): $(R12_HANDOFF)/$(1)/manifest.txt
+endef
+$(foreach level,$(LEVELS),$(eval $(call r12_level,$(level))))
+
+.PHONY: r12 r12-lists $(foreach level,$(LEVELS),r12-synth-$(level) r12-place-$(level) r12-cts-$(level) r12-route-$(level) r12-handoff-$(level))
+r12: $(foreach level,$(LEVELS),r12-handoff-$(level))
+r12-lists: $(foreach level,$(LEVELS),doc/chains/r12/$(level).txt doc/spares/$(level).txt)
 
 #------------------------------------------------------------------------------
 # Checks and pictures

@@ -1132,7 +1132,7 @@ and supply taps of release 1.0.
 12.1 Cluster Contents
 ---------------------
 
-Each cluster holds the cells listed below, all from the cells that the flow already places, 25 cells and 321 um2
+Each cluster holds the cells listed below, all from the cells that the flow already places, 19 cells and 321 um2
 before its tie cells. A cluster's cells sit together, within about 40 um of its centre, which is taken as the mean of
 their origins.
 

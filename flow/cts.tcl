@@ -167,6 +167,13 @@ if {[llength $sram_pins]} {
         $arrival $register_arrival [expr {$register_arrival - $arrival}] $sram_clock_lead $added]
 }
 
+# Spare flops are held from here on, like the other spares
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+
 #------------------------------------------------------------------------------
 # Figures
 #------------------------------------------------------------------------------

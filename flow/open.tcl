@@ -4,7 +4,7 @@
 #------------------------------------------------------------------------------
 
 set level    $::env(LEVEL)
-set build    build/$level
+set build    [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/$level"}]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set macros   {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
@@ -96,6 +96,7 @@ proc ties_to_loads {} {
     set roots {}
     foreach inst [$block getInsts] {
         if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+        if {[string match spare_* [$inst getName]]} continue
         set net [[lindex [lmap term [$inst getITerms] { expr {[$term isOutputSignal] ? $term : [continue]} }] 0] getNet]
 
         # A tie cell wired straight to a port stays as it is

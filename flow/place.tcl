@@ -23,6 +23,11 @@ global_placement -timing_driven -virtual_cts -density $place_density
 # Chains follow the flops' first places
 source flow/stitch.tcl
 
+# Spare clusters, after stitching so that no spare joins a chain
+if {[info exists ::env(SPARES)]} {
+    source flow/spares.tcl
+}
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns

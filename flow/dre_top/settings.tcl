@@ -155,6 +155,36 @@ set dont_use {
     sg13g2_lgcp_1 sg13g2_dfrbp_2 sg13g2_ebufn_* sg13g2_einvn_*
 }
 
+# Spare clusters of release 1.2: each cluster's cells by kind and count
+set spare_cells {
+    dff    sg13g2_sdfrbpq_1      2
+    icg    sg13g2_slgcp_1        1
+    nand2  sg13g2_nand2_1        2
+    nor2   sg13g2_nor2_1         2
+    inv    sg13g2_inv_1          2
+    and2   sg13g2_and2_1         1
+    or2    sg13g2_or2_1          1
+    mux2   sg13g2_mux2_1         1
+    xor2   sg13g2_xor2_1         1
+    aoi21  sg13g2_a21oi_1        1
+    oai21  sg13g2_o21ai_1        1
+    buf    sg13g2_buf_1          1
+    buf    sg13g2_buf_4          1
+    dly    sg13g2_dlygate4sd3_1  2
+}
+set spare_tie_loads   8
+set spare_row_width   26.0
+
+# Regions of rows in um (x0 y0 x1 y1), each cut into columns by rows of equal
+# tiles with a cluster at the centre of each: spine, south strip, west and
+# east channels
+set spare_regions {
+    1040.16  113.40  1299.84  3277.26  1 12
+       0.00    3.78  2340.00   113.40  6 1
+       0.00 1682.10  1040.16  1712.34  3 1
+    1299.84 1682.10  2340.00  1712.34  3 1
+}
+
 #------------------------------------------------------------------------------
 # Clock tree
 #------------------------------------------------------------------------------
