@@ -9,7 +9,7 @@
 set -euo pipefail
 
 cd "$(dirname "$0")/../.."
-spef=build/dre_stripe/final/dre_stripe.spef
+spef=${1:-build/dre_stripe/final}/dre_stripe.spef
 net=$(awk '$2 == "in_valid" && $1 ~ /^\*[0-9]+$/ { print $1; exit }' "$spef")
 [ -n "$net" ]
 awk -v net="$net" '

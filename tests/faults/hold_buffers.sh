@@ -7,6 +7,6 @@
 # routed check's hold-cell rule must fail.
 set -euo pipefail
 
-def=build/dre_stripe/final/dre_stripe.def
+def=${1:-build/dre_stripe/final}/dre_stripe.def
 sed -i -E 's/^(    - [^ ]+ )sg13g2_buf_[0-9]+ /\1sg13g2_dlygate4sd3_1 /' "$def"
 grep -q sg13g2_dlygate4sd3_1 "$def"

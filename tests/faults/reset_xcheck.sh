@@ -10,7 +10,8 @@ set -euo pipefail
 cd "$(dirname "$0")/../.."
 
 # The flop that holds mbist_done loses its reset pin's net
-python3 - build/dre_top/final/dre_top.v build/dre_top/final/dre_top.v <<'PYTHON'
+netlist=${1:-build/dre_top/final}/dre_top.v
+python3 - "$netlist" "$netlist" <<'PYTHON'
 import re
 import sys
 

@@ -9,7 +9,7 @@
 set -euo pipefail
 
 cd "$(dirname "$0")/../.."
-def=build/dre_stripe/final/dre_stripe.def
+def=${1:-build/dre_stripe/final}/dre_stripe.def
 
 # Keep the first three TopMetal1 shapes (one strap and its two end pieces)
 awk '

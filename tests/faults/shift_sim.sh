@@ -11,7 +11,8 @@ cd "$(dirname "$0")/../.."
 
 # Flops at a fifth and at three fifths of the partition's first chain trade
 # their scan inputs
-python3 - build/dre_stripe/final/dre_stripe.v build/dre_stripe/final/dre_stripe_chains.txt build/dre_stripe/final/dre_stripe.v <<'PYTHON'
+final=${1:-build/dre_stripe/final}
+python3 - "$final/dre_stripe.v" "$final/dre_stripe_chains.txt" "$final/dre_stripe.v" <<'PYTHON'
 import re
 import sys
 
