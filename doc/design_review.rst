@@ -409,3 +409,91 @@ The findings and what was done about each are listed below. The bench runs named
      - ID stays, since CUT_THR = 0 must match release 1.0 at every port. The Interface tells the releases apart by
        writing COMFORT[23:16] and reading it back, and states that 0 and 255 detect no cut.
      - bench run registers (COMFORT reads back 0x00FFFFFF), model tests at CUT_THR = 254 and 255
+
+
+4 Findings of the Release 1.2 Review
+====================================
+
+The plan of release 1.2 (spare clusters at both levels, release 1.1's function laid out anew) was reviewed before its
+first layout run, by one reader who had no part in it. The reader worked from the Specification's new section 12,
+the flow's scripts and settings, the check scripts and release 1.1's build. The findings and what was done about each
+are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 8 31 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix in the design
+     - Covering test or run
+   * - DR-50
+     - The tie-cell rework behind the clock tree removes every tie cell whose net reaches no port, and re-ties the
+       loads eight to a new cell by 20 um square, so each cluster would lose its six ties and share ties with design
+       loads. A spare inverter or buffer with an output net would be taken for a repeater on a constant net.
+     - high
+     - The rework skips ``spare_*`` tie cells, spare outputs carry no net, and every spare but the flops is held by
+       dont_touch from insertion (the flops from the clock tree on, since the tree builder stops on a held flop).
+     - spare check on both routed layouts (26 cells a cluster, every input on its own cluster's tie)
+   * - DR-51
+     - The plan did not name the cause of release 1.1's +0.098 ns flat ``scan_en`` path. The partition is
+       constrained with 43.0 ns of its 50 ns period for ``scan_en`` in ``shift``, which leaves it 7.0 ns inside,
+       where the flat path leaves 3.43 ns, so the partition's own repair never saw the path as critical.
+     - high
+     - See the flat timing record of release 1.2 for the cause traced and the fix made.
+     - flat timing of release 1.2 in ``shift`` at the slow corner
+   * - DR-52
+     - Tied spare flops are unclocked registers, which the placed-design check's ``check_setup`` reports, and the
+       ``scan-flops`` rule would list their scan enables as driven from elsewhere.
+     - medium
+     - Both checks leave ``spare_*`` out by name and the spare check holds every spare input on a spare tie net.
+     - ``make r12-own`` (floorplan and chain rules on both routed layouts), spare check
+   * - DR-53
+     - Release 1.0's planted faults damage release 1.0's files, so in release 1.2's configurations they would land
+       where nothing reads them.
+     - medium
+     - Every damage script takes the folder it damages, and release 1.2's entries name only ``build/r12`` files.
+     - ``faults`` in the whole sign-off of both release 1.2 levels
+   * - DR-54
+     - Every partition input of the top's build and checks defaults to release 1.0's partition (views, GDS, chain
+       list, netlist, parasitics), so release 1.2's top could be built or checked on the wrong partition unnoticed.
+     - medium
+     - Release 1.2's make rules and configurations name release 1.2's partition views, GDS, chains and verdict
+       explicitly (the top's ``[[macro]]`` gives the partition run's report).
+     - ``levels`` in the top's sign-off, own checks of release 1.2
+   * - DR-55
+     - A script that a stage sources but its key does not list is not rebuilt on change, and the ECO's finish writes
+       into a folder that a shared script could redirect onto release 1.0's top.
+     - medium
+     - The spare script is a listed input of the placement stage, the shared finish steps are a listed input of
+       both finish stages, and releases 1.0 and 1.1 are rebuilt and compared with their manifests.
+     - release hash comparison in ``make signoff`` and in the release run of release 1.2
+   * - DR-56
+     - The spares near the spine's centre fall far short of a change the size of release 1.1's scene cut.
+     - medium
+     - Section 12.1 states the class of fix that the clusters serve (a few gates, a register or two and their hold
+       cells near any cell), and that a change of the scene cut's size needs new base layers.
+     - none; no trial metal-only fix was made in release 1.2
+   * - DR-57
+     - The plan did not say how a spare register gets its clock, reset and scan connection in metal, and a cluster
+       had no constant 1 for a reset held inactive.
+     - medium
+     - Section 12.1 gives the connections, and each cluster gains an ``sg13g2_tiehi`` with its output open.
+     - spare check (cluster contents)
+   * - DR-58
+     - A metal-only fix cannot add an antenna diode.
+     - low
+     - Section 12.1 breaks long new wires by layer jumps instead.
+     - none in release 1.2
+   * - DR-59
+     - The hold-buffer share counted the spares' delay cells.
+     - low
+     - The share leaves ``spare_*`` out, and the routed check reports how many it left out.
+     - ``make r12-own`` (hold-buffer rule on both routed layouts)
+   * - DR-60
+     - Section 12 gave 25 cells before ties (it is 19), and row spans that did not match the floorplan, and left the
+       rows beside ``u_bins`` out of every region.
+     - low
+     - The figures are corrected and the rows beside ``u_bins`` are named as covered by neighbouring clusters.
+     - spare check (worst distance at both levels)

@@ -1163,11 +1163,23 @@ their origins.
      - hold repair on a changed path
 
 Every input of a spare is tied low through ``sg13g2_tielo`` cells of the cluster, eight inputs at most to a tie
-cell as the library's fanout limit asks, so a cluster has six tie cells and 365 um2 in all. Outputs are left open. A
-spare register's clock, reset, data and scan pins are tied, so it stays in reset, is in no scan chain and takes no
-branch of a clock tree. A fix that uses a spare moves its inputs from the tie net to the new logic in metal, and
-the tie cell keeps serving the others. Spares are named ``spare_<cluster>_<cell>_<index>``, so that sign-off and
-the hand-off can tell them from the design's cells.
+cell as the library's fanout limit asks, so a cluster has six of them. One ``sg13g2_tiehi`` with its output open
+gives a fix a constant 1, so a cluster has 26 cells and 372 um2 in all. Outputs are left open. A spare register's
+clock, reset, data and scan pins are tied low, so it stays in reset, is in no scan chain and takes no branch of a
+clock tree. Spares are named ``spare_<cluster>_<cell>_<index>`` and their tie nets ``spare_<cluster>_low_<index>``,
+so that sign-off and the hand-off can tell them from the design's cells.
+
+A fix that uses a spare moves its inputs from the tie net to the new logic in metal, and the tie cell keeps serving
+the others. A spare register takes its clock from a leaf of its branch's tree that drives fewer than eight pins,
+its reset from the design's reset net of that branch or from the cluster's tie-high cell, and its scan enable from
+the scan-enable net. It joins a chain between two neighbouring flops of its group, which lengthens that chain by
+one, so two registers added to one group go to two different chains to keep the lengths within one flop. A spare
+clock gate at the top must also open while its bank's reset is asserted (section 7), which takes the cluster's
+OR2. The metal-only route has no antenna diode to add, so long new wires are broken by layer jumps.
+
+The clusters are sized for the fixes that a metal-only change usually makes: a few gates of logic, a register or
+two and their hold cells, near any cell of the level. A change as large as release 1.1's scene cut (70 registers
+and about 450 gates on the spine) exceeds the spares within 300 um of its place and needs new base layers.
 
 12.2 Placement
 --------------
@@ -1195,34 +1207,35 @@ centre of each. A cell then lies at most half a tile's width plus half its heigh
      - 116 + 146 = 262
    * - partition
      - bank 0 and bank 1 register channels
-     - 5 to 800, 129 to 242 and 495 to 608
+     - 5 to 800, 129 to 238 and 495 to 605
      - 2 by 1 each
      - 199 + 57 = 256
    * - partition
      - logic region, north of the column
-     - 5 to 1,031, 877 to 1,553
+     - 5 to 1,031, 877 to 1,554
      - 4 by 3
      - 128 + 113 = 241
    * - top
      - spine
-     - 1,040 to 1,300, 120 to 3,275
+     - 1,040 to 1,300, 113 to 3,277
      - 1 by 12
-     - 130 + 131 = 261
+     - 130 + 132 = 262
    * - top
      - south strip
-     - 0 to 2,340, 4 to 117
+     - 0 to 2,340, 4 to 113
      - 6 by 1
-     - 195 + 57 = 252
+     - 195 + 55 = 250
    * - top
      - west and east channels
      - 0 to 1,040 and 1,300 to 2,340, 1,682 to 1,716
      - 3 by 1 each
      - 173 + 17 = 190
 
-The partition has 19 clusters (6,935 um2, about 1.8% of its 394,000 um2 of cells in release 1.0) and the top 24
-(8,760 um2, about 3.0% of 288,000 um2 in release 1.1). The bound for both levels is 1% to 4% of the level's
-standard-cell area without spares. Two clusters would reach each channel's ends only at 277 um, so each channel
-has three. Utilization (section 8.1, with the macros counted as placed area) is 54.3% in release 1.0's
+The rows beside ``u_bins`` (x 718 to 800, y 733 to 877) are in no region, and are covered by the clusters of the
+east strip and the logic region at up to about 265 um. The partition has 19 clusters (7,068 um2, about 1.8% of its
+394,000 um2 of cells in release 1.0) and the top 24 (8,930 um2, about 3.1% of 288,000 um2 in release 1.1). The bound
+for both levels is 1% to 4% of the level's standard-cell area without spares. Two clusters would reach each
+channel's ends only at 277 um, so each channel has three. Utilization (section 8.1, with the macros counted as placed area) is 54.3% in release 1.0's
 partition and about 54.7% with its spares.
 
 12.3 Checks
