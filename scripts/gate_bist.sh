@@ -4,17 +4,19 @@
 # Memory BIST simulation of the routed netlists
 #------------------------------------------------------------------------------
 # Inputs may be replaced through the environment, so that a damaged copy can
-# be checked in place of a build output. TOP_FINAL names another top's final
-# folder and TOP_SOURCE the root that holds its benches.
+# be checked in place of a build output. TOP_FINAL and STRIPE_FINAL name
+# another release's final folders and TOP_SOURCE the root that holds its
+# benches.
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
 out=${OUT:-build/gatesim/bist}
 top_final=${TOP_FINAL:-build/dre_top/final}
+stripe_final=${STRIPE_FINAL:-build/dre_stripe/final}
 benches=${TOP_SOURCE:-.}/tb
 benches=${benches#./}
 top_netlist=${TOP_NETLIST:-$top_final/dre_top.v}
-stripe_netlist=${STRIPE_NETLIST:-build/dre_stripe/final/dre_stripe.v}
+stripe_netlist=${STRIPE_NETLIST:-$stripe_final/dre_stripe.v}
 bench=${BENCH:-$benches/gate/dre_gate_bist_tb.sv}
 bus_master=$benches/dre_ahb_master.sv
 

@@ -4,19 +4,22 @@
 # Four-state reset simulations of the routed netlists
 #------------------------------------------------------------------------------
 # Inputs may be replaced through the environment, so that a damaged copy can
-# be checked in place of a build output. TOP_FINAL names another top's final
-# folder and TOP_SOURCE the root that holds its benches. SEEDS lists the seeds
-# of the runs with drawn offsets from a drawn start state, UNKNOWN_SEEDS those
-# with drawn offsets from an unknown one.
+# be checked in place of a build output. TOP_FINAL and STRIPE_FINAL name
+# another release's final folders and TOP_SOURCE the root that holds its
+# benches. REFERENCE_NETLIST is the top whose registers the bench already
+# watches at the outputs. SEEDS lists the seeds of the runs with drawn offsets
+# from a drawn start state, UNKNOWN_SEEDS those with drawn offsets from an
+# unknown one.
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
 out=${OUT:-build/gatesim/reset}
 top_final=${TOP_FINAL:-build/dre_top/final}
+stripe_final=${STRIPE_FINAL:-build/dre_stripe/final}
 benches=${TOP_SOURCE:-.}/tb
 benches=${benches#./}
 top_netlist=${TOP_NETLIST:-$top_final/dre_top.v}
-stripe_netlist=${STRIPE_NETLIST:-build/dre_stripe/final/dre_stripe.v}
+stripe_netlist=${STRIPE_NETLIST:-$stripe_final/dre_stripe.v}
 reference_netlist=${REFERENCE_NETLIST:-build/dre_top/final/dre_top.v}
 bus_master=$benches/dre_ahb_master.sv
 bench=$benches/gate/dre_gate_reset_tb.sv

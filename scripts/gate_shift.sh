@@ -4,19 +4,22 @@
 # Scan shift simulation of the routed netlists
 #------------------------------------------------------------------------------
 # Inputs may be replaced through the environment, so that a damaged copy can
-# be checked in place of a build output. TOP_FINAL names another top's final
-# folder and TOP_SOURCE the root that holds its benches.
+# be checked in place of a build output. TOP_FINAL and STRIPE_FINAL name
+# another release's final folders and TOP_SOURCE the root that holds its
+# benches. CHAIN_DOC names the folder of that release's committed chain
+# lists.
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
 out=${OUT:-build/gatesim/shift}
 top_final=${TOP_FINAL:-build/dre_top/final}
+stripe_final=${STRIPE_FINAL:-build/dre_stripe/final}
 benches=${TOP_SOURCE:-.}/tb
 benches=${benches#./}
 top_netlist=${TOP_NETLIST:-$top_final/dre_top.v}
-stripe_netlist=${STRIPE_NETLIST:-build/dre_stripe/final/dre_stripe.v}
+stripe_netlist=${STRIPE_NETLIST:-$stripe_final/dre_stripe.v}
 top_chains=${TOP_CHAINS:-$top_final/dre_top_chains.txt}
-stripe_chains=${STRIPE_CHAINS:-build/dre_stripe/final/dre_stripe_chains.txt}
+stripe_chains=${STRIPE_CHAINS:-$stripe_final/dre_stripe_chains.txt}
 bench=$benches/gate/dre_gate_shift_tb.sv
 
 fail() {
@@ -29,16 +32,24 @@ for file in "$top_netlist" "$stripe_netlist" "$top_chains" "$stripe_chains" "$be
     [ -s "$file" ] || fail "missing input $file"
 done
 
-# The committed chain lists are release 1.0's, so another top's list is not
-# held to doc/chains/dre_top.txt
-if [ -z "${TOP_CHAINS:-}${STRIPE_CHAINS:-}" ]; then
-    if [ "$top_final" = build/dre_top/final ]; then
-        cmp -s "$top_chains" doc/chains/dre_top.txt || fail "doc/chains/dre_top.txt differs from $top_chains"
+# Chain lists against the committed ones. doc/chains holds release 1.0's,
+# so without CHAIN_DOC a level is compared only from its default folder.
+compare_chains() {
+    local level=$1 list=$2 folder=$3 committed
+    if [ -n "${CHAIN_DOC:-}" ]; then
+        committed=$CHAIN_DOC/$level.txt
+        [ -s "$committed" ] || fail "missing committed chain list $committed"
+    elif [ -z "${TOP_CHAINS:-}${STRIPE_CHAINS:-}" ] && [ "$folder" = "build/$level/final" ]; then
+        committed=doc/chains/$level.txt
     else
-        echo "chain list $top_chains not compared with doc/chains/dre_top.txt (release 1.0)"
+        echo "chain list $list not compared with a committed list (set CHAIN_DOC)"
+        return
     fi
-    cmp -s "$stripe_chains" doc/chains/dre_stripe.txt || fail "doc/chains/dre_stripe.txt differs from $stripe_chains"
-fi
+    cmp -s "$list" "$committed" || fail "$committed differs from $list"
+    echo "chain list $list equals $committed"
+}
+compare_chains dre_top "$top_chains" "$top_final"
+compare_chains dre_stripe "$stripe_chains" "$stripe_final"
 
 # Group of each chain and the longest chain, from the list; by default the
 # longest chain is compared over 600 shifts
