@@ -42,36 +42,51 @@ def net_name(text):
     return text.strip().lstrip("\\")
 
 
+def tie_nets(text, cell, pin):
+    pattern = rf"{cell}\s+\S+\s*\(\s*\.{pin}\((\\\S+\s|[^)\s]+)\s*\)"
+    return set(net_name(net) for net in re.findall(pattern, text))
+
+
 def flops(path):
     try:
         with open(path) as file:
             text = file.read()
     except OSError as error:
         fail(str(error))
-    # Nets that a tie-high cell drives: a reset pin on one is tied off
-    tied = set(net_name(net) for net in re.findall(r"sg13g2_tiehi\s+\S+\s*\(\s*\.L_HI\((\\\S+\s|[^)\s]+)\s*\)", text))
+    # A reset pin on a tie-high net is tied off. One on a tie-low net holds
+    # the register in reset for good, as on a spare register.
+    high = tie_nets(text, "sg13g2_tiehi", "L_HI")
+    low = tie_nets(text, "sg13g2_tielo", "L_LO")
     found = {}
+    held = set()
     for _, name, pins in re.findall(FLOP, text, re.S | re.M):
         connected = dict((pin, net_name(net)) for pin, net in re.findall(r"\.(\w+)\s*\((\\\S+\s|[^)\s]*)\s*\)", pins))
-        found[name.strip().lstrip("\\")] = [pin for pin in RESET_PINS if pin in connected and connected[pin] not in tied]
+        name = name.strip().lstrip("\\")
+        found[name] = [pin for pin in RESET_PINS if pin in connected and connected[pin] not in high]
+        if any(connected[pin] in low for pin in found[name]):
+            held.add(name)
     if not found:
         fail(f"{path}: no flops")
-    return found
+    return found, held
 
 
 def write_probe(top_netlist, reference_netlist, target, listing):
-    added = flops(top_netlist)
-    for name in flops(reference_netlist):
+    added, held = flops(top_netlist)
+    for name in flops(reference_netlist)[0]:
         added.pop(name, None)
-    # Registers without a reset in the RTL have their reset pins tied off;
-    # they are named, and left out of the probe
+    # Registers without a reset in the RTL have their reset pins tied off,
+    # and spare registers are held in reset; both are named, and left out of
+    # the probe, since a release from reset never comes
     unreset = sorted(name for name, pins in added.items() if not pins)
-    names = sorted(name for name, pins in added.items() if pins)
+    spares = sorted(name for name in added if name in held)
+    names = sorted(name for name, pins in added.items() if pins and name not in held)
     with open(listing, "w") as file:
         file.writelines(f"{name}\n" for name in names)
     print(f"{len(names)} registers of {top_netlist} not in {reference_netlist}, each watched at its reset pins")
     if unreset:
         print(f"{len(unreset)} added registers have no reset (reset pin tied off), not watched: {', '.join(unreset)}")
+    if spares:
+        print(f"{len(spares)} added registers are held in reset (reset pin tied low), not watched: {', '.join(spares)}")
     if not names:
         return
 
