@@ -508,9 +508,63 @@ r12-handoff-$(1): $(R12_HANDOFF)/$(1)/manifest.txt
 endef
 $(foreach level,$(LEVELS),$(eval $(call r12_level,$(level))))
 
-.PHONY: r12 r12-lists $(foreach level,$(LEVELS),r12-synth-$(level) r12-place-$(level) r12-cts-$(level) r12-route-$(level) r12-handoff-$(level))
+# Spare clusters on the routed layouts, without fill and wiring
+doc/figures/dre_stripe_r12_spares.png: $(R12)/dre_stripe/11_finish.odb flow/picture.tcl
+	PINS=0 POWER=0 FILL=0 HIGHLIGHT='spare_*' \
+	    CAPTION='dre_stripe release 1.2, routed: spare clusters highlighted' \
+	    $(call picture,dre_stripe,$(R12)/dre_stripe/final/dre_stripe.def,$@,1200,Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1) > $(R12)/dre_stripe/picture_spares.log 2>&1
+
+doc/figures/dre_top_r12_spares.png: $(R12)/dre_top/11_finish.odb flow/picture.tcl
+	PINS=0 POWER=0 FILL=0 HIGHLIGHT='spare_*' \
+	    CAPTION='dre_top release 1.2, routed: spare clusters highlighted' \
+	    $(call picture,dre_top,$(R12)/dre_top/final/dre_top.def,$@,1600,Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2,$(R12_BLOCK_LEF)) > $(R12)/dre_top/picture_spares.log 2>&1
+
+.PHONY: r12 r12-lists r12-figures $(foreach level,$(LEVELS),r12-synth-$(level) r12-place-$(level) r12-cts-$(level) r12-route-$(level) r12-handoff-$(level))
 r12: $(foreach level,$(LEVELS),r12-handoff-$(level))
 r12-lists: $(foreach level,$(LEVELS),doc/chains/r12/$(level).txt doc/spares/$(level).txt)
+r12-figures: doc/figures/dre_stripe_r12_spares.png doc/figures/dre_top_r12_spares.png
+
+#------------------------------------------------------------------------------
+# Own checks on release 1.2
+#------------------------------------------------------------------------------
+
+# Both routed levels of release 1.2, each check into a folder of its own. No
+# build output is a prerequisite, and every check runs whatever failed.
+R12_OWN        := $(R12)/own
+R12_OWN_CHECKS := r12-final-dre_stripe r12-final-dre_top r12-spares r12-shift-sim r12-bist-sim r12-reset-xcheck r12-shift-ir r12-flat-timing
+r12_netlists    = TOP_FINAL=$(R12)/dre_top/final STRIPE_NETLIST=$(R12)/dre_stripe/final/dre_stripe.v
+
+.PHONY: r12-own $(R12_OWN_CHECKS)
+r12-own:
+	@$(MAKE) -k $(R12_OWN_CHECKS)
+
+r12-final-dre_stripe:
+	$(call check_floorplan,dre_stripe,$(R12)/dre_stripe/final/dre_stripe.def)
+
+r12-final-dre_top:
+	$(call check_floorplan,dre_top,$(R12)/dre_top/final/dre_top.def,$(R12_BLOCK_LEF),$(R12_BLOCK_LIB))
+
+r12-spares:
+	python3 scripts/spare_check.py --def $(R12)/dre_stripe/final/dre_stripe.def
+	python3 scripts/spare_check.py --def $(R12)/dre_top/final/dre_top.def --block-lef $(R12_BLOCK_LEF)
+
+r12-shift-sim:
+	$(r12_netlists) STRIPE_CHAINS=$(R12)/dre_stripe/final/dre_stripe_chains.txt OUT=$(R12_OWN)/shift scripts/gate_shift.sh
+
+r12-bist-sim:
+	$(r12_netlists) OUT=$(R12_OWN)/bist scripts/gate_bist.sh
+
+r12-reset-xcheck:
+	$(r12_netlists) OUT=$(R12_OWN)/reset scripts/gate_reset.sh
+
+r12-shift-ir:
+	TOP_FINAL=$(R12)/dre_top/final STRIPE_DEF=$(R12)/dre_stripe/final/dre_stripe.def STRIPE_SPEF=$(R12)/dre_stripe/final/dre_stripe.spef \
+	    BLOCK_LEF=$(R12_BLOCK_LEF) BLOCK_LIB=$(R12_VIEWS)/dre_stripe_typ.lib OUT=$(R12_OWN)/shift_ir scripts/group_ir.py
+
+r12-flat-timing:
+	FLAT_PARTITION_DIR=$(R12)/dre_stripe/final FLAT_TOP_DIR=$(R12)/dre_top/final \
+	    $(foreach corner,slow typ fast,FLAT_PARTITION_VIEW_$(shell echo $(corner) | tr a-z A-Z)=$(R12_VIEWS)/dre_stripe_$(corner).lib) \
+	    FLAT_OUT=$(R12_OWN)/flat python3 scripts/flat_timing.py
 
 #------------------------------------------------------------------------------
 # Checks and pictures

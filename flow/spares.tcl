@@ -46,14 +46,17 @@ foreach {x0 y0 x1 y1 columns rows} $spare_regions {
             for {set first 0} {$first < [llength $inputs]} {incr first $spare_tie_loads} {
                 set index [llength $ties]
                 set cell [odb::dbInst_create $block $tie ${prefix}_tie_$index]
-                set net [odb::dbNet_create $block ${prefix}_tie_$index]
+                set net [odb::dbNet_create $block ${prefix}_low_$index]
                 [$cell findITerm L_LO] connect $net
                 foreach iterm [lrange $inputs $first [expr {$first + $spare_tie_loads - 1}]] {
                     $iterm connect $net
                 }
                 lappend ties $cell
-                set_dont_touch [get_nets ${prefix}_tie_$index]
+                set_dont_touch [get_nets ${prefix}_low_$index]
             }
+
+            # A tie-high cell, its output open, gives a fix a constant 1
+            lappend ties [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] ${prefix}_tiehi_0]
 
             # Short rows about the centre, ties among the cells they serve
             set members [concat $cells $ties]
