@@ -532,7 +532,7 @@ r12-figures: doc/figures/dre_stripe_r12_spares.png doc/figures/dre_top_r12_spare
 # build output is a prerequisite, and every check runs whatever failed.
 R12_OWN        := $(R12)/own
 R12_OWN_CHECKS := r12-final-dre_stripe r12-final-dre_top r12-spares r12-shift-sim r12-bist-sim r12-reset-xcheck r12-shift-ir r12-flat-timing
-r12_netlists    = TOP_FINAL=$(R12)/dre_top/final STRIPE_NETLIST=$(R12)/dre_stripe/final/dre_stripe.v
+r12_netlists    = TOP_FINAL=$(R12)/dre_top/final STRIPE_FINAL=$(R12)/dre_stripe/final
 
 .PHONY: r12-own $(R12_OWN_CHECKS)
 r12-own:
@@ -549,7 +549,7 @@ r12-spares:
 	python3 scripts/spare_check.py --def $(R12)/dre_top/final/dre_top.def --block-lef $(R12_BLOCK_LEF)
 
 r12-shift-sim:
-	$(r12_netlists) STRIPE_CHAINS=$(R12)/dre_stripe/final/dre_stripe_chains.txt OUT=$(R12_OWN)/shift scripts/gate_shift.sh
+	$(r12_netlists) CHAIN_DOC=doc/chains/r12 OUT=$(R12_OWN)/shift scripts/gate_shift.sh
 
 r12-bist-sim:
 	$(r12_netlists) OUT=$(R12_OWN)/bist scripts/gate_bist.sh

@@ -160,21 +160,21 @@ reason = "the synchronized pixel reset reaches the hclk side only through its sy
 [[fault]]
 name    = "shift_simulation"
 build   = "tests/faults/shift_sim.sh build/r12/dre_stripe/final"
-command = "TOP_FINAL=build/r12/dre_top/final STRIPE_NETLIST=build/r12/dre_stripe/final/dre_stripe.v STRIPE_CHAINS=build/r12/dre_stripe/final/dre_stripe_chains.txt scripts/gate_shift.sh"
+command = "TOP_FINAL=build/r12/dre_top/final STRIPE_FINAL=build/r12/dre_stripe/final CHAIN_DOC=doc/chains/r12 scripts/gate_shift.sh"
 says    = "shift-sim FAIL"
 needs   = ["build/r12/dre_top/final/dre_top.v", "build/r12/dre_top/final/dre_top_chains.txt", "build/r12/dre_stripe/final/dre_stripe.v", "build/r12/dre_stripe/final/dre_stripe_chains.txt"]
 
 [[fault]]
 name    = "bist_simulation"
 build   = "tests/faults/bist_sim.sh"
-command = "TOP_FINAL=build/r12/dre_top/final STRIPE_NETLIST=build/r12/dre_stripe/final/dre_stripe.v scripts/gate_bist.sh"
+command = "TOP_FINAL=build/r12/dre_top/final STRIPE_FINAL=build/r12/dre_stripe/final scripts/gate_bist.sh"
 says    = "bist-sim FAIL fault run"
 needs   = ["build/r12/dre_top/final/dre_top.v", "build/r12/dre_stripe/final/dre_stripe.v"]
 
 [[fault]]
 name    = "reset_four_state"
 build   = "tests/faults/reset_xcheck.sh build/r12/dre_top/final"
-command = "TOP_FINAL=build/r12/dre_top/final STRIPE_NETLIST=build/r12/dre_stripe/final/dre_stripe.v scripts/gate_reset.sh"
+command = "TOP_FINAL=build/r12/dre_top/final STRIPE_FINAL=build/r12/dre_stripe/final scripts/gate_reset.sh"
 says    = "mbist_done unknown in"
 needs   = ["build/r12/dre_top/final/dre_top.v", "build/r12/dre_stripe/final/dre_stripe.v", "build/dre_top/final/dre_top.v"]
 
