@@ -162,7 +162,7 @@ INPUT_8_cts       = $(wildcard constraints/$(1)/*.sdc)
 INPUT_9_cts_repair = $(wildcard constraints/$(1)/*.sdc)
 INPUT_10_route     = $(wildcard constraints/$(1)/*.sdc)
 INPUT_10_eco       = $(wildcard constraints/$(1)/*.sdc)
-INPUT_11_finish    = $(wildcard constraints/$(1)/*.sdc)
+INPUT_11_finish    = $(wildcard constraints/$(1)/*.sdc) flow/finish_steps.tcl
 
 BLOCK_dre_stripe :=
 BLOCK_dre_top    := $(BLOCK_LEF) $(BLOCK_LIB)
@@ -343,7 +343,7 @@ $(ECO_BUILD)/patch.tcl: build/dre_top/11_finish.odb $(ECO_SYNTH)/dre_top.v scrip
 ECO_STAGES := 1_edit 2_route 3_finish
 ECO_INPUT_1_edit   := build/dre_top/11_finish.odb $(ECO_BUILD)/patch.tcl
 ECO_INPUT_2_route  := $(ECO_BUILD)/1_edit.odb
-ECO_INPUT_3_finish := $(ECO_BUILD)/2_route.odb
+ECO_INPUT_3_finish := $(ECO_BUILD)/2_route.odb flow/finish_steps.tcl
 
 define eco_stage
 $(ECO_BUILD)/$(1).key: $(ECO_INPUT_$(1)) flow/eco/$(2).tcl flow/open.tcl flow/dre_top/settings.tcl $(wildcard constraints/dre_top/*.sdc) $(BLOCK_LEF) $(BLOCK_LIB) FORCE
