@@ -646,6 +646,36 @@ eco-flat-timing:
 	FLAT_TOP_DIR=$(ECO_FINAL) FLAT_OUT=$(ECO_OWN)/flat python3 scripts/flat_timing.py
 
 #------------------------------------------------------------------------------
+# Releases 1.0 and 1.1
+#------------------------------------------------------------------------------
+
+# Each release's whole sign-off on its own, every step run whatever failed.
+# Release 1.0 signs off the partition, then its top. Release 1.1 signs off the
+# ECO'd top, then runs the own checks on it. Both tops read the partition's
+# verdict in build/signoff, so signoff-1.1 needs a run of signoff-1.0 first.
+.PHONY: signoff-1.0 signoff-1.1 release-hashes
+signoff-1.0: handoff
+	@status=0; \
+	signoff run signoff/dre_stripe.toml -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/dre_top.toml -j $(SIGNOFF_CORES) || status=1; \
+	exit $$status
+
+# The own checks are called through a variable. A recipe line that names
+# $(MAKE) itself runs even under make -n, and here it would start sign-off.
+eco_own_run = $(MAKE) -k eco-own
+
+signoff-1.1: handoff eco
+	@status=0; \
+	signoff run signoff/dre_top_eco.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(eco_own_run) || status=1; \
+	exit $$status
+
+# The built hand-off views of both releases against their tables. As for the
+# own checks, no build output is a prerequisite.
+release-hashes:
+	python3 scripts/release_hashes.py
+
+#------------------------------------------------------------------------------
 # Continuous integration
 #------------------------------------------------------------------------------
 
