@@ -162,7 +162,7 @@ INPUT_8_cts       = $(wildcard constraints/$(1)/*.sdc)
 INPUT_9_cts_repair = $(wildcard constraints/$(1)/*.sdc)
 INPUT_10_route     = $(wildcard constraints/$(1)/*.sdc)
 INPUT_10_eco       = $(wildcard constraints/$(1)/*.sdc)
-INPUT_11_finish    = $(wildcard constraints/$(1)/*.sdc)
+INPUT_11_finish    = $(wildcard constraints/$(1)/*.sdc) flow/finish_steps.tcl
 
 BLOCK_dre_stripe :=
 BLOCK_dre_top    := $(BLOCK_LEF) $(BLOCK_LIB)
@@ -355,7 +355,7 @@ $(ECO_BUILD)/patch.tcl: build/dre_top/11_finish.odb $(ECO_SYNTH)/dre_top.v scrip
 ECO_STAGES := 1_edit 2_route 3_finish
 ECO_INPUT_1_edit   := build/dre_top/11_finish.odb $(ECO_BUILD)/patch.tcl
 ECO_INPUT_2_route  := $(ECO_BUILD)/1_edit.odb
-ECO_INPUT_3_finish := $(ECO_BUILD)/2_route.odb
+ECO_INPUT_3_finish := $(ECO_BUILD)/2_route.odb flow/finish_steps.tcl
 
 define eco_stage
 $(ECO_BUILD)/$(1).key: $(ECO_INPUT_$(1)) flow/eco/$(2).tcl flow/open.tcl flow/dre_top/settings.tcl $(wildcard constraints/dre_top/*.sdc) $(BLOCK_LEF) $(BLOCK_LIB) FORCE
@@ -795,6 +795,36 @@ eco-shift-ir:
 
 eco-flat-timing:
 	FLAT_TOP_DIR=$(ECO_FINAL) FLAT_OUT=$(ECO_OWN)/flat python3 scripts/flat_timing.py
+
+#------------------------------------------------------------------------------
+# Releases 1.0 and 1.1
+#------------------------------------------------------------------------------
+
+# Each release's whole sign-off on its own, every step run whatever failed.
+# Release 1.0 signs off the partition, then its top. Release 1.1 signs off the
+# ECO'd top, then runs the own checks on it. Both tops read the partition's
+# verdict in build/signoff, so signoff-1.1 needs a run of signoff-1.0 first.
+.PHONY: signoff-1.0 signoff-1.1 release-hashes
+signoff-1.0: handoff
+	@status=0; \
+	signoff run signoff/dre_stripe.toml -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/dre_top.toml -j $(SIGNOFF_CORES) || status=1; \
+	exit $$status
+
+# The own checks are called through a variable. A recipe line that names
+# $(MAKE) itself runs even under make -n, and here it would start sign-off.
+eco_own_run = $(MAKE) -k eco-own
+
+signoff-1.1: handoff eco
+	@status=0; \
+	signoff run signoff/dre_top_eco.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(eco_own_run) || status=1; \
+	exit $$status
+
+# The built hand-off views of both releases against their tables. As for the
+# own checks, no build output is a prerequisite.
+release-hashes:
+	python3 scripts/release_hashes.py
 
 #------------------------------------------------------------------------------
 # Continuous integration
