@@ -440,7 +440,14 @@ R12_BLOCK_LIB      := $(R12_VIEWS)/dre_stripe_slow.lib
 R12_PARTITION_LIBS := $(foreach corner,slow typ fast,$(R12_VIEWS)/dre_stripe_$(corner).lib)
 R12_TOP_VIEWS      := $(R12)/dre_top/views
 R12_HANDOFF        := build/handoff_1.2
-R12_LAYOUT          = BUILD=$(R12)/$(1) SPARES=1 BLOCK_LEF=$(R12_BLOCK_LEF) BLOCK_LIB=$(R12_BLOCK_LIB)
+R12_LAYOUT          = BUILD=$(R12)/$(1) CONSTRAINTS=$(R12_CONSTRAINTS_$(1)) SPARES=1 BLOCK_LEF=$(R12_BLOCK_LEF) BLOCK_LIB=$(R12_BLOCK_LIB)
+
+# The partition's scan enable budget in shift counts the top's tree, and its
+# views carry the scan enable's arcs through the SRAM enables' hold-off
+R12_CONSTRAINTS_dre_stripe := constraints/r12/dre_stripe
+R12_CONSTRAINTS_dre_top    := constraints/dre_top
+R12_FREE_PINS_dre_stripe   := scan_en test_mode
+R12_FREE_PINS_dre_top      := scan_en
 
 R12_BLOCK_dre_stripe :=
 R12_BLOCK_dre_top    := $(R12_BLOCK_LEF) $(R12_BLOCK_LIB)
@@ -463,16 +470,17 @@ $(R12)/$(1)/synth/$(1).v: $(R12)/$(1)/synth/key build/dre_stripe/lint/cells.sv
 	$$(call lint,$(1),build/dre_stripe/lint/cells.sv,$(ECO_RTL)) > $(R12)/$(1)/synth/lint.log 2>&1 || (grep ERROR $(R12)/$(1)/synth/lint.log; exit 1)
 	$$(call synthesize,$(1),constraints/$(1)/func.sdc,$$@,$(R12)/$(1)/synth,$(ECO_RTL) $(filter %.lib,$(R12_BLOCK_$(1)))) > $(R12)/$(1)/synth/synth.log 2>&1
 
-$(foreach name,$(STAGES),$(eval $(call stage,$(1),$(name),$(R12)/$(1),$(call R12_LAYOUT,$(1)),$(R12_BLOCK_$(1)))))
+$(foreach name,$(STAGES),$(eval $(call stage,$(1),$(name),$(R12)/$(1),$(call R12_LAYOUT,$(1)),$(R12_BLOCK_$(1)),$(wildcard $(R12_CONSTRAINTS_$(1))/*.sdc))))
 $(call finals,$(1),$(R12)/$(1),$(R12_GDS_LEF_$(1)),$(R12_GDS_CELLS_$(1)),$(R12_CHAINS_$(1)))
 
 # Each level's own views, one corner a session
-$(R12)/$(1)/views/key: $(R12)/$(1)/11_finish.odb $(foreach corner,slow typ fast,$(R12)/$(1)/final/$(1)_$(corner).spef) flow/abstract.tcl $(wildcard constraints/$(1)/*.sdc) $(filter %.lib,$(R12_BLOCK_$(1))) FORCE
-	$$(call key,$$(call layout,$(1),flow/abstract.tcl))
+$(R12)/$(1)/views/key: $(R12)/$(1)/11_finish.odb $(foreach corner,slow typ fast,$(R12)/$(1)/final/$(1)_$(corner).spef) flow/abstract.tcl $(wildcard constraints/$(1)/*.sdc $(R12_CONSTRAINTS_$(1))/*.sdc) $(filter %.lib,$(R12_BLOCK_$(1))) FORCE
+	$$(call key,CONSTRAINTS=$(R12_CONSTRAINTS_$(1)) FREE_PINS='$(R12_FREE_PINS_$(1))' $$(call layout,$(1),flow/abstract.tcl))
 
 $(R12_OWN_VIEWS_$(1)) &: $(R12)/$(1)/views/key
 	for corner in slow typ fast; do \
 	    VIEWS=$(R12)/$(1)/views SOURCE=$(R12)/$(1)/11_finish.odb SPEF=$(R12)/$(1)/final/$(1)_$$$$corner.spef CORNER=$$$$corner \
+	        CONSTRAINTS=$(R12_CONSTRAINTS_$(1)) FREE_PINS='$(R12_FREE_PINS_$(1))' \
 	        $(if $(R12_BLOCK_$(1)),BLOCK_LEF=$(R12_BLOCK_LEF) BLOCK_LIB=$(R12_BLOCK_LIB)) $$(call layout,$(1),flow/abstract.tcl) > $(R12)/$(1)/views/$$$$corner.log 2>&1 || exit 1; \
 	done
 
@@ -481,12 +489,12 @@ $(R12)/$(1)/final/$(1)_spares.txt: $(R12)/$(1)/11_finish.odb scripts/spare_list.
 	python3 scripts/spare_list.py --def $(R12)/$(1)/final/$(1).def --out $$@
 
 # Hand-off views
-$(R12_HANDOFF)/$(1)/manifest.txt: $(R12)/$(1)/final/$(1).gds $(R12)/$(1)/final/$(1)_chains.txt $(R12)/$(1)/final/$(1)_spares.txt $(foreach corner,slow typ fast,$(R12)/$(1)/final/$(1)_$(corner).spef) scripts/write_sdc.tcl $(wildcard constraints/$(1)/*.sdc) $(R12_HANDOFF_VIEWS_$(1))
+$(R12_HANDOFF)/$(1)/manifest.txt: $(R12)/$(1)/final/$(1).gds $(R12)/$(1)/final/$(1)_chains.txt $(R12)/$(1)/final/$(1)_spares.txt $(foreach corner,slow typ fast,$(R12)/$(1)/final/$(1)_$(corner).spef) scripts/write_sdc.tcl $(wildcard constraints/$(1)/*.sdc $(R12_CONSTRAINTS_$(1))/*.sdc) $(R12_HANDOFF_VIEWS_$(1))
 	rm -rf $$(@D)
 	mkdir -p $$(@D)
 	cp $(foreach kind,.gds .def .v _power.v _slow.spef _typ.spef _fast.spef _chains.txt _spares.txt,$(R12)/$(1)/final/$(1)$(kind)) $(R12_HANDOFF_VIEWS_$(1)) $$(@D)
 	for mode in $(MODES); do \
-	    $(call write_sdc,$(1),$$$$mode,$(R12)/$(1)/final/$(1).def,$$(@D),$(R12_GDS_LEF_$(1)),$(R12_BLOCK_LIB)) > $(R12)/$(1)/final/write_sdc_$$$$mode.log 2>&1 \
+	    CONSTRAINTS=$(R12_CONSTRAINTS_$(1)) $(call write_sdc,$(1),$$$$mode,$(R12)/$(1)/final/$(1).def,$$(@D),$(R12_GDS_LEF_$(1)),$(R12_BLOCK_LIB)) > $(R12)/$(1)/final/write_sdc_$$$$mode.log 2>&1 \
 	        || { tail -5 $(R12)/$(1)/final/write_sdc_$$$$mode.log; exit 1; }; \
 	done
 	cd $$(@D) && sha256sum $$$$(ls | grep -v manifest.txt) > manifest.txt
@@ -562,7 +570,7 @@ r12-shift-ir:
 	    BLOCK_LEF=$(R12_BLOCK_LEF) BLOCK_LIB=$(R12_VIEWS)/dre_stripe_typ.lib OUT=$(R12_OWN)/shift_ir scripts/group_ir.py
 
 r12-flat-timing:
-	FLAT_PARTITION_DIR=$(R12)/dre_stripe/final FLAT_TOP_DIR=$(R12)/dre_top/final \
+	FLAT_PARTITION_DIR=$(R12)/dre_stripe/final FLAT_TOP_DIR=$(R12)/dre_top/final FLAT_PARTITION_SDC_DIR=$(R12_CONSTRAINTS_dre_stripe) \
 	    $(foreach corner,slow typ fast,FLAT_PARTITION_VIEW_$(shell echo $(corner) | tr a-z A-Z)=$(R12_VIEWS)/dre_stripe_$(corner).lib) \
 	    FLAT_OUT=$(R12_OWN)/flat python3 scripts/flat_timing.py
 
@@ -748,16 +756,19 @@ OWN_CHECKS := final-dre_stripe final-dre_top shift-sim bist-sim reset-xcheck shi
 
 SIGNOFF_CORES ?= 8
 
-# Whole sign-off of the partition, of release 1.0's top, which reads the
-# partition's verdict, and of release 1.1's top, then the own checks on
-# release 1.1's top; every step runs whatever failed
+# Whole sign-off of release 1.2's partition and of its top, which reads the
+# partition's verdict, then the own checks on release 1.2, and releases 1.0
+# and 1.1 rebuilt and held to their hand-off tables; every step runs whatever
+# failed. Each earlier release signs off with make signoff-1.0 or signoff-1.1.
 .PHONY: signoff own
-signoff: handoff eco
+r12_own_run = $(MAKE) -k r12-own
+
+signoff: r12 handoff eco
 	@status=0; \
-	signoff run signoff/dre_stripe.toml -j $(SIGNOFF_CORES) || status=1; \
-	signoff run signoff/dre_top.toml -j $(SIGNOFF_CORES) || status=1; \
-	signoff run signoff/dre_top_eco.toml -j $(SIGNOFF_CORES) || status=1; \
-	$(MAKE) -k eco-own || status=1; \
+	signoff run signoff/dre_stripe_r12.toml -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/dre_top_r12.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(r12_own_run) || status=1; \
+	python3 scripts/release_hashes.py || status=1; \
 	exit $$status
 
 own: $(OWN_CHECKS)

@@ -8,6 +8,7 @@
 set level    $::env(LEVEL)
 set views    $::env(VIEWS)
 set corner   $::env(CORNER)
+set constraints [expr {[info exists ::env(CONSTRAINTS)] ? $::env(CONSTRAINTS) : "constraints/$level"}]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set macros   {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
@@ -60,13 +61,22 @@ if {$routed} {
 # into every arc: the sourced files are copied in, less set_driving_cell.
 # scan_en is left free, so that the view carries its arcs and the top times
 # the scan enable into the partition's flops in the scan modes. The top's own
-# case analysis holds it in func and mbist.
+# case analysis holds it in func and mbist. FREE_PINS can free test_mode too,
+# so that the arcs from scan_en through the SRAM enables' hold-off reach the
+# view.
+set free_pins [expr {[info exists ::env(FREE_PINS)] ? $::env(FREE_PINS) : "scan_en"}]
 proc flatten_sdc {file} {
     set text {}
     foreach line [split [string trimright [read [set channel [open $file]]] \n] \n] {
+        set held 0
+        foreach pin $::free_pins {
+            if {[regexp "^set_case_analysis .*$pin" $line]} {
+                set held 1
+            }
+        }
         if {[regexp {^source (constraints/\S+)$} $line -> inner]} {
             append text [flatten_sdc $inner]
-        } elseif {![string match set_driving_cell* $line] && ![regexp {^set_case_analysis .*scan_en} $line]} {
+        } elseif {![string match set_driving_cell* $line] && !$held} {
             append text $line \n
         }
     }
@@ -75,7 +85,7 @@ proc flatten_sdc {file} {
 }
 set sdc $views/func_$corner.sdc
 set channel [open $sdc w]
-puts -nonewline $channel [flatten_sdc constraints/$level/func.sdc]
+puts -nonewline $channel [flatten_sdc $constraints/func.sdc]
 close $channel
 read_sdc $sdc
 

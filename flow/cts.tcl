@@ -9,7 +9,7 @@ read_db $build/7_repair.odb
 # The trees are built on the modes that together run every clock the level
 # has, so that branches shared by two modes are balanced in both.
 foreach mode $cts_modes {
-    read_sdc -mode $mode constraints/$level/$mode.sdc
+    read_sdc -mode $mode $constraints/$mode.sdc
 }
 foreach mode $cts_modes {
     define_scene $mode -mode $mode -liberty $slow_libs

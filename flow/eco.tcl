@@ -37,7 +37,7 @@ proc free_sdc {file} {
 }
 set sdc $build/eco_free.sdc
 set channel [open $sdc w]
-puts -nonewline $channel [free_sdc constraints/$level/func.sdc]
+puts -nonewline $channel [free_sdc $constraints/func.sdc]
 close $channel
 
 set ::clock_tree_built 1

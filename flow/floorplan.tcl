@@ -7,7 +7,7 @@ source flow/open.tcl
 
 read_verilog $build/synth/$level.v
 link_design $level
-read_sdc constraints/$level/func.sdc
+read_sdc $constraints/func.sdc
 
 # Die and core
 lassign $core_margin bottom top left right

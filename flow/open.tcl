@@ -5,6 +5,7 @@
 
 set level    $::env(LEVEL)
 set build    [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/$level"}]
+set constraints [expr {[info exists ::env(CONSTRAINTS)] ? $::env(CONSTRAINTS) : "constraints/$level"}]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set macros   {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
@@ -45,13 +46,13 @@ foreach lib $block_libs {
 # Every mode at the slow and the fast corner, with the port budgets counted
 # from the tree's mean arrival
 proc read_scenes {} {
-    global level flow_modes slow_libs fast_libs
+    global level constraints flow_modes slow_libs fast_libs
     foreach lib $fast_libs {
         read_liberty $lib
     }
     set ::clock_tree_built 1
     foreach mode $flow_modes {
-        read_sdc -mode $mode constraints/$level/$mode.sdc
+        read_sdc -mode $mode $constraints/$mode.sdc
     }
     foreach mode $flow_modes {
         define_scene ${mode}_slow -mode $mode -liberty $slow_libs

@@ -9,7 +9,7 @@ read_db $build/5_grid.odb
 # Every mode at the slow corner, so that the scan enable and the test resets
 # are repaired too
 foreach mode $flow_modes {
-    read_sdc -mode $mode constraints/$level/$mode.sdc
+    read_sdc -mode $mode $constraints/$mode.sdc
 }
 foreach mode $flow_modes {
     define_scene $mode -mode $mode -liberty $slow_libs

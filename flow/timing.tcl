@@ -7,7 +7,7 @@ source flow/open.tcl
 set mode $::env(MODE)
 
 read_db $build/7_repair.odb
-read_sdc constraints/$level/$mode.sdc
+read_sdc $constraints/$mode.sdc
 source $platform/setRC.tcl
 estimate_parasitics -placement
 

@@ -7,6 +7,7 @@
 # (BLOCK_LEF and BLOCK_LIB at the top), one mode a session, since the modes'
 # constraints can't be taken back within one.
 set level    $::env(LEVEL)
+set constraints [expr {[info exists ::env(CONSTRAINTS)] ? $::env(CONSTRAINTS) : "constraints/$level"}]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set macros   {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
@@ -30,7 +31,7 @@ read_def $::env(DEF)
 set ::clock_tree_built 1
 file mkdir $::env(OUT)
 set mode $::env(MODE)
-if {[catch {read_sdc constraints/$level/$mode.sdc} message]} {
+if {[catch {read_sdc $constraints/$mode.sdc} message]} {
     puts "write_sdc: FAIL $mode: $message"
     exit 1
 }

@@ -17,19 +17,19 @@ gds   = "build/r12/dre_stripe/final/dre_stripe.gds"
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/dre_stripe/func.sdc"]
+sdc  = ["constraints/r12/dre_stripe/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/dre_stripe/shift.sdc"]
+sdc  = ["constraints/r12/dre_stripe/shift.sdc"]
 
 [[mode]]
 name = "capture"
-sdc  = ["constraints/dre_stripe/capture.sdc"]
+sdc  = ["constraints/r12/dre_stripe/capture.sdc"]
 
 [[mode]]
 name = "mbist"
-sdc  = ["constraints/dre_stripe/mbist.sdc"]
+sdc  = ["constraints/r12/dre_stripe/mbist.sdc"]
 
 # ------------------------------------------------------------------------------
 # Port budgets
@@ -44,11 +44,12 @@ output_ns = [0.0, 3.0]
 driver    = "sg13g2_buf_4"
 load_ff   = 10
 
-# The test clock may change scan_en 10 ns before the group's edge
+# The test clock may change scan_en 10 ns before the group's edge, and the
+# top's tree takes up to 2.5 ns more
 [[timing.port]]
 name     = "scan_en"
 modes    = ["shift"]
-input_ns = [0.2, 43.0]
+input_ns = [0.2, 45.5]
 
 # ------------------------------------------------------------------------------
 # Macros

@@ -1,0 +1,6 @@
+#------------------------------------------------------------------------------
+# capture.sdc
+# Release 1.2 partition constraints in capture mode
+#------------------------------------------------------------------------------
+
+source constraints/dre_stripe/capture.sdc
