@@ -53,24 +53,35 @@ set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 # Size and utilization
 #------------------------------------------------------------------------------
 
+# Spare cells (spare_*) count in the utilization but not in the hold share
 set cell_area 0.0
 set macro_area 0.0
 set unplaced 0
 set macros {}
 set cells {}
 set hold_area 0.0
+set design_area 0.0
+set spare_delays 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[string match sg13g2_fill* [$master getName]]} continue
     set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    set spare [string match spare_* [$inst getName]]
     if {[string match sg13g2_dly* [$master getName]] || [string match hold* [$inst getName]]} {
-        set hold_area [expr {$hold_area + $area}]
+        if {$spare} {
+            incr spare_delays
+        } else {
+            set hold_area [expr {$hold_area + $area}]
+        }
     }
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
         lappend macros $inst
     } else {
         set cell_area [expr {$cell_area + $area}]
+        if {!$spare} {
+            set design_area [expr {$design_area + $area}]
+        }
         lappend cells $inst
     }
     if {![$inst isPlaced]} {
@@ -93,10 +104,11 @@ rule utilization [expr {$utilization >= $low && $utilization <= $high}] \
     [format "%.1f %% %s (goal %s to %s %%)" $utilization $basis $low $high]
 rule placed [expr {$unplaced == 0}] "$unplaced instances unplaced"
 
-# Hold and delay cells, against a tenth of the cell area
-set hold_share [expr {$cell_area > 0 ? 100.0 * $hold_area / $cell_area : 0.0}]
+# Hold and delay cells, against a tenth of the cell area, both without spares
+set hold_share [expr {$design_area > 0 ? 100.0 * $hold_area / $design_area : 0.0}]
 rule hold-buffers [expr {$hold_share <= 10.0}] \
-    [format "%.0f um2 of hold and delay cells, %.2f %% of %.0f um2 of cells (at most 10 %%)" $hold_area $hold_share $cell_area]
+    [format "%.0f um2 of hold and delay cells, %.2f %% of %.0f um2 of cells (at most 10 %%); %d spare delay cells and %.0f um2 of spares left out" \
+        $hold_area $hold_share $design_area $spare_delays [expr {$cell_area - $design_area}]]
 
 set aspect [expr {double([$die dy]) / [$die dx]}]
 lassign $aspect_goal low high
@@ -302,6 +314,47 @@ if {[info exists scan_enable_pin]} {
 } else {
     set scan_enable [$block findNet $scan_enable_net]
 }
+# Spares stay out of scan: their scan pins are tied and their outputs open.
+# Any other hook-up puts a spare in a chain or on the enable.
+proc tied {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return 1
+    }
+    set driver [$net getFirstOutput]
+    expr {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]}
+}
+
+set spare_flops 0
+set chained {}
+foreach inst $cells {
+    set master [$inst getMaster]
+    if {![string match spare_* [$inst getName]]} continue
+    if {[string match sg13g2_*df* [$master getName]]} {
+        incr spare_flops
+    }
+    foreach pin {SCD SCE} {
+        if {[$master findMTerm $pin] ne "NULL" && ![tied [$inst findITerm $pin]]} {
+            lappend chained [$inst getName]/$pin
+        }
+    }
+    if {[$master findMTerm Q] ne "NULL"} {
+        set net [[$inst findITerm Q] getNet]
+        if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            lappend chained [$inst getName]/Q
+        }
+    }
+}
+
+proc spare_note {} {
+    if {[llength $::chained]} {
+        return "; spares in chains: [lrange $::chained 0 4]"
+    } elseif {$::spare_flops} {
+        return "; $::spare_flops spare flops, none in a chain"
+    }
+    return ""
+}
+
 set plain {}
 set loose {}
 set stitched 0
@@ -309,6 +362,7 @@ set flops {}
 foreach inst $cells {
     set master [$inst getMaster]
     if {![string match sg13g2_*df* [$master getName]]} continue
+    if {[string match spare_* [$inst getName]]} continue
     if {[lsearch -exact [lmap pattern $scan_exclude { string match $pattern [$inst getName] }] 1] >= 0} continue
     if {![string match sg13g2_sdf* [$master getName]]} {
         lappend plain [$inst getName]
@@ -324,11 +378,12 @@ foreach inst $cells {
         incr stitched
     }
 }
+set spares_out [expr {$spare_flops ? "; $spare_flops spare flops left out" : ""}]
 rule scan-flops [expr {[llength $flops] && ![llength $plain] && ![llength $loose]}] \
-    "[llength $flops] scan flops; plain: [lrange $plain 0 4]; enable elsewhere: [lrange $loose 0 4]"
+    "[llength $flops] scan flops; plain: [lrange $plain 0 4]; enable elsewhere: [lrange $loose 0 4]$spares_out"
 
 if {$stitched == 0} {
-    rule scan-chains 1 "not stitched yet, so no chain to measure"
+    rule scan-chains [expr {![llength $chained]}] "not stitched yet, so no chain to measure[spare_note]"
 } else {
     set longest 0
     set lengths {}
@@ -346,6 +401,9 @@ if {$stitched == 0} {
                     set inst [$iterm getInst]
                     set master [[$inst getMaster] getName]
                     if {[[$iterm getMTerm] getName] eq "SCD"} {
+                        if {[string match spare_* [$inst getName]]} {
+                            lappend chained [$inst getName]
+                        }
                         incr length
                         set next [[$inst findITerm Q] getNet]
                         break
@@ -366,7 +424,8 @@ if {$stitched == 0} {
         regexp {\[(\d+)\]} [$bterm getName] - bit
         dict set lengths $bit $length
     }
-    rule scan-chains [expr {$longest <= $scan_chain_max}] "$stitched flops stitched, longest chain $longest (limit $scan_chain_max)"
+    rule scan-chains [expr {$longest <= $scan_chain_max && ![llength $chained]}] \
+        "$stitched flops stitched, longest chain $longest (limit $scan_chain_max)[spare_note]"
 
     # The level's own chains form one scan group, so they differ by one flop
     # at most; chains into a partition count there.
