@@ -70,22 +70,34 @@ set stopped {}
 if {[info exists ::env(STOPPED_CELLS)] && $mode in $::env(STOPPED_MODES)} {
     set stopped $::env(STOPPED_CELLS)
 }
+# Spare flops have their clock pins tied low, so they are listed as
+# unclocked registers and passed too.
 set findings 0
 set passed_over 0
+set spare_clocks 0
+set section ""
 set channel [open $setup_log]
 foreach line [split [read $channel] \n] {
     set line [string trim $line]
-    if {$line eq "" || [string match "Warning: There are*" $line]} continue
+    if {$line eq ""} continue
+    if {[string match "Warning: There are*" $line]} {
+        set section $line
+        continue
+    }
     if {$stopped ne "" && [string match $stopped $line]} {
         incr passed_over
+        continue
+    }
+    if {[string match *unclocked* $section] && [string match spare_*/CLK $line]} {
+        incr spare_clocks
         continue
     }
     incr findings
 }
 close $channel
 set headers [count_lines $setup_log {^Warning: There are}]
-rule check-setup [expr {$findings == 0 && ($headers == 0 || $passed_over > 0)}] \
-    "$mode: $findings findings, $passed_over pins of stopped-clock cells ([file tail $setup_log])"
+rule check-setup [expr {$findings == 0 && ($headers == 0 || $passed_over + $spare_clocks > 0)}] \
+    "$mode: $findings findings, $passed_over pins of stopped-clock cells, $spare_clocks tied clock pins of spare flops ([file tail $setup_log])"
 
 #------------------------------------------------------------------------------
 # Macros and supplies
