@@ -4,8 +4,8 @@
 # Scan group and BIST IR drop runs and report
 #------------------------------------------------------------------------------
 # Inputs may be replaced through the environment, so that a damaged copy can
-# be checked in place of a build output. TOP_FINAL names another top's final
-# folder.
+# be checked in place of a build output. STRIPE_FINAL, STRIPE_VIEWS and
+# TOP_FINAL name another release's folders.
 
 import concurrent.futures
 import csv
@@ -89,12 +89,14 @@ def parse(level, case, log, status):
 def main():
     os.chdir(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
     out = os.environ.get("OUT", "build/shift_ir")
-    stripe_lef = os.environ.get("BLOCK_LEF", "build/dre_stripe/views/dre_stripe.lef")
-    stripe_lib = os.environ.get("BLOCK_LIB", "build/dre_stripe/views/dre_stripe_typ.lib")
+    stripe_views = os.environ.get("STRIPE_VIEWS", "build/dre_stripe/views")
+    stripe_lef = os.environ.get("BLOCK_LEF", os.path.join(stripe_views, "dre_stripe.lef"))
+    stripe_lib = os.environ.get("BLOCK_LIB", os.path.join(stripe_views, "dre_stripe_typ.lib"))
+    stripe_final = os.environ.get("STRIPE_FINAL", "build/dre_stripe/final")
     top_final = os.environ.get("TOP_FINAL", "build/dre_top/final")
     inputs = {
-        "dre_stripe": (os.environ.get("STRIPE_DEF", "build/dre_stripe/final/dre_stripe.def"),
-                       os.environ.get("STRIPE_SPEF", "build/dre_stripe/final/dre_stripe.spef")),
+        "dre_stripe": (os.environ.get("STRIPE_DEF", os.path.join(stripe_final, "dre_stripe.def")),
+                       os.environ.get("STRIPE_SPEF", os.path.join(stripe_final, "dre_stripe.spef"))),
         "dre_top": (os.environ.get("TOP_DEF", os.path.join(top_final, "dre_top.def")),
                     os.environ.get("TOP_SPEF", os.path.join(top_final, "dre_top.spef"))),
     }

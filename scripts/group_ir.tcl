@@ -5,7 +5,7 @@
 
 # Run in openroad from the project's root with LEVEL, CASE and OUT set (DEF,
 # SPEF and, at the top, BLOCK_LEF, BLOCK_LIB and LOADS may replace the
-# defaults, and TOP_FINAL the top's final folder). Prints RESULT, LOAD and NET
+# defaults, and STRIPE_FINAL and TOP_FINAL the levels' final folders). Prints RESULT, LOAD and NET
 # lines for scripts/group_ir.py and exits 1 on any error. MODEL=block,
 # FEED=centre and IDLE=none give comparison figures that the report does not
 # judge.
@@ -18,6 +18,8 @@ set macros   {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
 set final    build/$level/final
 if {$level eq "dre_top" && [info exists ::env(TOP_FINAL)]} {
     set final $::env(TOP_FINAL)
+} elseif {$level eq "dre_stripe" && [info exists ::env(STRIPE_FINAL)]} {
+    set final $::env(STRIPE_FINAL)
 }
 set def      [expr {[info exists ::env(DEF)] ? $::env(DEF) : "$final/$level.def"}]
 set spef     [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "$final/$level.spef"}]
@@ -126,11 +128,12 @@ foreach port [get_ports -quiet *] {
 # Registers
 #------------------------------------------------------------------------------
 
+# Spare flops are held in reset with their clock tied, so they never toggle
 set quiet_pins {}
 set toggling_pins {}
 foreach pin [all_registers -output_pins] {
     set inst [get_full_name [get_cells -of_objects $pin]]
-    if {[regexp -- $toggling $inst]} {
+    if {[regexp -- $toggling $inst] && ![string match spare_* $inst]} {
         lappend toggling_pins $pin
     } else {
         lappend quiet_pins $pin
@@ -196,6 +199,7 @@ puts "NOTE [llength $toggling_pins] register outputs toggle, [llength $quiet_pin
 # write or bank copy enables them, and scan_en is 0.
 set marching [expr {[string match bist* $case] || $case eq "idle"}]
 foreach pin [get_pins -quiet */GATE] {
+    if {[string match spare_* [get_full_name $pin]]} continue
     set duty [expr {!$marching}]
     if {[regexp {u_testclk\.g_group\[([0-9])\]} [get_full_name $pin] -> gate]} {
         set slot [expr {[regexp {[0-9]$} $case] ? [string index $case end] : -1}]
