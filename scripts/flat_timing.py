@@ -89,7 +89,7 @@ def level_inputs(level):
     # The flow's files by default, since a sign-off run's copies can be older
     # than the layout
     source = setting(f"{prefix}_SOURCE", "flow")
-    signoff = Path(f"build/signoff/{level}")
+    signoff = Path(setting(f"{prefix}_SIGNOFF", f"build/signoff/{level}"))
     if source == "signoff":
         netlist = signoff / "layout/final.v"
         spefs = {corner: signoff / f"parasitics/{CORNER_NAMES[corner][0]}.spef" for corner in CORNERS}
@@ -241,8 +241,9 @@ def main():
 
     partition_source, partition_netlist, partition_spefs = level_inputs("dre_stripe")
     top_source, top_netlist, top_spefs = level_inputs("dre_top")
+    views_dir = setting("FLAT_PARTITION_VIEWS", "build/dre_stripe/views")
     views = {corner: Path(setting(f"FLAT_PARTITION_VIEW_{corner.upper()}",
-                                  f"build/dre_stripe/views/dre_stripe_{corner}.lib")) for corner in CORNERS}
+                                  f"{views_dir}/dre_stripe_{corner}.lib")) for corner in CORNERS}
     for path in views.values():
         if not path.is_file():
             fail(f"cannot read {path}")
