@@ -31,6 +31,7 @@ CONTENTS = {
     "sg13g2_buf_1": 1,
     "sg13g2_buf_4": 1,
     "sg13g2_dlygate4sd3_1": 2,
+    "sg13g2_tiehi": 1,
 }
 
 # Cells that a kind in the name may stand for
@@ -48,7 +49,8 @@ KINDS = {
     "oai21": {"sg13g2_o21ai_1"},
     "buf": {"sg13g2_buf_1", "sg13g2_buf_4"},
     "dly": {"sg13g2_dlygate4sd3_1"},
-    "tie": {"sg13g2_tielo", "sg13g2_tiehi"},
+    "tie": {"sg13g2_tielo"},
+    "tiehi": {"sg13g2_tiehi"},
 }
 SPARE_NAME = re.compile(r"spare_(\d{2})_([a-z0-9]+)_(\d+)")
 FILLERS = ("sg13g2_fill_", "sg13g2_decap_")
