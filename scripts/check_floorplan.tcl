@@ -314,7 +314,8 @@ if {[info exists scan_enable_pin]} {
 } else {
     set scan_enable [$block findNet $scan_enable_net]
 }
-# Spares stay out of scan: their scan pins are tied and their outputs open.
+
+# Spares stay out of scan, with their scan pins tied and their outputs open.
 # Any other hook-up puts a spare in a chain or on the enable.
 proc tied {iterm} {
     set net [$iterm getNet]
