@@ -486,7 +486,7 @@ $(R12_OWN_VIEWS_$(1)) &: $(R12)/$(1)/views/key
 
 # Spare list
 $(R12)/$(1)/final/$(1)_spares.txt: $(R12)/$(1)/11_finish.odb scripts/spare_list.py
-	python3 scripts/spare_list.py --def $(R12)/$(1)/final/$(1).def --out $$@
+	python3 scripts/spare_list.py $(R12)/$(1)/final/$(1).def $$@
 
 # Hand-off views
 $(R12_HANDOFF)/$(1)/manifest.txt: $(R12)/$(1)/final/$(1).gds $(R12)/$(1)/final/$(1)_chains.txt $(R12)/$(1)/final/$(1)_spares.txt $(foreach corner,slow typ fast,$(R12)/$(1)/final/$(1)_$(corner).spef) scripts/write_sdc.tcl $(wildcard constraints/$(1)/*.sdc $(R12_CONSTRAINTS_$(1))/*.sdc) $(R12_HANDOFF_VIEWS_$(1))
@@ -553,8 +553,8 @@ r12-final-dre_top:
 	$(call check_floorplan,dre_top,$(R12)/dre_top/final/dre_top.def,$(R12_BLOCK_LEF),$(R12_BLOCK_LIB))
 
 r12-spares:
-	python3 scripts/spare_check.py --def $(R12)/dre_stripe/final/dre_stripe.def
-	python3 scripts/spare_check.py --def $(R12)/dre_top/final/dre_top.def --block-lef $(R12_BLOCK_LEF)
+	python3 scripts/spare_check.py $(R12)/dre_stripe/final/dre_stripe.def
+	python3 scripts/spare_check.py $(R12)/dre_top/final/dre_top.def --lef $(R12_BLOCK_LEF)
 
 r12-shift-sim:
 	$(r12_netlists) CHAIN_DOC=doc/chains/r12 OUT=$(R12_OWN)/shift scripts/gate_shift.sh
@@ -566,13 +566,11 @@ r12-reset-xcheck:
 	$(r12_netlists) OUT=$(R12_OWN)/reset scripts/gate_reset.sh
 
 r12-shift-ir:
-	TOP_FINAL=$(R12)/dre_top/final STRIPE_DEF=$(R12)/dre_stripe/final/dre_stripe.def STRIPE_SPEF=$(R12)/dre_stripe/final/dre_stripe.spef \
-	    BLOCK_LEF=$(R12_BLOCK_LEF) BLOCK_LIB=$(R12_VIEWS)/dre_stripe_typ.lib OUT=$(R12_OWN)/shift_ir scripts/group_ir.py
+	TOP_FINAL=$(R12)/dre_top/final STRIPE_FINAL=$(R12)/dre_stripe/final STRIPE_VIEWS=$(R12_VIEWS) OUT=$(R12_OWN)/shift_ir scripts/group_ir.py
 
 r12-flat-timing:
 	FLAT_PARTITION_DIR=$(R12)/dre_stripe/final FLAT_TOP_DIR=$(R12)/dre_top/final FLAT_PARTITION_SDC_DIR=$(R12_CONSTRAINTS_dre_stripe) \
-	    $(foreach corner,slow typ fast,FLAT_PARTITION_VIEW_$(shell echo $(corner) | tr a-z A-Z)=$(R12_VIEWS)/dre_stripe_$(corner).lib) \
-	    FLAT_OUT=$(R12_OWN)/flat python3 scripts/flat_timing.py
+	    FLAT_PARTITION_VIEWS=$(R12_VIEWS) FLAT_OUT=$(R12_OWN)/flat python3 scripts/flat_timing.py
 
 #------------------------------------------------------------------------------
 # Checks and pictures

@@ -97,6 +97,13 @@ needs   = ["build/r12/dre_stripe/final/dre_stripe.def"]
 [[fault]]
 name    = "shift_ir"
 build   = "tests/faults/shift_ir.sh build/r12/dre_stripe/final"
-command = "CASES=dre_stripe:shift STRIPE_DEF=build/r12/dre_stripe/final/dre_stripe.def STRIPE_SPEF=build/r12/dre_stripe/final/dre_stripe.spef TOP_FINAL=build/r12/dre_top/final BLOCK_LEF=build/r12/dre_stripe/views/dre_stripe.lef BLOCK_LIB=build/r12/dre_stripe/views/dre_stripe_typ.lib python3 scripts/group_ir.py"
+command = "CASES=dre_stripe:shift STRIPE_FINAL=build/r12/dre_stripe/final STRIPE_VIEWS=build/r12/dre_stripe/views TOP_FINAL=build/r12/dre_top/final python3 scripts/group_ir.py"
 says    = "failing dre_stripe:shift"
 needs   = ["build/r12/dre_stripe/final/dre_stripe.def", "build/r12/dre_stripe/final/dre_stripe.spef", "build/r12/dre_top/final/dre_top.def", "build/r12/dre_top/final/dre_top.spef", "build/r12/dre_stripe/views/dre_stripe.lef", "build/r12/dre_stripe/views/dre_stripe_typ.lib"]
+
+[[fault]]
+name    = "spare_distance"
+build   = "tests/faults/spare_distance.sh build/r12/dre_stripe/final"
+command = "python3 scripts/spare_check.py build/r12/dre_stripe/final/dre_stripe.def"
+says    = "FAIL  distance"
+needs   = ["build/r12/dre_stripe/final/dre_stripe.def"]

@@ -181,6 +181,21 @@ needs   = ["build/r12/dre_top/final/dre_top.v", "build/r12/dre_stripe/final/dre_
 [[fault]]
 name    = "flat_timing"
 build   = "tests/faults/flat_timing.sh build/r12/dre_stripe/final"
-command = "FLAT_PARTITION_DIR=build/r12/dre_stripe/final FLAT_PARTITION_SDC_DIR=constraints/r12/dre_stripe FLAT_TOP_DIR=build/r12/dre_top/final FLAT_PARTITION_VIEW_SLOW=build/r12/dre_stripe/views/dre_stripe_slow.lib FLAT_PARTITION_VIEW_TYP=build/r12/dre_stripe/views/dre_stripe_typ.lib FLAT_PARTITION_VIEW_FAST=build/r12/dre_stripe/views/dre_stripe_fast.lib FLAT_MODES=func FLAT_CORNERS=slow python3 scripts/flat_timing.py"
+command = "FLAT_PARTITION_DIR=build/r12/dre_stripe/final FLAT_PARTITION_SDC_DIR=constraints/r12/dre_stripe FLAT_TOP_DIR=build/r12/dre_top/final FLAT_PARTITION_VIEWS=build/r12/dre_stripe/views FLAT_MODES=func FLAT_CORNERS=slow python3 scripts/flat_timing.py"
 says    = "flat/func_slow: setup slack -"
 needs   = ["build/r12/dre_top/final/dre_top.v", "build/r12/dre_stripe/final/dre_stripe.v", "build/r12/dre_top/final/dre_top.spef", "build/r12/dre_stripe/final/dre_stripe.spef", "build/r12/dre_stripe/views/dre_stripe_slow.lib", "build/r12/dre_stripe/views/dre_stripe_typ.lib", "build/r12/dre_stripe/views/dre_stripe_fast.lib"]
+
+[[fault]]
+name    = "spare_distance"
+build   = "tests/faults/spare_distance.sh build/r12/dre_top/final 12"
+command = "python3 scripts/spare_check.py build/r12/dre_top/final/dre_top.def --lef build/r12/dre_stripe/views/dre_stripe.lef"
+says    = "FAIL  distance"
+needs   = ["build/r12/dre_top/final/dre_top.def", "build/r12/dre_stripe/views/dre_stripe.lef"]
+
+[[fault]]
+name    = "release_hashes"
+build   = "tests/faults/release_hashes.sh"
+command = "python3 scripts/release_hashes.py"
+says    = "FAIL  build/handoff/dre_top/dre_top.gds: SHA-256"
+needs   = ["build/handoff/dre_stripe/*", "build/handoff/dre_top/*", "build/handoff_1.1/dre_stripe/*", "build/handoff_1.1/dre_top/*"]
+release = true
