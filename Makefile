@@ -572,6 +572,31 @@ r12-flat-timing:
 	FLAT_PARTITION_DIR=$(R12)/dre_stripe/final FLAT_TOP_DIR=$(R12)/dre_top/final FLAT_PARTITION_SDC_DIR=$(R12_CONSTRAINTS_dre_stripe) \
 	    FLAT_PARTITION_VIEWS=$(R12_VIEWS) FLAT_OUT=$(R12_OWN)/flat python3 scripts/flat_timing.py
 
+# Checks of release 1.2's placed layouts, which CI runs
+define r12_placed
+r12-check-$(1): $(R12)/$(1)/7_repair.odb
+	$$(call check_floorplan,$(1),$(R12)/$(1)/7_repair.def,$(R12_GDS_LEF_$(1)),$(R12_BLOCK_LIB))
+
+r12-placed-$(1): $(R12)/$(1)/7_repair.odb
+	@set -e; for mode in $(MODES); do \
+	    SDC=$(R12_CONSTRAINTS_$(1))/$$$$mode.sdc $$(call check_placed,$(1),$(R12)/$(1)/7_repair.def,$$$$mode,$(R12_GDS_LEF_$(1)),$(R12_BLOCK_LIB)) \
+	        > $(R12)/$(1)/placed_$$$$mode.log 2>&1 || { grep -E '^(PASS|FAIL)' $(R12)/$(1)/placed_$$$$mode.log; exit 1; }; \
+	    grep -E '^(PASS|FAIL)' $(R12)/$(1)/placed_$$$$mode.log; \
+	done
+
+r12-early-$(1): $(R12)/$(1)/7_repair.odb
+	$$(call signoff_early,$(1)_r12,$(R12)/$(1)/7_repair.def,build/signoff_early_$(1)_r12)
+
+r12-spares-placed-$(1): $(R12)/$(1)/7_repair.odb
+	python3 scripts/spare_check.py $(R12)/$(1)/7_repair.def $(if $(R12_GDS_LEF_$(1)),--lef $(R12_GDS_LEF_$(1)))
+endef
+$(foreach level,$(LEVELS),$(eval $(call r12_placed,$(level))))
+
+r12-equiv-dre_stripe: $(R12)/dre_stripe/7_repair.odb $(ECO_SOURCE)/applied
+	$(call equivalence,dre_stripe,$(R12)/dre_stripe/7_repair.v,build/equiv/r12_dre_stripe,$(addprefix $(ECO_SOURCE)/,$(STRIPE_RTL)))
+
+.PHONY: r12-equiv-dre_stripe $(foreach level,$(LEVELS),r12-check-$(level) r12-placed-$(level) r12-early-$(level) r12-spares-placed-$(level))
+
 #------------------------------------------------------------------------------
 # Checks and pictures
 #------------------------------------------------------------------------------

@@ -1078,6 +1078,15 @@ remaining 3.795 ns for its port register. The partition is therefore constrained
 across the boundary is met on the top's side, where the spine wire adds delay, and is checked by flat timing at the
 fast corner. About 740 boundary bits may need a delay cell there, about 4% of the top's cell area (estimate).
 
+In ``shift`` the test clock may change ``scan_en`` 10 ns before a group's edge, so 40 ns of the group's 50 ns
+period are gone before the top's 3.0 ns input delay. Releases 1.0 and 1.1 gave the partition the rest, an input
+delay of 43.0 ns, and so left the top's scan-enable tree (1.0 to 1.8 ns to a partition pin) and the top's launch
+reference (0.27 ns after the partition's mean clock) in no budget. The partition's branch from ``scan_en`` through
+the SRAM enables' hold-off was then repaired against 7 ns it did not have, and flat timing found 0.098 ns left in
+release 1.1. From release 1.2 the partition's input delay for ``scan_en`` in ``shift`` is 45.5 ns, which keeps
+2.5 ns for the top, and the partition's views carry the arcs through the hold-off, so that the top times its tree
+against them.
+
 10.4 Clock-Domain Crossings
 ---------------------------
 

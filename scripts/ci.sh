@@ -43,23 +43,30 @@ step eco-model         make eco-model
 step eco-lockstep      make eco-lockstep
 step function-eco      signoff run signoff/dre_top_eco.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_dre_top_eco
 
+# Release 1.2's sign-off configurations read the same patched sources
+step design-r12        signoff run signoff/dre_stripe_r12.toml --only lock,design --out build/ci/signoff_dre_stripe_r12
+step design-top-r12    signoff run signoff/dre_top_r12.toml --only lock,design --out build/ci/signoff_dre_top_r12
+
 #------------------------------------------------------------------------------
-# Flow through placement of both levels
+# Flow of release 1.2 through placement of both levels
 #------------------------------------------------------------------------------
 
 # The top is placed on the views of the routed partition, which takes about a
-# minute to route.
-step place-stripe      make place-dre_stripe
-step placed-stripe     make placed-dre_stripe
+# minute to route. The placed-design check's case runs on release 1.0's
+# placed partition.
+step place-stripe      make r12-place-dre_stripe
+step placed-stripe     make r12-placed-dre_stripe
 step placed-cases      make placed-cases
-step equiv-stripe      make equiv-dre_stripe
-step floorplan-stripe  make check-dre_stripe
+step equiv-stripe      make r12-equiv-dre_stripe
+step floorplan-stripe  make r12-check-dre_stripe
 step floorplan-cases   make check-cases
-step early-stripe      make early-dre_stripe
-step place-top         make place-dre_top
-step placed-top        make placed-dre_top
-step floorplan-top     make check-dre_top
-step early-top         make early-dre_top
+step spares-stripe     make r12-spares-placed-dre_stripe
+step early-stripe      make r12-early-dre_stripe
+step place-top         make r12-place-dre_top
+step placed-top        make r12-placed-dre_top
+step floorplan-top     make r12-check-dre_top
+step spares-top        make r12-spares-placed-dre_top
+step early-top         make r12-early-dre_top
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
