@@ -376,3 +376,25 @@ release 1.0's, and the partitions' views are unchanged. For an integrator the ch
   partition SRAM's enable is +0.098 ns (+0.138 ns in release 1.0).
 - Power and drop: 127.1 mW on the workload and 5.12 mV of functional drop at the top, as in release 1.0.
 
+
+
+9 Release 1.2
+=============
+
+Release 1.2 is the next full mask set: release 1.1's function laid out anew at both levels, with clusters of spare
+cells for later fixes in metal alone (Specification, section 12). Outline, pins, pin order, partitions, macro
+places, power grid and supply taps are release 1.0's. For an integrator the changes are listed below.
+
+- Views: every view of both levels is new, and ``make r12`` writes them to ``build/handoff_1.2/``. The partition's
+  LEF has release 1.0's pins and outline, and the top's LEF release 1.0's pins. The partition's Liberty carries
+  the arcs from ``scan_en`` through the SRAM enables' hold-off, so its ``scan_en`` setup arc is longer than
+  before, since the views are written with ``test_mode`` free.
+- Spares: 19 clusters in each partition and 24 at the top, 26 cells each, named ``spare_<cluster>_<cell>_<index>``.
+  The spare list (``<level>_spares.txt``) gives each spare's cell, place and cluster. Every spare input is tied low,
+  outputs are open, and spare registers are in no chain and no clock tree. Spares are counted in the netlists,
+  power and IR.
+- Scan: the chains hold the same flops as release 1.1 (4 x 1,064 or 1,065 a partition, 712 or 713 at the top), in
+  a new order, so patterns must come from release 1.2's chain lists.
+- Timing: the partition's budget for ``scan_en`` in ``shift`` is 45.5 ns of the 50 ns group period, in place of
+  43.0 ns (Specification, section 10.3), and flat shift setup from ``scan_en`` to a partition SRAM's enable rose
+  from +0.098 ns to +1.289 ns. The other budgets are unchanged.

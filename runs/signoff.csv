@@ -13,6 +13,20 @@ dre_stripe,setup_slack_ns,1.15392
 dre_stripe,synth_cells,11194
 dre_stripe,timed_endpoints,45792
 dre_stripe,wire_length_um,1.19889e+06
+dre_stripe_r12,bench_latency_cycles,545
+dre_stripe_r12,bench_row_cycles,959
+dre_stripe_r12,cell_area_um2,401340
+dre_stripe_r12,core_area_um2,1.58972e+06
+dre_stripe_r12,die_area_um2,1.61243e+06
+dre_stripe_r12,excepted_endpoints,0
+dre_stripe_r12,exceptions,9
+dre_stripe_r12,hold_slack_ns,0.094037
+dre_stripe_r12,period_ns,7.005
+dre_stripe_r12,power_mw,27.8548
+dre_stripe_r12,setup_slack_ns,1.22178
+dre_stripe_r12,synth_cells,11194
+dre_stripe_r12,timed_endpoints,45792
+dre_stripe_r12,wire_length_um,1.18959e+06
 dre_top,bench_latency_cycles,549
 dre_top,bench_row_cycles,959
 dre_top,cell_area_um2,280621
@@ -43,3 +57,18 @@ dre_top_eco,setup_slack_ns,0.463125
 dre_top_eco,synth_cells,8846
 dre_top_eco,timed_endpoints,36022
 dre_top_eco,wire_length_um,1.54773e+06
+dre_top_r12,bench_latency_cycles,549
+dre_top_r12,bench_row_cycles,959
+dre_top_r12,cell_area_um2,292645
+dre_top_r12,core_area_um2,7.65994e+06
+dre_top_r12,die_area_um2,7.78064e+06
+dre_top_r12,excepted_endpoints,562
+dre_top_r12,exceptions,24
+dre_top_r12,hold_slack_ns,0.122226
+dre_top_r12,max_delays_ns,17
+dre_top_r12,period_ns,7.005
+dre_top_r12,power_mw,127.895
+dre_top_r12,setup_slack_ns,0.386891
+dre_top_r12,synth_cells,8823
+dre_top_r12,timed_endpoints,36022
+dre_top_r12,wire_length_um,1.52332e+06
