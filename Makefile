@@ -460,7 +460,7 @@ R12_CHAINS_dre_top       := $(R12)/dre_stripe/final/dre_stripe_chains.txt
 R12_OWN_VIEWS_dre_stripe := $(R12_BLOCK_LEF) $(R12_PARTITION_LIBS)
 R12_OWN_VIEWS_dre_top    := $(R12_TOP_VIEWS)/dre_top.lef $(foreach corner,slow typ fast,$(R12_TOP_VIEWS)/dre_top_$(corner).lib)
 R12_HANDOFF_VIEWS_dre_stripe := $(R12_OWN_VIEWS_dre_stripe)
-R12_HANDOFF_VIEWS_dre_top    := $(R12_OWN_VIEWS_dre_top) $(R12_OWN_VIEWS_dre_stripe)
+R12_HANDOFF_VIEWS_dre_top    := $(R12_OWN_VIEWS_dre_top)
 
 define r12_level
 $(R12)/$(1)/synth/key: $(ECO_RTL) tools/synth.tcl tools/tools.mk $(wildcard constraints/$(1)/*.sdc) $(filter %.lib,$(R12_BLOCK_$(1))) FORCE

@@ -63,10 +63,10 @@ def sha256(path):
 # Views
 #------------------------------------------------------------------------------
 
-def read_level(folder, level, build):
+def read_level(folder, level, build, views):
     """Rows of one level's views, or the list of faults."""
     faults = []
-    expected = {level + suffix: (view, source) for view, suffix, source in VIEWS}
+    expected = {level + suffix: (view, source) for view, suffix, source in views}
     manifest = folder / "manifest.txt"
     if not manifest.is_file():
         return None, [f"{manifest} missing"]
@@ -213,7 +213,9 @@ def main():
     parser.add_argument("--out", default="doc/handoff.rst")
     parser.add_argument("--release", help="release that the views make up, for the title")
     parser.add_argument("--target", default="make", help="make command that wrote the views")
+    parser.add_argument("--spares", action="store_true", help="the levels also hand off a spare list")
     arguments = parser.parse_args()
+    views = VIEWS + ([("spare list", "_spares.txt", "final")] if arguments.spares else [])
     os.chdir(ROOT)
 
     # Commit
@@ -240,7 +242,7 @@ def main():
         if not folder.is_dir():
             faults.append(f"{folder} missing")
             continue
-        rows, found = read_level(folder, level, build)
+        rows, found = read_level(folder, level, build, views)
         faults += found
         levels.append((level, rows))
     if faults:
