@@ -435,40 +435,47 @@ are listed below.
      - high
      - The rework skips ``spare_*`` tie cells, spare outputs carry no net, and every spare but the flops is held by
        dont_touch from insertion (the flops from the clock tree on, since the tree builder stops on a held flop).
-     - spare check on both routed layouts (26 cells a cluster, every input on its own cluster's tie)
+     - ``make r12-spares``: PASS at both levels, 26 cells a cluster, 798 and 1,008 spare inputs each on a tie of
+       its own cluster
    * - DR-51
      - The plan did not name the cause of release 1.1's +0.098 ns flat ``scan_en`` path. The partition is
        constrained with 43.0 ns of its 50 ns period for ``scan_en`` in ``shift``, which leaves it 7.0 ns inside,
        where the flat path leaves 3.43 ns, so the partition's own repair never saw the path as critical.
      - high
-     - See the flat timing record of release 1.2 for the cause traced and the fix made.
-     - flat timing of release 1.2 in ``shift`` at the slow corner
+     - The partition's ``scan_en`` budget in ``shift`` is 45.5 ns (Specification, section 10.3), and its views carry
+       the arcs through the hold-off, so that the top times its tree against them (Release 1.2 run record,
+       section 1).
+     - ``make r12-flat-timing``: +1.289 ns in ``shift`` (+0.098 ns in release 1.1), and the partition's own
+       figure for the path within 1 ps of it
    * - DR-52
      - Tied spare flops are unclocked registers, which the placed-design check's ``check_setup`` reports, and the
        ``scan-flops`` rule would list their scan enables as driven from elsewhere.
      - medium
      - Both checks leave ``spare_*`` out by name and the spare check holds every spare input on a spare tie net.
-     - ``make r12-own`` (floorplan and chain rules on both routed layouts), spare check
+     - ``make r12-placed-dre_stripe``, ``r12-placed-dre_top``, ``r12-final-dre_stripe``, ``r12-final-dre_top``:
+       PASS, with 38 and 48 spare flops counted apart and in no chain
    * - DR-53
      - Release 1.0's planted faults damage release 1.0's files, so in release 1.2's configurations they would land
        where nothing reads them.
      - medium
      - Every damage script takes the folder it damages, and release 1.2's entries name only ``build/r12`` files.
-     - ``faults`` in the whole sign-off of both release 1.2 levels
+     - ``faults`` in the whole sign-off of both release 1.2 levels: 3 of 3 and 5 of 5 caught
    * - DR-54
      - Every partition input of the top's build and checks defaults to release 1.0's partition (views, GDS, chain
        list, netlist, parasitics), so release 1.2's top could be built or checked on the wrong partition unnoticed.
      - medium
      - Release 1.2's make rules and configurations name release 1.2's partition views, GDS, chains and verdict
        explicitly (the top's ``[[macro]]`` gives the partition run's report).
-     - ``levels`` in the top's sign-off, own checks of release 1.2
+     - ``levels`` in the top's sign-off (PASS on the partition run's report), ``make r12-own`` (every input named
+       under ``build/r12``)
    * - DR-55
      - A script that a stage sources but its key does not list is not rebuilt on change, and the ECO's finish writes
        into a folder that a shared script could redirect onto release 1.0's top.
      - medium
      - The spare script is a listed input of the placement stage, the shared finish steps are a listed input of
        both finish stages, and releases 1.0 and 1.1 are rebuilt and compared with their manifests.
-     - release hash comparison in ``make signoff`` and in the release run of release 1.2
+     - ``make release-hashes`` after every layout stage of releases 1.0 and 1.1 reran: 64 views equal to their
+       tables; the release run of release 1.2's top plants a damaged table
    * - DR-56
      - The spares near the spine's centre fall far short of a change the size of release 1.1's scene cut.
      - medium
@@ -480,7 +487,7 @@ are listed below.
        had no constant 1 for a reset held inactive.
      - medium
      - Section 12.1 gives the connections, and each cluster gains an ``sg13g2_tiehi`` with its output open.
-     - spare check (cluster contents)
+     - ``make r12-spares`` (contents rule, tie-high output open)
    * - DR-58
      - A metal-only fix cannot add an antenna diode.
      - low
@@ -490,10 +497,11 @@ are listed below.
      - The hold-buffer share counted the spares' delay cells.
      - low
      - The share leaves ``spare_*`` out, and the routed check reports how many it left out.
-     - ``make r12-own`` (hold-buffer rule on both routed layouts)
+     - ``make r12-final-dre_stripe``, ``r12-final-dre_top``: 1.04% and 2.72%, with 38 and 48 spare delay cells
+       left out
    * - DR-60
      - Section 12 gave 25 cells before ties (it is 19), and row spans that did not match the floorplan, and left the
        rows beside ``u_bins`` out of every region.
      - low
      - The figures are corrected and the rows beside ``u_bins`` are named as covered by neighbouring clusters.
-     - spare check (worst distance at both levels)
+     - ``make r12-spares``: worst 267.0 um (partition) and 268.0 um (top)

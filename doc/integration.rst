@@ -398,3 +398,7 @@ places, power grid and supply taps are release 1.0's. For an integrator the chan
 - Timing: the partition's budget for ``scan_en`` in ``shift`` is 45.5 ns of the 50 ns group period, in place of
   43.0 ns (Specification, section 10.3), and flat shift setup from ``scan_en`` to a partition SRAM's enable rose
   from +0.098 ns to +1.289 ns. The other budgets are unchanged.
+- Sign-off figures: setup +1.222 ns and hold +0.094 ns at the partition, +0.387 ns and +0.122 ns at the top; 127.9 mW
+  on the workload (all levels) and 5.31 mV of functional drop at the top (Release 1.2 run record).
+- Hand-off: ``make r12`` writes each level's views to ``build/handoff_1.2/<level>/``, the top's folder with the top's
+  own views only, as in release 1.1. Hand-off Views, Release 1.2 lists them with their checksums.

@@ -523,7 +523,7 @@ The previous range and STATUS[8] change only when a solve broadcasts, in the cyc
 solve's knot 31 (the cycle that raises solve-done). The solve's d_lo and d_hi then become the previous range,
 whatever CUT_THR is, and STATUS[8] is set to 1 if the solve was a cut and cleared if it was not. The identity
 broadcast after a BIST run is not a solve and changes neither. A pixel reset and a BIST start clear the previous
-range's flag and STATUS[8], and take precedence. Because |d_lo - P_lo| is at most 255, CUT_THR = 255 never detects
+range's flag and STATUS[8], and take precedence. Because ``|d_lo - P_lo|`` is at most 255, CUT_THR = 255 never detects
 a cut. The cases are listed below.
 
 .. list-table::

@@ -152,3 +152,11 @@ RTL and is not a proof. The figures after the change are from the whole sign-off
   after ``bist_running`` has risen, which holds every video output of the distributor low, and the row buffer's
   macro enables are held off in the guard, so that pixel reads no SRAM. After the run the rows restart from ``in_sol``, and an output opens only with a ``tuser``. No output
   changes, and the mutant is not caught.
+
+7 Release 1.2
+-------------
+
+Release 1.2's configurations run the same RTL and benches as release 1.1 (the patched copy), and sign-off drew the
+same mutants. The whole runs with ``--record`` at commit ``7281245`` gave 26 of 30 and 19 of 20 at the partition
+(survivors 1, 2, 11 and 25, control 103, as in release 1.0) and 29 of 30 and 17 of 20 at the top (survivors main 7
+and control 92, 103 and 104, as in section 6). No survivor is new, and no new test was written for them.

@@ -14,16 +14,45 @@ the hand-off notes in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The block has two releases, listed below. Release 1.1 adds scene-cut detection to the curve solver (the
-specification, section 4.4.1) as a functional ECO on release 1.0's routed top ([eco/README.rst](eco/README.rst)),
-and release 1.0 still builds exactly as it was released.
+The block has three releases, listed below. Release 1.1 adds scene-cut detection to the curve solver (the
+specification, section 4.4.1) as a functional ECO on release 1.0's routed top ([eco/README.rst](eco/README.rst)).
+Release 1.2 is the next full mask set: release 1.1's function laid out anew at both levels, with clusters of spare
+cells for later fixes in metal alone (the specification, section 12). Releases 1.0 and 1.1 still build exactly as
+they were released.
 
 | Release | Commit | What it holds | Sign-off |
 |---|---|---|---|
-| 1.0 | `ad76550` (records up to `d969da4`) | both levels built from `rtl/`, hand-off views in `build/handoff/` | clean `make signoff`: SIGNOFF PASS at both levels, own checks PASS; `--release` PASS at both levels ([runs/release.rst](runs/release.rst)) |
-| 1.1 | `bc3794c` (records after it) | release 1.0's partition and the ECO'd top (`make eco`), hand-off views in `build/handoff_1.1/` | clean `make signoff`: SIGNOFF PASS on the partition, release 1.0's top and the ECO'd top, own checks PASS; `--release` PASS on the ECO'd top ([runs/release_1.1.rst](runs/release_1.1.rst)) |
+| 1.0 | `ad76550` (records up to `d969da4`) | both levels built from `rtl/`, hand-off views in `build/handoff/` | clean `make signoff`: SIGNOFF PASS at both levels, own checks PASS; `--release` PASS at both levels ([runs/release.rst](runs/release.rst)); whole sign-off again with `make signoff-1.0` |
+| 1.1 | `bc3794c` (records after it) | release 1.0's partition and the ECO'd top (`make eco`), hand-off views in `build/handoff_1.1/` | clean `make signoff`: SIGNOFF PASS on the partition, release 1.0's top and the ECO'd top, own checks PASS; `--release` PASS on the ECO'd top ([runs/release_1.1.rst](runs/release_1.1.rst)); again with `make signoff-1.1` |
+| 1.2 | `35b654a` (records after it) | both levels laid out anew from the patched sources with spares (`make r12`), hand-off views in `build/handoff_1.2/` | clean `make signoff`: SIGNOFF PASS at both levels, own checks PASS, releases 1.0 and 1.1 equal to their hand-off tables; `--release` PASS at both levels ([runs/release_1.2.rst](runs/release_1.2.rst)) |
 
-The table of targets gives release 1.0's figures from its release run, with release 1.1's top where it differs.
+Release 1.2's figures are listed below, from the whole sign-off of `signoff/dre_stripe_r12.toml` and
+`signoff/dre_top_r12.toml` with `--record` at commit `7281245` (layouts of commit `ee95ce5`) and from `make r12-own`
+on the same layouts, recorded in [runs/release_1.2.rst](runs/release_1.2.rst), [runs/spares.rst](runs/spares.rst),
+[runs/worst_paths_1.2.rst](runs/worst_paths_1.2.rst) and [runs/signoff.csv](runs/signoff.csv).A clean `make signoff` of commit `7281245` gave the
+same figures and views byte for byte ([runs/release_1.2.rst](runs/release_1.2.rst), its first table); commit `35b654a` only leaves the partition's
+views out of the top's hand-off folder, as in release 1.1.
+
+| Target | Required | Partition | Top | Run |
+|---|---|---|---|---|
+| Setup, slow corner (1.08 V, 125 C), 5% OCV, 210 ps | slack >= 0 in every mode | +1.222 ns (func, SRAM read into `u_hist.bin_word`), +1.580 ns (shift) | +0.387 ns (func, scan input into `u_stripe1`; +0.534 ns on paths that toggle), +1.201 ns (shift) | sign-off `slack` |
+| Hold, slow, typical and fast corners, 50 ps | slack >= 0 in every mode | +0.094 ns | +0.122 ns | sign-off `slack` |
+| Flat timing across both levels, every mode, slow and fast | slack >= 0 | setup +0.453 ns (func), +1.289 ns (shift, `scan_en` to an SRAM enable, +0.098 ns in release 1.1); hold +0.087 ns | | `make r12-flat-timing` |
+| Die area | at most 1,652,000 and 7,952,000 um2 | 1,612,400 um2 (release 1.0's outline) | 7,780,600 um2 (release 1.0's outline) | sign-off `goals` |
+| Spare clusters | every cell within 300 um of one; 1% to 4% of cell area | 19 clusters, 494 cells, 7,067 um2 (1.79%), worst cell 267.0 um | 24 clusters, 624 cells, 8,927 um2 (3.15%), worst cell 268.0 um | `make r12-spares` |
+| Utilization, macros counted | about 53% (partition) | 54.7% (54.3% without spares) | | `make r12-spares` |
+| Pins, channels, layers, chains | as release 1.0 | east edge; 4 x 1,064 to 1,065; spares in no chain | 242 video pins in order; 40 um channels; 4 x 712 to 713 | `make r12-final-dre_stripe`, `r12-final-dre_top` |
+| Hold buffers | under 10% of cell area | 1.04% (spares left out) | 2.72% | `make r12-final-dre_stripe`, `r12-final-dre_top` |
+| Static IR drop, workload power | 0.3% partition, 1.3% top | 0.102% (1.22 mV) | 0.443% (5.31 mV) | sign-off `ir` |
+| Static IR, scan groups and BIST | same shares | capture 2.02 mV, BIST 1.26 mV | worst capture (group 2) 14.51 mV, BIST 13.72 mV | `make r12-shift-ir` |
+| Scan shift, BIST, four-state reset on the final netlists | pass | | 20 chains of their lengths; 2 good runs and a fault in each of the 20 SRAMs; 10 control outputs known | `make r12-own` |
+| DRC and LVS | clean, no waiver | clean | clean | sign-off `drc`, `lvs` |
+| Power, workload | | 27.85 mW | 127.90 mW (all levels) | sign-off `power` |
+| Mutants | 26 of 30 and 14 of 20 | 26 of 30, 19 of 20 | 29 of 30, 17 of 20 | sign-off `mutants` |
+| Coverage | 90% of lines and branches | 100% and 99.4% | 99.5% and 98.2% | sign-off `coverage` |
+| Planted faults | each caught | 3 of 3 (hold cells, shift IR, spare distance) | 5 of 5, and the release hashes in `--release` | sign-off `faults` |
+
+Release 1.0's figures from its release run are listed below, with release 1.1's top where it differs.
 Release 1.1's figures come from the whole sign-off of `signoff/dre_top_eco.toml` with `--record` and the clean
 `make signoff` (own checks included), both at commit `bc3794c`, recorded in [runs/eco_scene_cut.rst](runs/eco_scene_cut.rst) and
 [runs/signoff.csv](runs/signoff.csv), with the worst paths of every mode and corner in
@@ -101,20 +130,26 @@ bars, the own checks, both benches, clock gating and the hand-off views, which a
 byte ([doc/handoff.rst](doc/handoff.rst)). For release 1.1: the ECO'd top's whole sign-off under its own
 configuration (`signoff/dre_top_eco.toml`, SIGNOFF PASS, `frozen` and the ECO's goals included), the own checks on
 it, the lockstep comparison with release 1.0 at CUT_THR = 0, and its hand-off views
-([doc/handoff_1.1.rst](doc/handoff_1.1.rst)).
+([doc/handoff_1.1.rst](doc/handoff_1.1.rst)). For release 1.2: both levels' whole sign-off under their own
+configurations with release 1.0's planted faults and the spare check's, the release bars, the own checks, the spare
+clusters' distance, contents and share, the fix of the thin flat `scan_en` path at its cause (the partition's
+budget, [runs/release_1.2.rst](runs/release_1.2.rst), section 1), its hand-off views
+([doc/handoff_1.2.rst](doc/handoff_1.2.rst)), and releases 1.0 and 1.1 rebuilt equal to their hand-off tables
+(`make release-hashes`).
 
-What is open: nothing in signoff/pending. The thinnest margins are flat setup in shift, +0.098 ns in release 1.1
-(+0.138 ns in release 1.0) from `scan_en` to a partition SRAM's enable, the top's hold of +0.086 ns in release 1.0,
-and the partition's main draw of mutants at exactly the bar (26 of 30). The top's mutant survivors of release 1.1 are
-main 7 and control 92, 103 and 104, each argued in [runs/mutants.rst](runs/mutants.rst), section 6, without a test
-that catches it (main 12 and control 102 are now caught); release 1.0's top survivors got no new test, since its bench
-is locked. No pattern generator's patterns were simulated, and in capture with random chain data the histogram SRAM
-can read and write one address at once, which the top bench does not check there (the cause is traced in
-[runs/release.rst](runs/release.rst)). Metal density was not checked, since the block holds no fill. `faults` is not
-applicable to the ECO'd top, since no planted fault is listed for it, and the bench does not read STATUS[8] inside the
-two `hclk` cycles after an AHB reset alone, where it reads 0 (the design review table,
-[doc/design_review.rst](doc/design_review.rst)). The records in [runs/](runs/)
-list what each check leaves out.
+What is open: nothing in signoff/pending. The thinnest margins of release 1.2 are flat hold of +0.087 ns (a scan
+input into the distributor, fast corner), the partition's hold of +0.094 ns, and the partition's main draw of
+mutants at exactly the bar (26 of 30). No trial metal-only fix was made with the spares, so their use rests on the
+recipe in the specification, section 12.1; a spare that a fix uses keeps its `spare_` name, and the spare check and
+the chain rule would then need to know it. The top's mutant survivors of release 1.1 and 1.2 are main 7 and control
+92, 103 and 104, each argued in [runs/mutants.rst](runs/mutants.rst), section 6, without a test that catches it;
+release 1.0's top survivors got no new test, since its bench is locked. No pattern generator's patterns were
+simulated, and in capture with random chain data the histogram SRAM can read and write one address at once, which
+the top bench does not check there (the cause is traced in [runs/release.rst](runs/release.rst)). Metal density was
+not checked, since the block holds no fill. `faults` is not applicable to release 1.1's top, since no planted fault
+is listed for it, and the bench does not read STATUS[8] inside the two `hclk` cycles after an AHB reset alone,
+where it reads 0 (the design review table, [doc/design_review.rst](doc/design_review.rst)). The records in
+[runs/](runs/) list what each check leaves out.
 
 ## RTL Freeze
 
@@ -138,28 +173,31 @@ The test command is
 
 It runs sign-off's function checks (lock, design, bench, coverage, mutants) at both levels and on release 1.1's
 patched sources, the reference model's tests and the patched model's, the lockstep comparison of release 1.1 with
-release 1.0, the unit benches, the top bench in the simulator, both levels through placement with the
-placed-design, floorplan and early sign-off checks, and the equivalence of the placed partition with its RTL. It
-takes about 25 minutes.
+release 1.0, the unit benches, the top bench in the simulator, the design checks of release 1.2's configurations,
+and release 1.2's levels through placement with the placed-design, floorplan, spare and early sign-off checks and
+the equivalence of the placed partition with its RTL. It takes about 20 minutes.
 
-`make` builds both levels to GDS and writes release 1.0's hand-off views of each (GDS, DEF, LEF, Liberty at three
-corners, netlists, SPEF, the four modes' SDC and the chain list) to `build/handoff/`. `make eco` applies release
-1.1's patch, runs the ECO stage on release 1.0's routed top and writes release 1.1's views to
-`build/handoff_1.1/`. `make signoff` does both from a clean checkout, runs whole sign-off on the partition, on
-release 1.0's top and on release 1.1's top, and then the own checks on release 1.1's top (`make eco-own`).
+`make` builds release 1.0's levels to GDS and writes their hand-off views (GDS, DEF, LEF, Liberty at three corners,
+netlists, SPEF, the four modes' SDC and the chain list) to `build/handoff/`. `make eco` applies release 1.1's
+patch, runs the ECO stage on release 1.0's routed top and writes release 1.1's views to `build/handoff_1.1/`.
+`make r12` builds release 1.2's levels from the patched sources into `build/r12/` and writes their views, spare
+lists included, to `build/handoff_1.2/`. `make signoff` does all three from a clean checkout, runs whole sign-off
+on release 1.2's partition and top, the own checks on release 1.2 (`make r12-own`), and compares releases 1.0's
+and 1.1's rebuilt views with their hand-off tables (`make release-hashes`). `make signoff-1.0` and
+`make signoff-1.1` run the earlier releases' sign-off.
 
 ## Layout
 
 | Folder | Contents |
 |---|---|
 | rtl/ | SystemVerilog, one module per file |
-| eco/ | release 1.1's patch and its ECO method |
+| eco/ | release 1.1's patch and its ECO method, which release 1.2 builds from too |
 | tb/, tests/ | top bench, netlist benches (tb/gate/), unit benches (tests/unit/), generated cases (tests/cases/), planted faults (tests/faults/) |
 | model/ | reference model and its tests |
-| constraints/ | SDC by level and mode |
+| constraints/ | SDC by level and mode; release 1.2's partition in constraints/r12/ |
 | flow/ | floorplan, macro, pin, scan, grid, placement, clock tree, routing, view and GDS scripts |
 | scripts/ | own checks, chain lists, hand-off SDC, CI |
 | tools/ | tool command lines and the synthesis script |
 | signoff/ | sign-off configurations, locked limits, open items |
 | runs/ | run table and run records |
-| doc/ | specification, interface, review table, integration notes, chain lists, figures |
+| doc/ | specification, interface, review table, integration notes, hand-off tables, chain and spare lists, figures |
