@@ -35,6 +35,12 @@ Top, whole sign-off                         SIGNOFF PASS, 31 passed (``lock``, `
 ``scripts/release_hashes.py``               PASS, 64 views of releases 1.0 and 1.1 equal to their tables
 ==========================================  ==============================================================
 
+A second clean ``make signoff``, of commit ``316418d`` (code of ``35b654a``, which leaves the partition's views out of
+the top's hand-off folder), ended with exit 0 after 2,698 s with the same results line for line: both levels SIGNOFF
+PASS with the same figures, ``record`` passing at both (16 and 17 figures), every own check PASS, and the release
+hash comparison PASS. Its release 1.2 views equal the repository's build and Hand-off Views, Release 1.2, which
+``scripts/handoff_table.py`` wrote again from that build without a change.
+
 ``lock`` is not applicable in the clean clone, which has no copy of the lock beside it. The whole runs with
 ``--record`` in the repository at the same commit passed ``lock`` as well. The clean run's hand-off views of
 release 1.2 are byte for byte those of the repository's build, and its flat timing summary is line for line the

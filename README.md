@@ -29,9 +29,12 @@ they were released.
 Release 1.2's figures are listed below, from the whole sign-off of `signoff/dre_stripe_r12.toml` and
 `signoff/dre_top_r12.toml` with `--record` at commit `7281245` (layouts of commit `ee95ce5`) and from `make r12-own`
 on the same layouts, recorded in [runs/release_1.2.rst](runs/release_1.2.rst), [runs/spares.rst](runs/spares.rst),
-[runs/worst_paths_1.2.rst](runs/worst_paths_1.2.rst) and [runs/signoff.csv](runs/signoff.csv).A clean `make signoff` of commit `7281245` gave the
-same figures and views byte for byte ([runs/release_1.2.rst](runs/release_1.2.rst), its first table); commit `35b654a` only leaves the partition's
-views out of the top's hand-off folder, as in release 1.1.
+[runs/worst_paths_1.2.rst](runs/worst_paths_1.2.rst) and [runs/signoff.csv](runs/signoff.csv). Clean `make signoff` runs of commits `7281245` and `316418d` gave the
+same figures and views byte for byte ([runs/release_1.2.rst](runs/release_1.2.rst), its first table); the second
+ended with exit 0 after 2,698 s. Commit `35b654a` only leaves the partition's views out of the top's hand-off
+folder, as in release 1.1, and the commits after it change records only. The spare clusters are drawn in
+[doc/figures/dre_stripe_r12_spares.png](doc/figures/dre_stripe_r12_spares.png) and
+[doc/figures/dre_top_r12_spares.png](doc/figures/dre_top_r12_spares.png).
 
 | Target | Required | Partition | Top | Run |
 |---|---|---|---|---|
