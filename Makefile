@@ -533,6 +533,38 @@ r12-lists: $(foreach level,$(LEVELS),doc/chains/r12/$(level).txt doc/spares/$(le
 r12-figures: doc/figures/dre_stripe_r12_spares.png doc/figures/dre_top_r12_spares.png
 
 #------------------------------------------------------------------------------
+# Release 1.3: scene-cut interrupt, metal-only on release 1.2's routed top
+#------------------------------------------------------------------------------
+
+# The second patch applies after the first, to a copy of its own
+R13            := build/r13
+R13_PATCH      := eco/scene_cut_irq.patch
+R13_SOURCE     := $(R13)/source
+R13_RTL        := $(addprefix $(R13_SOURCE)/,$(RTL))
+R13_BUILD      := $(R13)/dre_top
+R13_SYNTH      := $(R13)/synth
+
+$(R13_SOURCE)/applied: $(R13_PATCH) $(ECO_SOURCE)/applied
+	rm -rf $(R13_SOURCE)
+	mkdir -p $(R13_SOURCE)
+	cd $(ECO_SOURCE) && cp -r rtl tb tests model $(CURDIR)/$(R13_SOURCE)
+	patch -s -p1 -d $(R13_SOURCE) < $(R13_PATCH)
+	cd $(R13_SOURCE) && find rtl tb tests model -type f -not -name '*.pyc' | sort | xargs sha256sum > applied.new && mv applied.new applied
+
+$(R13_RTL): $(R13_SOURCE)/applied ;
+
+$(R13_SYNTH)/key: $(R13_RTL) tools/synth.tcl tools/tools.mk $(wildcard constraints/dre_top/*.sdc) $(R12_BLOCK_LIB) FORCE
+	$(call key,$(call synthesize,dre_top,constraints/dre_top/func.sdc,$(R13_SYNTH)/dre_top.v,$(R13_SYNTH),$(R13_RTL) $(R12_BLOCK_LIB)))
+
+$(R13_SYNTH)/dre_top.v: $(R13_SYNTH)/key build/dre_stripe/lint/cells.sv
+	$(call lint,dre_top,build/dre_stripe/lint/cells.sv,$(R13_RTL)) > $(R13_SYNTH)/lint.log 2>&1 || (grep ERROR $(R13_SYNTH)/lint.log; exit 1)
+	$(call synthesize,dre_top,constraints/dre_top/func.sdc,$@,$(R13_SYNTH),$(R13_RTL) $(R12_BLOCK_LIB)) > $(R13_SYNTH)/synth.log 2>&1
+
+.PHONY: r13-source r13-synth
+r13-source: $(R13_SOURCE)/applied
+r13-synth:  $(R13_SYNTH)/dre_top.v
+
+#------------------------------------------------------------------------------
 # Own checks on release 1.2
 #------------------------------------------------------------------------------
 
