@@ -564,6 +564,113 @@ $(R13_SYNTH)/dre_top.v: $(R13_SYNTH)/key build/dre_stripe/lint/cells.sv
 r13-source: $(R13_SOURCE)/applied
 r13-synth:  $(R13_SYNTH)/dre_top.v
 
+# The change on spare cells, proved against the new netlist
+R13_START := $(R12)/dre_top/11_finish.odb
+R13_FINAL := $(R13_BUILD)/final
+
+$(R13_BUILD)/patch.tcl $(R13_BUILD)/spare_use.txt &: $(R13_START) $(R13_SYNTH)/dre_top.v scripts/spare_patch.py scripts/eco_cones.py scripts/def_reader.py $(R12_BLOCK_LIB)
+	@mkdir -p $(R13_BUILD)
+	python3 scripts/spare_patch.py --netlist $(R12)/dre_top/final/dre_top.v --def $(R12)/dre_top/final/dre_top.def \
+	    --lef $(R12_BLOCK_LEF) --new $(R13_SYNTH)/dre_top.v --liberty $(KIT_LIBS_SLOW) --macro dre_stripe=$(R12_BLOCK_LIB) \
+	    --chains $(R12)/dre_top/final/dre_top_chains.txt --table $(R13_BUILD)/spare_use.txt --tcl $(R13_BUILD)/patch.tcl \
+	    > $(R13_BUILD)/patch.log 2>&1 || (tail -5 $(R13_BUILD)/patch.log; exit 1)
+
+# Stages on release 1.2's routed top, each from the one before
+R13_INPUT_1_edit   := $(R13_START) $(R13_BUILD)/patch.tcl
+R13_INPUT_2_route  := $(R13_BUILD)/1_edit.odb
+R13_INPUT_3_finish := $(R13_BUILD)/2_route.odb flow/finish_steps.tcl
+R13_ENV             = R13_BUILD=$(R13_BUILD) START_DB=$(R13_START) PATCH=$(R13_BUILD)/patch.tcl BLOCK_LEF=$(R12_BLOCK_LEF) BLOCK_LIB=$(R12_BLOCK_LIB)
+
+define r13_stage
+$(R13_BUILD)/$(1).key: $(R13_INPUT_$(1)) flow/r13/$(2).tcl flow/open.tcl flow/dre_top/settings.tcl $(wildcard constraints/dre_top/*.sdc) $(R12_BLOCK_LEF) $(R12_BLOCK_LIB) FORCE
+	$$(call key,$(R13_ENV) $$(call layout,dre_top,flow/r13/$(2).tcl))
+
+$(R13_BUILD)/$(1).odb: $(R13_BUILD)/$(1).key
+	$(R13_ENV) $$(call layout,dre_top,flow/r13/$(2).tcl) > $(R13_BUILD)/$(1).log 2>&1 || (tail -20 $(R13_BUILD)/$(1).log; exit 1)
+endef
+$(eval $(call r13_stage,1_edit,edit))
+$(eval $(call r13_stage,2_route,route))
+$(eval $(call r13_stage,3_finish,finish))
+
+# Hand-off files of the release 1.3 top, as for release 1.2's
+R13_VIEWS    := $(R13_BUILD)/views
+R13_HANDOFF  := build/handoff_1.3
+R13_OWN_VIEWS := $(R13_VIEWS)/dre_top.lef $(foreach corner,slow typ fast,$(R13_VIEWS)/dre_top_$(corner).lib)
+
+$(foreach corner,slow typ fast,$(R13_FINAL)/dre_top_$(corner).spef) &: $(R13_BUILD)/3_finish.odb scripts/spef_corners.py
+	python3 scripts/spef_corners.py $(R13_FINAL)/dre_top.spef $(R13_FINAL)/dre_top
+
+$(R13_FINAL)/gds.key: $(R13_BUILD)/3_finish.odb flow/gds.py $(R12_GDS_CELLS_dre_top) FORCE
+	$(call key,$(call gds_merge,dre_top,$(R13_FINAL)/dre_top.def,$(R13_FINAL)/dre_top.gds,$(R12_BLOCK_LEF),$(R12_GDS_CELLS_dre_top)))
+
+$(R13_FINAL)/dre_top.gds: $(R13_FINAL)/gds.key
+	$(call gds_merge,dre_top,$(R13_FINAL)/dre_top.def,$@,$(R12_BLOCK_LEF),$(R12_GDS_CELLS_dre_top)) > $(R13_FINAL)/gds.log 2>&1 || (tail -5 $(R13_FINAL)/gds.log; exit 1)
+
+$(R13_FINAL)/dre_top_chains.txt: $(R13_BUILD)/3_finish.odb scripts/chain_list.tcl $(R12_CHAINS_dre_top)
+	$(call chain_list,dre_top,$(R13_FINAL)/dre_top.def,$@,$(R12_BLOCK_LEF),$(R12_CHAINS_dre_top)) > $(R13_FINAL)/chains.log 2>&1 || (tail -5 $(R13_FINAL)/chains.log; exit 1)
+
+# The spares used, from the change's table, and those left
+$(R13_FINAL)/dre_top_spares_used.txt: $(R13_BUILD)/spare_use.txt $(R13_BUILD)/3_finish.odb
+	cp $< $@
+
+$(R13_FINAL)/dre_top_spares.txt: $(R13_BUILD)/3_finish.odb $(R13_BUILD)/spare_use.txt scripts/spare_list.py
+	python3 scripts/spare_list.py $(R13_FINAL)/dre_top.def $@ --used $(R13_BUILD)/spare_use.txt
+
+$(R13_VIEWS)/key: $(R13_BUILD)/3_finish.odb $(foreach corner,slow typ fast,$(R13_FINAL)/dre_top_$(corner).spef) flow/abstract.tcl $(wildcard constraints/dre_top/*.sdc) $(R12_PARTITION_LIBS) FORCE
+	$(call key,FREE_PINS='$(R12_FREE_PINS_dre_top)' $(call layout,dre_top,flow/abstract.tcl))
+
+$(R13_OWN_VIEWS) &: $(R13_VIEWS)/key
+	@mkdir -p $(R13_VIEWS)
+	for corner in slow typ fast; do \
+	    VIEWS=$(R13_VIEWS) SOURCE=$(R13_BUILD)/3_finish.odb SPEF=$(R13_FINAL)/dre_top_$$corner.spef CORNER=$$corner \
+	        FREE_PINS='$(R12_FREE_PINS_dre_top)' BLOCK_LEF=$(R12_BLOCK_LEF) BLOCK_LIB=$(R12_BLOCK_LIB) \
+	        $(call layout,dre_top,flow/abstract.tcl) > $(R13_VIEWS)/$$corner.log 2>&1 || exit 1; \
+	done
+
+# Release 1.3's hand-off: the top's own views and release 1.2's partition
+$(R13_HANDOFF)/dre_top/manifest.txt: $(R13_FINAL)/dre_top.gds $(R13_FINAL)/dre_top_chains.txt $(R13_FINAL)/dre_top_spares.txt $(R13_FINAL)/dre_top_spares_used.txt $(foreach corner,slow typ fast,$(R13_FINAL)/dre_top_$(corner).spef) scripts/write_sdc.tcl $(wildcard constraints/dre_top/*.sdc) $(R13_OWN_VIEWS)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp $(foreach kind,.gds .def .v _power.v _slow.spef _typ.spef _fast.spef _chains.txt _spares.txt _spares_used.txt,$(R13_FINAL)/dre_top$(kind)) $(R13_OWN_VIEWS) $(@D)
+	for mode in $(MODES); do \
+	    $(call write_sdc,dre_top,$$mode,$(R13_FINAL)/dre_top.def,$(@D),$(R12_BLOCK_LEF),$(R12_BLOCK_LIB)) > $(R13_FINAL)/write_sdc_$$mode.log 2>&1 \
+	        || { tail -5 $(R13_FINAL)/write_sdc_$$mode.log; exit 1; }; \
+	done
+	cd $(@D) && sha256sum $$(ls | grep -v manifest.txt) > manifest.txt
+
+$(R13_HANDOFF)/dre_stripe/manifest.txt: $(R12_HANDOFF)/dre_stripe/manifest.txt
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp $(R12_HANDOFF)/dre_stripe/* $(@D)
+
+# Committed copies of the chain list and the spare tables
+doc/chains/r13/dre_top.txt: $(R13_FINAL)/dre_top_chains.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+doc/spares/r13/dre_top_used.txt: $(R13_FINAL)/dre_top_spares_used.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+doc/spares/r13/dre_top.txt: $(R13_FINAL)/dre_top_spares.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The used spares and the rerouted nets on the routed top
+doc/figures/dre_top_r13_spares.png: $(R13_BUILD)/3_finish.odb flow/picture.tcl
+	PINS=0 POWER=0 FILL=0 HIGHLIGHT="$$(awk '/^spare_/ {print $$1}' $(R13_BUILD)/spare_use.txt | tr '\n' ' ')" \
+	    NETS="$$(tr '\n' ' ' < $(R13_BUILD)/reports/touched_nets.txt)" \
+	    CAPTION='dre_top release 1.3, routed: spares used by the scene-cut interrupt and the rerouted nets' \
+	    $(call picture,dre_top,$(R13_FINAL)/dre_top.def,$@,1600,Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2,$(R12_BLOCK_LEF)) > $(R13_BUILD)/picture.log 2>&1
+
+.PHONY: r13-patch r13-edit r13-route r13-finish r13 r13-lists
+r13-patch:  $(R13_BUILD)/patch.tcl
+r13-edit:   $(R13_BUILD)/1_edit.odb
+r13-route:  $(R13_BUILD)/2_route.odb
+r13-finish: $(R13_BUILD)/3_finish.odb
+r13:        $(R13_HANDOFF)/dre_top/manifest.txt $(R13_HANDOFF)/dre_stripe/manifest.txt
+r13-lists:  doc/chains/r13/dre_top.txt doc/spares/r13/dre_top_used.txt doc/spares/r13/dre_top.txt
+
 #------------------------------------------------------------------------------
 # Own checks on release 1.2
 #------------------------------------------------------------------------------

@@ -154,6 +154,35 @@ from   = ["u_rst.u_release.q"]
 reason = "the synchronized pixel reset reaches the hclk side only through its synchronizer"
 
 # ------------------------------------------------------------------------------
+# Metal-only change
+# ------------------------------------------------------------------------------
+
+[frozen]
+start  = "build/r12/dre_top/final/dre_top.def"
+keep   = ["base_layers", "ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "release 1.3 is a metal-only change of release 1.2's routed top: spare cells are rewired, and no cell is added, removed, moved or resized"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 37
+
+# ------------------------------------------------------------------------------
 # Own checks on bad inputs
 # ------------------------------------------------------------------------------
 
