@@ -658,9 +658,9 @@ doc/spares/r13/dre_top.txt: $(R13_FINAL)/dre_top_spares.txt
 
 # The used spares and the rerouted nets on the routed top
 doc/figures/dre_top_r13_spares.png: $(R13_BUILD)/3_finish.odb flow/picture.tcl
-	PINS=0 POWER=0 FILL=0 HIGHLIGHT="$$(awk '/^spare_/ {print $$1}' $(R13_BUILD)/spare_use.txt | tr '\n' ' ')" \
+	AREA='680 1440 1300 1860' PINS=0 POWER=0 FILL=0 HIGHLIGHT="$$(awk '/^spare_/ {print $$1}' $(R13_BUILD)/spare_use.txt | tr '\n' ' ')" \
 	    NETS="$$(tr '\n' ' ' < $(R13_BUILD)/reports/touched_nets.txt)" \
-	    CAPTION='dre_top release 1.3, routed: spares used by the scene-cut interrupt and the rerouted nets' \
+	    CAPTION='dre_top release 1.3, routed, west of the spine at the channel: used spares of clusters 05 and 20 and the rerouted nets' \
 	    $(call picture,dre_top,$(R13_FINAL)/dre_top.def,$@,1600,Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2,$(R12_BLOCK_LEF)) > $(R13_BUILD)/picture.log 2>&1
 
 .PHONY: r13-patch r13-edit r13-route r13-finish r13 r13-lists

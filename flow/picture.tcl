@@ -37,6 +37,7 @@ set names      [setting NAMES 0]
 set power      [setting POWER 1]
 set fill       [setting FILL 1]
 set highlight  [setting HIGHLIGHT]
+set nets       [setting NETS]
 set labels     [setting LABELS]
 set label_size [setting LABEL_SIZE 12]
 set caption    [setting CAPTION]
@@ -273,6 +274,15 @@ set view {
             error "no instance matches $pattern"
         }
         incr group
+    }
+
+    # Nets in one further group. The database keeps brackets in a name
+    # escaped, so each matches as any character and the bracket itself.
+    foreach name $nets {
+        set pattern [string map {[ {?\[} ] {?\]}} $name]
+        if {![select -type Net -name $pattern -highlight $group]} {
+            error "no net matches $name"
+        }
     }
 
     # Labels
