@@ -18,5 +18,11 @@ awk -v net="$net" '
     inside && $1 == "*CAP" { capacitance = 1; print; next }
     inside && capacitance && NF == 3 { $3 += 5.0; inside = 0; capacitance = 0 }
     { print }' "$spef" > "$spef.damaged"
-! cmp -s "$spef" "$spef.damaged"
+
+# A negated command can't stop the script under set -e, so the test is spelt out
+if cmp -s "$spef" "$spef.damaged"; then
+    echo "flat_timing.sh: no D_NET section of in_valid raised in $spef"
+    rm "$spef.damaged"
+    exit 1
+fi
 mv "$spef.damaged" "$spef"
