@@ -920,17 +920,20 @@ SIGNOFF_CORES ?= 8
 
 # Whole sign-off of release 1.2's partition and of its top, which reads the
 # partition's verdict, then the own checks on release 1.2, and releases 1.0
-# and 1.1 rebuilt and held to their hand-off tables; every step runs whatever
+# to 1.2 rebuilt and held to their hand-off tables; every step runs whatever
 # failed. Each earlier release signs off with make signoff-1.0 or signoff-1.1.
 .PHONY: signoff own
 r12_own_run = $(MAKE) -k r12-own
+
+# Hand-off table and folder of each release
+RELEASE_TABLES := doc/handoff.rst=build/handoff doc/handoff_1.1.rst=build/handoff_1.1 doc/handoff_1.2.rst=build/handoff_1.2
 
 signoff: r12 handoff eco
 	@status=0; \
 	signoff run signoff/dre_stripe_r12.toml -j $(SIGNOFF_CORES) || status=1; \
 	signoff run signoff/dre_top_r12.toml -j $(SIGNOFF_CORES) || status=1; \
 	$(r12_own_run) || status=1; \
-	python3 scripts/release_hashes.py || status=1; \
+	python3 scripts/release_hashes.py $(RELEASE_TABLES) || status=1; \
 	exit $$status
 
 own: $(OWN_CHECKS)
@@ -994,10 +997,10 @@ signoff-1.1: handoff eco
 	$(eco_own_run) || status=1; \
 	exit $$status
 
-# The built hand-off views of both releases against their tables. As for the
-# own checks, no build output is a prerequisite.
+# The built hand-off views and manifests of every release against their
+# tables. As for the own checks, no build output is a prerequisite.
 release-hashes:
-	python3 scripts/release_hashes.py
+	python3 scripts/release_hashes.py $(RELEASE_TABLES)
 
 #------------------------------------------------------------------------------
 # Continuous integration

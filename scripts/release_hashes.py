@@ -120,16 +120,68 @@ def read_table(doc):
 
 
 #------------------------------------------------------------------------------
+# Manifests
+#------------------------------------------------------------------------------
+
+def check_manifest(doc, views, rows):
+    """Faults of a level's manifest.txt against the table's rows."""
+    manifest = views / "manifest.txt"
+    if not manifest.is_file():
+        return [f"{manifest}: missing"]
+    faults = []
+    listed = {}
+    for number, line in enumerate(manifest.read_text(errors="replace").splitlines(), 1):
+        match = re.fullmatch(r"([0-9a-f]{64})  ([\w.]+)", line)
+        if not match:
+            faults.append(f"{manifest}:{number}: unparsed line: {line.strip()}")
+        elif match[2] in listed:
+            faults.append(f"{manifest}:{number}: {match[2]} listed twice")
+        else:
+            listed[match[2]] = match[1]
+
+    for name, _, digest in rows:
+        if name not in listed:
+            faults.append(f"{manifest}: {name} not listed")
+        elif listed[name] != digest:
+            faults.append(f"{manifest}: {name} has SHA-256 {listed[name]}, {doc} has {digest}")
+    for name in sorted(set(listed) - {name for name, _, _ in rows}):
+        faults.append(f"{manifest}: lists {name}, which is not in {doc}")
+    return faults
+
+
+def same_manifests(tables):
+    """Manifests of levels whose tables list the same views must be equal byte for byte."""
+    failures = 0
+    seen = {}
+    for doc, folder, levels in tables:
+        for level, rows in levels.items():
+            manifest = folder / level / "manifest.txt"
+            key = (level, tuple(rows))
+            if key not in seen:
+                seen[key] = (doc, manifest)
+                continue
+            first_doc, first = seen[key]
+            if not (manifest.is_file() and first.is_file()):
+                continue
+            if manifest.read_bytes() == first.read_bytes():
+                print(f"PASS  {manifest}  equal to {first}")
+            else:
+                print(f"FAIL  {manifest}: differs from {first}, though {doc} and {first_doc} list the same views")
+                failures += 1
+    return failures
+
+
+#------------------------------------------------------------------------------
 # Views
 #------------------------------------------------------------------------------
 
 def compare(doc, folder):
-    """One line per view; the counts of views and of failures."""
+    """One line per view and manifest; the counts of views and of failures, and the table."""
     failures = 0
     count = 0
     if not doc.is_file():
         print(f"FAIL  {doc}: missing")
-        return 0, 1
+        return 0, 1, {}
     levels, faults = read_table(doc)
     for fault in faults:
         print(f"FAIL  {fault}")
@@ -161,7 +213,14 @@ def compare(doc, folder):
                 if path.name not in listed:
                     print(f"FAIL  {path}: not in {doc}")
                     failures += 1
-    return count, failures
+
+        faults = check_manifest(doc, views, rows)
+        for fault in faults:
+            print(f"FAIL  {fault}")
+        if not faults:
+            print(f"PASS  {views / 'manifest.txt'}  {len(rows)} files as in {doc}")
+        failures += len(faults)
+    return count, failures, levels
 
 
 def main():
@@ -179,14 +238,19 @@ def main():
 
     count = 0
     failures = 0
+    tables = []
     for doc, folder in releases:
-        views, faults = compare(Path(doc), Path(folder))
+        views, faults, levels = compare(Path(doc), Path(folder))
         count += views
         failures += faults
+        tables.append((Path(doc), Path(folder), levels))
+    failures += same_manifests(tables)
+
+    manifests = sum(len(levels) for _, _, levels in tables)
     if failures or not count:
-        print(f"release_hashes FAIL {failures} faults, {count} views of {len(releases)} releases")
+        print(f"release_hashes FAIL {failures} faults, {count} views and {manifests} manifests of {len(releases)} releases")
         sys.exit(1)
-    print(f"release_hashes PASS {count} views of {len(releases)} releases")
+    print(f"release_hashes PASS {count} views and {manifests} manifests of {len(releases)} releases")
 
 
 if __name__ == "__main__":

@@ -185,9 +185,9 @@ netlists, SPEF, the four modes' SDC and the chain list) to `build/handoff/`. `ma
 patch, runs the ECO stage on release 1.0's routed top and writes release 1.1's views to `build/handoff_1.1/`.
 `make r12` builds release 1.2's levels from the patched sources into `build/r12/` and writes their views, spare
 lists included, to `build/handoff_1.2/`. `make signoff` does all three from a clean checkout, runs whole sign-off
-on release 1.2's partition and top, the own checks on release 1.2 (`make r12-own`), and compares releases 1.0's
-and 1.1's rebuilt views with their hand-off tables (`make release-hashes`). `make signoff-1.0` and
-`make signoff-1.1` run the earlier releases' sign-off.
+on release 1.2's partition and top, the own checks on release 1.2 (`make r12-own`), and compares the rebuilt views
+and manifests of releases 1.0, 1.1 and 1.2 with their hand-off tables (`make release-hashes`). `make signoff-1.0`
+and `make signoff-1.1` run the earlier releases' sign-off.
 
 ## Layout
 
