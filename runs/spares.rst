@@ -34,8 +34,10 @@ Utilization with and without spares    54.7% and 54.3% (macros counted)     24.2
 The worst cells are fill at the partition's south-east corner and at the spine's east edge beside ``u_stripe3``,
 33 um and 32 um inside the limit. The partition's utilization stays inside the floorplan's goal of 50% to 56%. The
 check passed on the placed layouts as well (partition 262.9 um, top within its limit), and it fails on a bad input:
-``tests/faults/spare_distance.sh`` removes one cluster from a copy of the DEF, and the check then reports 557.4 um at
-the partition and 637.1 um at the top. Both levels' sign-off runs plant that fault (``faults``, spare_distance).
+``tests/faults/spare_distance.sh`` removes from a copy of the DEF the cluster whose loss leaves a cell farthest from
+the other clusters, found by place rather than by number (cluster 03 at the partition's south-west, 17 at the east
+end of the top's south strip). The check then reports 616.6 um at the partition and 642.4 um at the top. Both levels'
+sign-off runs plant that fault (``faults``, spare_distance).
 
 .. image:: ../doc/figures/dre_stripe_r12_spares.png
    :width: 360
