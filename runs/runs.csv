@@ -8,42 +8,42 @@ stripe_3,dre_stripe,first RTL,stitch tree route reserve 0.3,routed,1.165,2.891,4
 stripe_4,dre_stripe,first RTL,vertical reserve 0.2,routed with 1 open,not run,not run,not run,not run,not run,not run,710,1,not run,dre_stripe_route.rst
 stripe_5,dre_stripe,first RTL,TopMetal1 reserve 0.1 port buffers ties,GDS,1.201,3.226,44.196,1.201,0.000,0.083,3,0,861924,dre_stripe_route.rst
 top_3,dre_top,committed top RTL,routed partition views,GDS,0.128,1.559,1.559,0.128,0.000,0.036,13,0,6735579,dre_top_route.rst
-signoff_stripe_2,dre_stripe,d92784d,whole sign-off,GDS,1.087,3.489,44.082,1.087,0.000,0.102,0,0,394576,signoff_first.rst
-signoff_top_3,dre_top,4077572,sign-off without drc,GDS,0.559,1.254,1.254,0.559,0.000,0.016,0,not run,284770,signoff_first.rst
-signoff_stripe_3,dre_stripe,c5c530c,whole sign-off with record,GDS,1.087,3.489,44.082,1.087,0.000,0.102,0,0,394576,mutants.rst
-top_4,dre_top,0d5539a,scan outputs gated,GDS,0.793,1.968,1.968,0.793,0.000,0.042,0,0,281883,group_ir.rst
-top_5,dre_top,0c4e3b5 first try,28 um TopMetal2 straps,GDS,0.704,1.965,1.965,0.704,0.000,0.016,0,0,281649,group_ir.rst
-top_6,dre_top,0c4e3b5 second try,VSS joint in a 50 um strip,routed with markers,0.880,1.581,1.581,0.880,0.000,0.011,0,1344,282377,group_ir.rst
-top_7,dre_top,0c4e3b5,core margin follows the strip,GDS,0.608,2.070,2.070,0.608,0.000,0.058,0,0,283404,group_ir.rst
-signoff_top_4,dre_top,27df2e6,whole sign-off,GDS,0.584,1.813,1.813,0.584,0.000,0.048,0,0,283404,signoff_second.rst
-flat_1,both,27df2e6,flat timing,GDS,0.228,-0.748,1.677,0.228,-52.222,-0.050,0,0,not run,signoff_second.rst
-top_8,dre_top,9a8d5a2,scan_en arcs in partition views,GDS,0.841,1.379,2.310,0.841,0.000,0.061,0,0,284652,signoff_second.rst
-flat_2,both,9a8d5a2,flat timing,GDS,0.729,1.121,2.227,0.729,0.000,0.066,0,0,not run,signoff_second.rst
-signoff_top_5,dre_top,355c667,whole sign-off,GDS,0.653,not kept,not kept,0.653,0.000,0.017,0,0,284652,signoff_second.rst
-top_9,dre_top,port buffers held,every port buffer held,GDS,0.782,1.831,1.831,0.782,0.000,0.036,0,0,286285,signoff_second.rst
-top_10,dre_top,ECO first try,whole design at 0.85 ns slew,GDS,0.388,1.866,1.988,0.388,0.000,-0.196,0,0,337128,signoff_second.rst
-top_11,dre_top,9bc9e5f,test inputs held and their trees raised,GDS,0.840,1.040,1.595,0.840,0.000,0.066,0,0,283810,signoff_second.rst
-flat_3,both,9bc9e5f,flat timing,GDS,0.716,0.798,1.433,0.716,0.000,0.009,0,0,not run,signoff_second.rst
-signoff_stripe_4,dre_stripe,355c667,whole sign-off,GDS,1.087,3.489,44.082,1.087,0.000,0.102,0,0,394576,mutants.rst
-signoff_top_6,dre_top,9bc9e5f,whole sign-off,GDS,0.664,0.936,1.344,0.664,0.000,0.027,0,0,283810,signoff_second.rst
-signoff_stripe_5,dre_stripe,1ab7820,whole sign-off after synthesis clock gating,GDS,1.154,2.279,44.149,1.154,0.000,0.099,0,0,394182,clock_gating.rst
-top_12,dre_top,df97716 trial,group 4 cut into four equal chains,GDS,0.802,1.305,1.716,0.802,0.000,0.023,0,0,283658,signoff_third.rst
-top_13,dre_top,df97716 trial,50 ps hold margin,GDS,0.815,1.391,1.788,0.815,0.000,0.084,0,0,283921,signoff_third.rst
-top_14,dre_top,3e6e926,clock gates in the top's RTL,GDS,0.808,0.799,0.799,0.808,0.000,0.050,0,0,274521,clock_gating.rst
-signoff_top_7,dre_top,3e6e926,whole sign-off after clock gating,GDS,0.786,0.668,0.668,0.786,0.000,0.026,0,0,274520,signoff_third.rst
-top_15,dre_top,7dc7679,100 ps hold margin,GDS,0.769,0.761,0.761,0.769,0.000,0.141,0,0,277745,signoff_third.rst
-signoff_stripe_6,dre_stripe,9068689,whole sign-off with the partition's own bench,GDS,1.154,2.279,44.149,1.154,0.000,0.099,0,0,394182,signoff_third.rst
-signoff_top_8,dre_top,9068689,whole sign-off,GDS,0.557,0.594,0.594,0.557,0.000,0.132,0,0,277745,signoff_third.rst
-flat_4,both,9068689,flat timing,GDS,0.556,0.109,0.652,0.556,0.000,0.085,0,0,not run,signoff_third.rst
-release_stripe,dre_stripe,ad76550,clean build and whole sign-off (make signoff),GDS,1.154,2.279,44.149,1.154,0.000,0.099,0,0,394182,release.rst
-release_top,dre_top,ad76550,clean build and whole sign-off (make signoff),GDS,0.842,1.293,1.293,0.842,0.000,0.086,0,0,280621,release.rst
-release_flat,both,ad76550,flat timing in make signoff,GDS,0.787,0.138,1.356,0.787,0.000,0.105,0,0,not run,release.rst
-eco_top,dre_top,68b5b6d,scene-cut ECO on release 1.0's routed top and whole sign-off,GDS,0.463,1.293,1.293,0.463,0.000,0.122,0,0,287708,eco_scene_cut.rst
-eco_flat,both,68b5b6d,flat timing of the ECO'd top (make eco-flat-timing),GDS,0.338,0.098,1.356,0.338,0.000,0.105,0,0,not run,eco_scene_cut.rst
-release11_top,dre_top,bc3794c,clean build and whole sign-off of the ECO'd top (make signoff),GDS,0.463,1.293,1.293,0.463,0.000,0.122,0,0,287708,release_1.1.rst
-release11_flat,both,bc3794c,flat timing of the ECO'd top in make signoff,GDS,0.338,0.098,1.356,0.338,0.000,0.105,0,0,not run,release_1.1.rst
+signoff_stripe_2,dre_stripe,d92784d,whole sign-off,GDS,1.087,3.489,44.082,1.087,0.000,0.102,not recorded,0,394576,signoff_first.rst
+signoff_top_3,dre_top,4077572,sign-off without drc,GDS,0.559,1.254,1.254,0.559,0.000,0.016,not recorded,not run,284770,signoff_first.rst
+signoff_stripe_3,dre_stripe,c5c530c,whole sign-off with record,GDS,1.087,3.489,44.082,1.087,0.000,0.102,not recorded,0,394576,mutants.rst
+top_4,dre_top,0d5539a,scan outputs gated,GDS,0.793,1.968,1.968,0.793,0.000,0.042,not recorded,0,281883,group_ir.rst
+top_5,dre_top,0c4e3b5 first try,28 um TopMetal2 straps,GDS,0.704,1.965,1.965,0.704,0.000,0.016,not recorded,0,281649,group_ir.rst
+top_6,dre_top,0c4e3b5 second try,VSS joint in a 50 um strip,routed with markers,0.880,1.581,1.581,0.880,0.000,0.011,not recorded,1344,282377,group_ir.rst
+top_7,dre_top,0c4e3b5,core margin follows the strip,GDS,0.608,2.070,2.070,0.608,0.000,0.058,not recorded,0,283404,group_ir.rst
+signoff_top_4,dre_top,27df2e6,whole sign-off,GDS,0.584,1.813,1.813,0.584,0.000,0.048,not recorded,0,283404,signoff_second.rst
+flat_1,both,27df2e6,flat timing,GDS,0.228,-0.748,1.677,0.228,-52.222,-0.050,not run,0,not run,signoff_second.rst
+top_8,dre_top,9a8d5a2,scan_en arcs in partition views,GDS,0.841,1.379,2.310,0.841,0.000,0.061,not recorded,0,284652,signoff_second.rst
+flat_2,both,9a8d5a2,flat timing,GDS,0.729,1.121,2.227,0.729,0.000,0.066,not run,0,not run,signoff_second.rst
+signoff_top_5,dre_top,355c667,whole sign-off,GDS,0.653,not kept,not kept,0.653,0.000,0.017,not recorded,0,284652,signoff_second.rst
+top_9,dre_top,port buffers held,every port buffer held,GDS,0.782,1.831,1.831,0.782,0.000,0.036,not recorded,0,286285,signoff_second.rst
+top_10,dre_top,ECO first try,whole design at 0.85 ns slew,GDS,0.388,1.866,1.988,0.388,0.000,-0.196,not recorded,0,337128,signoff_second.rst
+top_11,dre_top,9bc9e5f,test inputs held and their trees raised,GDS,0.840,1.040,1.595,0.840,0.000,0.066,not recorded,0,283810,signoff_second.rst
+flat_3,both,9bc9e5f,flat timing,GDS,0.716,0.798,1.433,0.716,0.000,0.009,not run,0,not run,signoff_second.rst
+signoff_stripe_4,dre_stripe,355c667,whole sign-off,GDS,1.087,3.489,44.082,1.087,0.000,0.102,not recorded,0,394576,mutants.rst
+signoff_top_6,dre_top,9bc9e5f,whole sign-off,GDS,0.664,0.936,1.344,0.664,0.000,0.027,not recorded,0,283810,signoff_second.rst
+signoff_stripe_5,dre_stripe,1ab7820,whole sign-off after synthesis clock gating,GDS,1.154,2.279,44.149,1.154,0.000,0.099,not recorded,0,394182,clock_gating.rst
+top_12,dre_top,df97716 trial,group 4 cut into four equal chains,GDS,0.802,1.305,1.716,0.802,0.000,0.023,not recorded,0,283658,signoff_third.rst
+top_13,dre_top,df97716 trial,50 ps hold margin,GDS,0.815,1.391,1.788,0.815,0.000,0.084,not recorded,0,283921,signoff_third.rst
+top_14,dre_top,3e6e926,clock gates in the top's RTL,GDS,0.808,0.799,0.799,0.808,0.000,0.050,not recorded,0,274521,clock_gating.rst
+signoff_top_7,dre_top,3e6e926,whole sign-off after clock gating,GDS,0.786,0.668,0.668,0.786,0.000,0.026,not recorded,0,274520,signoff_third.rst
+top_15,dre_top,7dc7679,100 ps hold margin,GDS,0.769,0.761,0.761,0.769,0.000,0.141,not recorded,0,277745,signoff_third.rst
+signoff_stripe_6,dre_stripe,9068689,whole sign-off with the partition's own bench,GDS,1.154,2.279,44.149,1.154,0.000,0.099,1,0,394182,signoff_third.rst
+signoff_top_8,dre_top,9068689,whole sign-off,GDS,0.557,0.594,0.594,0.557,0.000,0.132,not recorded,0,277745,signoff_third.rst
+flat_4,both,9068689,flat timing,GDS,0.556,0.109,0.652,0.556,0.000,0.085,not run,0,not run,signoff_third.rst
+release_stripe,dre_stripe,ad76550,clean build and whole sign-off (make signoff),GDS,1.154,2.279,44.149,1.154,0.000,0.099,1,0,394182,release.rst
+release_top,dre_top,ad76550,clean build and whole sign-off (make signoff),GDS,0.842,1.293,1.293,0.842,0.000,0.086,6,0,280621,release.rst
+release_flat,both,ad76550,flat timing in make signoff,GDS,0.787,0.138,1.356,0.787,0.000,0.105,not run,0,not run,release.rst
+eco_top,dre_top,68b5b6d,scene-cut ECO on release 1.0's routed top and whole sign-off,GDS,0.463,1.293,1.293,0.463,0.000,0.122,3,0,287708,eco_scene_cut.rst
+eco_flat,both,68b5b6d,flat timing of the ECO'd top (make eco-flat-timing),GDS,0.338,0.098,1.356,0.338,0.000,0.105,not run,0,not run,eco_scene_cut.rst
+release11_top,dre_top,bc3794c,clean build and whole sign-off of the ECO'd top (make signoff),GDS,0.463,1.293,1.293,0.463,0.000,0.122,3,0,287708,release_1.1.rst
+release11_flat,both,bc3794c,flat timing of the ECO'd top in make signoff,GDS,0.338,0.098,1.356,0.338,0.000,0.105,not run,0,not run,release_1.1.rst
 release12_stripe,dre_stripe,7281245,release 1.2 partition with spares: whole sign-off with --record (layouts of ee95ce5),GDS,1.222,1.580,44.217,1.222,0.000,0.094,4,0,401340,release_1.2.rst
 release12_top,dre_top,7281245,release 1.2 top with spares: whole sign-off with --record (layouts of ee95ce5),GDS,0.387,1.201,1.496,0.387,0.000,0.122,3,0,292645,release_1.2.rst
-release12_flat,both,ee95ce5,flat timing of release 1.2 (make r12-flat-timing),GDS,0.453,1.289,1.552,0.453,0.000,0.087,0,0,not run,release_1.2.rst
+release12_flat,both,ee95ce5,flat timing of release 1.2 (make r12-flat-timing),GDS,0.453,1.289,1.552,0.453,0.000,0.087,not run,0,not run,release_1.2.rst
 release12_clean_stripe,dre_stripe,316418d,clean make signoff of release 1.2: partition whole sign-off,GDS,1.222,1.580,44.217,1.222,0.000,0.094,4,0,401340,release_1.2.rst
 release12_clean_top,dre_top,316418d,clean make signoff of release 1.2: top whole sign-off and own checks,GDS,0.387,1.201,1.496,0.387,0.000,0.122,3,0,292645,release_1.2.rst
