@@ -46,8 +46,9 @@ hash comparison PASS. Its release 1.2 views equal the repository's build and Han
 release 1.2 are byte for byte those of the repository's build, and its flat timing summary is line for line the
 same. CI on a clean clone of commit ``35b654a`` passed 26 of 26 steps in 1,018 s.
 
-Global routing ended with 4 tracks of overflow at the partition and 3 at the top, as release 1.0's did, and
-detailed routing left no violation at either level (0 DRC, 0 antenna).
+Global routing ended with 2 tracks of overflow at the partition and 3 at the top (release 1.0: 1 and 6), and
+detailed routing left no violation at either level (0 DRC, 0 antenna). The partition's first global route, ahead of
+the repair, had ended with 4.
 
 1 Flat Timing and the Scan Enable Budget
 ----------------------------------------

@@ -42,8 +42,8 @@ eco_top,dre_top,68b5b6d,scene-cut ECO on release 1.0's routed top and whole sign
 eco_flat,both,68b5b6d,flat timing of the ECO'd top (make eco-flat-timing),GDS,0.338,0.098,1.356,0.338,0.000,0.105,not run,0,not run,eco_scene_cut.rst
 release11_top,dre_top,bc3794c,clean build and whole sign-off of the ECO'd top (make signoff),GDS,0.463,1.293,1.293,0.463,0.000,0.122,3,0,287708,release_1.1.rst
 release11_flat,both,bc3794c,flat timing of the ECO'd top in make signoff,GDS,0.338,0.098,1.356,0.338,0.000,0.105,not run,0,not run,release_1.1.rst
-release12_stripe,dre_stripe,7281245,release 1.2 partition with spares: whole sign-off with --record (layouts of ee95ce5),GDS,1.222,1.580,44.217,1.222,0.000,0.094,4,0,401340,release_1.2.rst
+release12_stripe,dre_stripe,7281245,release 1.2 partition with spares: whole sign-off with --record (layouts of ee95ce5),GDS,1.222,1.580,44.217,1.222,0.000,0.094,2,0,401340,release_1.2.rst
 release12_top,dre_top,7281245,release 1.2 top with spares: whole sign-off with --record (layouts of ee95ce5),GDS,0.387,1.201,1.496,0.387,0.000,0.122,3,0,292645,release_1.2.rst
 release12_flat,both,ee95ce5,flat timing of release 1.2 (make r12-flat-timing),GDS,0.453,1.289,1.552,0.453,0.000,0.087,not run,0,not run,release_1.2.rst
-release12_clean_stripe,dre_stripe,316418d,clean make signoff of release 1.2: partition whole sign-off,GDS,1.222,1.580,44.217,1.222,0.000,0.094,4,0,401340,release_1.2.rst
+release12_clean_stripe,dre_stripe,316418d,clean make signoff of release 1.2: partition whole sign-off,GDS,1.222,1.580,44.217,1.222,0.000,0.094,2,0,401340,release_1.2.rst
 release12_clean_top,dre_top,316418d,clean make signoff of release 1.2: top whole sign-off and own checks,GDS,0.387,1.201,1.496,0.387,0.000,0.122,3,0,292645,release_1.2.rst
