@@ -216,7 +216,7 @@ needs   = ["build/r12/dre_top/final/dre_top.v", "build/r12/dre_stripe/final/dre_
 
 [[fault]]
 name    = "spare_distance"
-build   = "tests/faults/spare_distance.sh build/r12/dre_top/final 12"
+build   = "tests/faults/spare_distance.sh build/r12/dre_top/final build/r12/dre_stripe/views/dre_stripe.lef"
 command = "python3 scripts/spare_check.py build/r12/dre_top/final/dre_top.def --lef build/r12/dre_stripe/views/dre_stripe.lef"
 says    = "FAIL  distance"
 needs   = ["build/r12/dre_top/final/dre_top.def", "build/r12/dre_stripe/views/dre_stripe.lef"]
