@@ -648,6 +648,10 @@ doc/chains/r13/dre_top.txt: $(R13_FINAL)/dre_top_chains.txt
 	@mkdir -p $(@D)
 	cp $< $@
 
+doc/chains/r13/dre_stripe.txt: $(R12)/dre_stripe/final/dre_stripe_chains.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
 doc/spares/r13/dre_top_used.txt: $(R13_FINAL)/dre_top_spares_used.txt
 	@mkdir -p $(@D)
 	cp $< $@
@@ -669,7 +673,7 @@ r13-edit:   $(R13_BUILD)/1_edit.odb
 r13-route:  $(R13_BUILD)/2_route.odb
 r13-finish: $(R13_BUILD)/3_finish.odb
 r13:        $(R13_HANDOFF)/dre_top/manifest.txt $(R13_HANDOFF)/dre_stripe/manifest.txt
-r13-lists:  doc/chains/r13/dre_top.txt doc/spares/r13/dre_top_used.txt doc/spares/r13/dre_top.txt
+r13-lists:  doc/chains/r13/dre_top.txt doc/chains/r13/dre_stripe.txt doc/spares/r13/dre_top_used.txt doc/spares/r13/dre_top.txt
 
 #------------------------------------------------------------------------------
 # Own checks on release 1.2
@@ -918,22 +922,31 @@ OWN_CHECKS := final-dre_stripe final-dre_top shift-sim bist-sim reset-xcheck shi
 
 SIGNOFF_CORES ?= 8
 
-# Whole sign-off of release 1.2's partition and of its top, which reads the
-# partition's verdict, then the own checks on release 1.2, and releases 1.0
-# to 1.2 rebuilt and held to their hand-off tables; every step runs whatever
-# failed. Each earlier release signs off with make signoff-1.0 or signoff-1.1.
-.PHONY: signoff own
+# Whole sign-off of release 1.3: release 1.2's partition and the ECO'd top,
+# which reads the partition's verdict, then the own checks on release 1.3, and
+# releases 1.0 to 1.2 rebuilt and held to their hand-off tables; every step
+# runs whatever failed. Each earlier release signs off with make signoff-1.0,
+# signoff-1.1 or signoff-1.2.
+.PHONY: signoff own signoff-1.2
 r12_own_run = $(MAKE) -k r12-own
+r13_own_run = $(MAKE) -k r13-own
 
-# Hand-off table and folder of each release
+# Hand-off table and folder of each earlier release
 RELEASE_TABLES := doc/handoff.rst=build/handoff doc/handoff_1.1.rst=build/handoff_1.1 doc/handoff_1.2.rst=build/handoff_1.2
 
-signoff: r12 handoff eco
+signoff: r13 r12 handoff eco
+	@status=0; \
+	signoff run signoff/dre_stripe_r12.toml -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/dre_top_r13.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(r13_own_run) || status=1; \
+	python3 scripts/release_hashes.py $(RELEASE_TABLES) || status=1; \
+	exit $$status
+
+signoff-1.2: r12 handoff eco
 	@status=0; \
 	signoff run signoff/dre_stripe_r12.toml -j $(SIGNOFF_CORES) || status=1; \
 	signoff run signoff/dre_top_r12.toml -j $(SIGNOFF_CORES) || status=1; \
 	$(r12_own_run) || status=1; \
-	python3 scripts/release_hashes.py $(RELEASE_TABLES) || status=1; \
 	exit $$status
 
 own: $(OWN_CHECKS)

@@ -1256,3 +1256,59 @@ tie cell's net, if a spare output is connected, or if the spare area lies outsid
 and its distance. The chain check fails on a spare in any chain, and the hold-buffer share counts the design's delay
 cells without the spares'. Spares are counted in power and IR, since sign-off reads the final netlist with them. The
 spare list of each level (instance, cell, location and cluster) is a hand-off view, generated from the routed DEF.
+
+From release 1.3 on, the spare check and the chain check read the table of the spares that a metal-only change
+uses. A used spare must have every input off the tie nets and every output loaded, and a used spare register must be
+in a chain. Every other spare keeps the rules above.
+
+12.4 Release 1.3
+----------------
+
+Release 1.3 adds the scene-cut interrupt (IRQ_STATUS[4] and IRQ_ENABLE[4], the Interface, sections 4.2 and 4.4) to release 1.2's
+routed top by changing metal alone. Every cell keeps its master and place, and the partition is release 1.2's. The
+RTL change sets the new status bit on the solve-done event while the synchronized STATUS[8] reads 1. STATUS[8]
+crosses in two ``hclk`` stages and the solve's toggle in three, and the solver updates the level one pixel cycle
+before the event pulse, so the level has settled when its event fires. The new bit shares the gated clock of
+IRQ_STATUS[3:0], whose enable already opens on every solve-done event, so the gate needs no change.
+
+The change takes twelve spares of two clusters, listed below. Cluster 05 lies on the spine beside the interrupt
+registers, and cluster 20 in the west channel beside the read-data register and ``irq``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 22 50
+
+   * - Cluster
+     - Cells
+     - Function
+     - Logic
+   * - 05
+     - ``sdfrbpq_1``
+     - IRQ_STATUS[4]
+     - D from the next value below, clock of IRQ_STATUS[0]
+   * - 05
+     - ``sdfrbpq_1``
+     - IRQ_ENABLE[4]
+     - D from ``ahb_hwdata[4]``, clock of IRQ_ENABLE[0]
+   * - 05
+     - AND2, NAND2, A21OI, INV
+     - next IRQ_STATUS[4]
+     - (IRQ_STATUS[4] AND NOT (status write AND hwdata[4])) OR (solve done AND STATUS[8])
+   * - 05
+     - MUX2
+     - next IRQ_ENABLE[4]
+     - hwdata[4] on a write of IRQ_ENABLE, else IRQ_ENABLE[4]
+   * - 20
+     - AND2, OR2
+     - ``irq``
+     - the old OR term, OR (IRQ_STATUS[4] AND IRQ_ENABLE[4])
+   * - 20
+     - A21OI, two NAND2
+     - read data bit 4
+     - the old bit, OR the next status on a read of IRQ_STATUS, OR the next enable on a read of IRQ_ENABLE
+
+The two registers take clock, reset and scan enable from leaves of their neighbours' trees and join scan chains 18
+and 19, so all four chains of the top's group hold 713 flops. The generated table of the change,
+``doc/spares/r13/dre_top_used.txt``, gives each spare's nets, and ``doc/spares/r13/dre_top.txt`` lists the 612
+spares left. Clusters 04, 05, 06, 07, 18, 19, 20 and 21 reach cells of the register file within 300 um. Of these,
+only 05 and 20 are partly used, so six whole clusters remain there for a later fix.
