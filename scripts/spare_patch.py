@@ -30,8 +30,10 @@ KIND_OF = {
     "sg13g2_mux2_1": "mux2",
     "sg13g2_a21oi_1": "aoi21",
     "sg13g2_sdfrbpq_1": "dff",
+    "sg13g2_buf_1": "buf",
+    "sg13g2_buf_4": "buf",
 }
-OUTPUT_PIN = {"and2": "X", "or2": "X", "nand2": "Y", "inv": "Y", "mux2": "X", "aoi21": "Y", "dff": "Q"}
+OUTPUT_PIN = {"and2": "X", "or2": "X", "nand2": "Y", "inv": "Y", "mux2": "X", "aoi21": "Y", "dff": "Q", "buf": "X"}
 NET_PREFIX = "cut_irq_"
 
 #------------------------------------------------------------------------------
@@ -46,18 +48,23 @@ GATES = [
     ("status", "status_next_n",   "sg13g2_a21oi_1", {"A1": "status", "A2": "clear_n", "B1": "set"}),
     ("status", "status_next",     "sg13g2_inv_1",   {"A": "status_next_n"}),
     ("status", "enable_next",     "sg13g2_mux2_1",  {"A0": "enable", "A1": "write_data_4", "S": "enable_write"}),
-    ("irq",    "irq_term",        "sg13g2_and2_1",  {"A": "status", "B": "enable"}),
+    ("status", "irq_term_n",      "sg13g2_nand2_1", {"A": "status", "B": "enable"}),
+    ("status", "status_far",      "sg13g2_buf_4",   {"A": "status_next"}),
+    ("status", "enable_far",      "sg13g2_buf_1",   {"A": "enable_next"}),
+    ("irq",    "irq_term",        "sg13g2_inv_1",   {"A": "irq_term_n"}),
     ("irq",    "irq_next",        "sg13g2_or2_1",   {"A": "old:irq", "B": "irq_term"}),
-    ("read",   "read_status_n",   "sg13g2_a21oi_1", {"A1": "read_status", "A2": "status_next", "B1": "old:read"}),
-    ("read",   "read_enable_n",   "sg13g2_nand2_1", {"A": "read_enable", "B": "enable_next"}),
+    ("read",   "read_status_n",   "sg13g2_a21oi_1", {"A1": "read_status", "A2": "status_far", "B1": "old:read"}),
+    ("read",   "read_enable_n",   "sg13g2_nand2_1", {"A": "read_enable", "B": "enable_far"}),
     ("read",   "read_next",       "sg13g2_nand2_1", {"A": "read_status_n", "B": "read_enable_n"}),
 ]
 
 # Registers: name, the new netlist's register, its data, and a routed
-# register whose clock and reset it shares
+# register whose reset it shares. Each takes its next state in every cycle,
+# the hold term included, so it runs on a free leaf of the AHB branch beside
+# its cluster rather than on its bank's gated leaf far away.
 REGISTERS = [
     ("status", "status", "u_regs.irq_status[4]$_DFF_PN0_", "status_next", "u_regs.irq_status[0]$_DFF_PN0_"),
-    ("status", "enable", "u_regs.irq_enable[4]$_DFF_PN0_", "write_data_4", "u_regs.irq_enable[0]$_DFF_PN0_"),
+    ("status", "enable", "u_regs.irq_enable[4]$_DFF_PN0_", "enable_next", "u_regs.irq_enable[0]$_DFF_PN0_"),
 ]
 
 # Endpoints that move: register, pin, new source
@@ -197,15 +204,29 @@ def main():
         names, code = eco_cones.compiled(function)
         values[name] = eval(code, {}, {pin: values[pins[pin]] for pin in names}) & mask
 
+    # A register of the new netlist behind a clock gate loads its data when
+    # the gate's enable or test enable is on, and holds otherwise. Out of
+    # reset and with the test enable off, the spare register's data must be
+    # that next state.
     failures = []
+    gates = {}
     for group, name, register, data, sibling in REGISTERS:
-        if values[data] != new.values[new.instances[register][1]["D"]]:
-            failures.append(f"{register}/D")
-        for pin in ("RESET_B",):
-            if new.values[new.instances[register][1][pin]] != new.values[new.instances[sibling][1][pin]]:
-                failures.append(f"{register}/{pin} differs from {sibling}'s")
-        if new.instances[register][1]["CLK"] != new.instances[sibling][1]["CLK"]:
+        pins = new.instances[register][1]
+        gate_name, _ = new.driver.get(pins["CLK"], (None, None))
+        if gate_name is None or "lgcp" not in new.instances.get(gate_name, ("",))[0]:
+            failures.append(f"{register}/CLK is not behind a clock gate in the new netlist")
+            continue
+        if new.instances[sibling][1]["CLK"] != pins["CLK"]:
             failures.append(f"{register}/CLK is not on {sibling}'s clock")
+        gate = new.instances[gate_name][1]
+        gates[name] = gate_name
+        load = new.values[gate["GATE"]]
+        checked = new.values[pins["RESET_B"]] & ~new.values[gate["SCE"]] & mask
+        expected = (load & new.values[pins["D"]]) | (~load & mask & values[name])
+        if (values[data] ^ expected) & checked:
+            failures.append(f"{register}/D")
+        if new.values[pins["RESET_B"]] != new.values[new.instances[sibling][1]["RESET_B"]]:
+            failures.append(f"{register}/RESET_B differs from {sibling}'s")
     for group, (instance, pin, source) in ENDPOINTS.items():
         if values[source] != new.values[new.instances[instance][1][pin]]:
             failures.append(f"{instance}/{pin}")
@@ -358,7 +379,7 @@ def main():
     for g, name, register, data, sibling in REGISTERS:
         connections = {
             "D": reference(data),
-            "CLK": ("clock_of", sibling),
+            "CLK": ("free_clock_of", gates[name]),
             "RESET_B": ("reset_of", sibling),
             "SCE": ("scan_enable", sibling),
             "SCD": ("scan", ""),

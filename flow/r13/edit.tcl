@@ -183,6 +183,38 @@ proc attach {iterm start x y {limit 8}} {
     return [list $best [expr {$best_distance / 1000.0}]]
 }
 
+# A clock pin joins the nearest leaf of the tree, one that drives only
+# sinks, of the same polarity, with room under the fanout limit
+proc is_leaf {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ([is_buffer [$iterm getInst]] || [is_inverter [$iterm getInst]])} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc attach_leaf {iterm start x y {limit 8}} {
+    lassign [tree_root $start] root polarity
+    set best ""
+    set best_distance 1e30
+    foreach item [tree_nets $root] {
+        lassign $item net parity
+        if {$parity != $polarity || ![is_leaf $net] || [driver_of $net] eq "NULL" || [load_count $net] >= $limit} continue
+        lassign [place_of $net] nx ny
+        set distance [expr {abs($nx - $x) + abs($ny - $y)}]
+        if {$distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "r13: no leaf of [$start getName]'s tree has room for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    join_net $iterm $best
+    return [list $best [expr {$best_distance / 1000.0}]]
+}
+
 #------------------------------------------------------------------------------
 # Start
 #------------------------------------------------------------------------------
@@ -266,6 +298,14 @@ foreach use $spare_uses {
                 }
                 join_net $iterm $net
                 note "$name/$pin joins clock leaf [$net getName] of $value"
+            }
+            free_clock_of {
+                # The nearest leaf with room of the ungated tree ahead of the
+                # bank's clock gate, so that the bank's own leaf keeps its
+                # load and the new register a short clock wire
+                set net [[find_iterm [find_inst $value] CLK] getNet]
+                lassign [attach_leaf $iterm $net $x $y] net distance
+                note [format "%s/%s joins clock leaf %s ahead of %s, %.1f um away" $name $pin [$net getName] $value $distance]
             }
             reset_of {
                 set net [[find_iterm [find_inst $value] RESET_B] getNet]
