@@ -8,6 +8,7 @@ import argparse
 import math
 import re
 import sys
+from pathlib import Path
 
 from def_reader import ReadError, kit_lefs, plain, read_def, read_lef
 
@@ -100,12 +101,36 @@ def read_inputs(def_file, block_lefs):
     return masters, sites, partitions, layout
 
 
+def read_used(path):
+    """Cell of each spare that a change's use table names, or ReadError."""
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        raise ReadError(f"cannot read {path}: {error.strerror}")
+    used = {}
+    for number, line in enumerate(lines, 1):
+        if not line.startswith("spare_"):
+            continue
+        words = line.split()
+        match = SPARE_NAME.fullmatch(words[0])
+        if len(words) < 4 or not match or words[2] != match.group(1):
+            raise ReadError(f"{path}:{number}: unparsed spare line {line[:60]}")
+        if words[0] in used:
+            raise ReadError(f"{path}:{number}: {words[0]} given twice")
+        used[words[0]] = words[1]
+    if not used:
+        raise ReadError(f"{path}: no used spare")
+    return used
+
+
 def main():
     parser = argparse.ArgumentParser(description="Spare clusters of a level against their rules")
     parser.add_argument("def_file", metavar="DEF")
     parser.add_argument("--lef", action="append", default=[], help="block LEF, such as the partition's at the top")
+    parser.add_argument("--used", metavar="TABLE", help="spare use table of a metal-only change")
     arguments = parser.parse_args()
     try:
+        used = read_used(arguments.used) if arguments.used else {}
         masters, sites, partitions, layout = read_inputs(arguments.def_file, arguments.lef)
     except ReadError as error:
         print(f"spare_check: {error}")
@@ -148,8 +173,20 @@ def main():
         spread = max([spread] + [abs(c.x * um - x) + abs(c.y * um - y) for c in placed])
 
     spare_area = sum(masters[layout.components[name].master].area for name in spares)
-    print(f"spare_check {layout.design}: {len(clusters)} clusters, {len(spares)} spares of {spare_area:.0f} um2, "
-          f"cells within {spread:.1f} um of their cluster's centre")
+    print(f"spare_check {layout.design}: {len(clusters)} clusters, {len(spares)} spares of {spare_area:.0f} um2 "
+          f"({len(used)} used), cells within {spread:.1f} um of their cluster's centre")
+
+    # The table's spares must be the layout's, cell for cell
+    if used:
+        absent = sorted(name for name in used if name not in spares)
+        recast = sorted(f"{name} ({used[name]} in the table, {layout.components[name].master} placed)"
+                        for name in used if name in spares and layout.components[name].master != used[name])
+        detail = f"{len(used)} of {len(spares)} spares used by {arguments.used}"
+        if absent:
+            detail += f"; not in the layout: {listed(absent)}"
+        if recast:
+            detail += f"; other cell: {listed(recast, 2)}"
+        check.rule("used", not absent and not recast, detail)
 
     #--------------------------------------------------------------------------
     # Distance
@@ -215,16 +252,39 @@ def main():
         return [(instance, pin) for instance, pin in layout.nets[net]
                 if instance != "PIN" and masters[layout.components[instance].master].pins[pin] == "OUTPUT"]
 
+    # A used spare's input is driven by the design: a cell other than a tie
+    # cell, or a port. The one tie cell allowed is a tie-high that the table
+    # uses too, for a constant 1.
+    def design_driven(net):
+        sources = drivers(net)
+        if not sources:
+            return any(instance == "PIN" for instance, _ in layout.nets[net])
+        if len(sources) > 1:
+            return False
+        instance = sources[0][0]
+        if not layout.components[instance].master.startswith("sg13g2_tie"):
+            return True
+        return instance in used and layout.components[instance].master == "sg13g2_tiehi"
+
     inputs = 0
+    used_inputs = 0
     loose = []
+    tied_used = []
     outputs = 0
+    used_outputs = 0
     connected = []
+    idle = []
     for name, (cluster, kind) in sorted(spares.items()):
         master = masters[layout.components[name].master]
         for pin, direction in sorted(master.pins.items()):
             net = layout.net_of(name, pin)
             if direction == "INPUT" and kind != "tie":
                 inputs += 1
+                if name in used:
+                    used_inputs += 1
+                    if net is None or not design_driven(net):
+                        tied_used.append(f"{name}/{pin} " + ("open" if net is None else f"on {plain(net)}"))
+                    continue
                 if net is None:
                     loose.append(f"{name}/{pin} open")
                     continue
@@ -235,12 +295,35 @@ def main():
                     loose.append(f"{name}/{pin} on {plain(net)}")
             elif direction == "OUTPUT" and kind != "tie":
                 outputs += 1
+                if name in used:
+                    used_outputs += 1
+                    if net is None or len(layout.nets[net]) < 2:
+                        idle.append(f"{name}/{pin}")
+                    continue
                 if net is not None and len(layout.nets[net]) > 1:
                     connected.append(f"{name}/{pin} on {plain(net)}")
-    check.rule("inputs", inputs > 0 and not loose, f"{inputs} spare inputs" +
-               (f"; off their cluster's tie nets: {listed(loose)}" if loose else ", each on a tie net of its cluster"))
-    check.rule("outputs", outputs > 0 and not connected, f"{outputs} spare outputs" +
-               (f"; connected: {listed(connected)}" if connected else ", all open"))
+
+    parts = [f"{inputs} spare inputs"]
+    if loose:
+        parts.append(f"unused spares off their cluster's tie nets: {listed(loose)}")
+    else:
+        parts.append(f"{inputs - used_inputs} of unused spares, each on a tie net of its cluster")
+    if tied_used:
+        parts.append(f"used spares not driven by the design: {listed(tied_used)}")
+    elif used:
+        parts.append(f"{used_inputs} of used spares, each driven by the design")
+    check.rule("inputs", inputs > 0 and not loose and not tied_used, "; ".join(parts))
+
+    parts = [f"{outputs} spare outputs"]
+    if connected:
+        parts.append(f"unused spares driving a net: {listed(connected)}")
+    else:
+        parts.append(f"{outputs - used_outputs} of unused spares, all open")
+    if idle:
+        parts.append(f"used spares driving nothing: {listed(idle)}")
+    elif used:
+        parts.append(f"{used_outputs} of used spares, each driving a load")
+    check.rule("outputs", outputs > 0 and not connected and not idle, "; ".join(parts))
 
     #--------------------------------------------------------------------------
     # Tie loads
@@ -286,8 +369,8 @@ def main():
     low, high = SHARE_PERCENT
     share = 100.0 * spare_area / cells if cells else math.inf
     check.rule("share", low <= share <= high,
-               f"{spare_area:.0f} um2 of spares, {share:.2f} % of {cells:.0f} um2 of cells without spares "
-               f"(goal {low:g} to {high:g} %)")
+               f"{spare_area:.0f} um2 of spares{', used ones included' if used else ''}, {share:.2f} % of "
+               f"{cells:.0f} um2 of cells without spares (goal {low:g} to {high:g} %)")
 
     # The macros count as placed area, and the partitions' area is taken off
     # the top's core
