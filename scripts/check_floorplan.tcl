@@ -4,8 +4,9 @@
 #------------------------------------------------------------------------------
 
 # Run in openroad from the project's root with LEVEL and DEF set (BLOCK_LEF and
-# BLOCK_LIB at the top, RULES to run only some). Prints one line a rule and
-# exits 1 if any rule fails.
+# BLOCK_LIB at the top, RULES to run only some, SPARES_USED for the spare use
+# table of a metal-only change). Prints one line a rule and exits 1 if any
+# rule fails.
 set level    $::env(LEVEL)
 set def      $::env(DEF)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -31,6 +32,33 @@ read_def $def
 set block [ord::get_db_block]
 set failed 0
 
+# Spares that a metal-only change uses are design cells from then on
+set used_spares {}
+if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+    if {[catch {open $::env(SPARES_USED)} channel]} {
+        puts "check_floorplan: FAIL, $channel"
+        exit 1
+    }
+    foreach line [split [read $channel] \n] {
+        if {![string match spare_* $line]} continue
+        if {![regexp {^(spare_[0-9]{2}_[a-z0-9]+_[0-9]+)\s} $line - name] || [$block findInst $name] eq "NULL"} {
+            puts "check_floorplan: FAIL, $::env(SPARES_USED) names a spare that $def lacks: [string range $line 0 40]"
+            exit 1
+        }
+        dict set used_spares $name 1
+    }
+    close $channel
+    if {![dict size $used_spares]} {
+        puts "check_floorplan: FAIL, no used spare in $::env(SPARES_USED)"
+        exit 1
+    }
+}
+
+proc unused_spare {inst} {
+    set name [$inst getName]
+    expr {[string match spare_* $name] && ![dict exists $::used_spares $name]}
+}
+
 proc rule {name passed detail} {
     if {[info exists ::env(RULES)] && $name ni $::env(RULES)} {
         return
@@ -53,7 +81,8 @@ set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 # Size and utilization
 #------------------------------------------------------------------------------
 
-# Spare cells (spare_*) count in the utilization but not in the hold share
+# Spare cells (spare_*) count in the utilization but not in the hold share,
+# unless a change uses them
 set cell_area 0.0
 set macro_area 0.0
 set unplaced 0
@@ -66,7 +95,7 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[string match sg13g2_fill* [$master getName]]} continue
     set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
-    set spare [string match spare_* [$inst getName]]
+    set spare [unused_spare $inst]
     if {[string match sg13g2_dly* [$master getName]] || [string match hold* [$inst getName]]} {
         if {$spare} {
             incr spare_delays
@@ -104,11 +133,13 @@ rule utilization [expr {$utilization >= $low && $utilization <= $high}] \
     [format "%.1f %% %s (goal %s to %s %%)" $utilization $basis $low $high]
 rule placed [expr {$unplaced == 0}] "$unplaced instances unplaced"
 
-# Hold and delay cells, against a tenth of the cell area, both without spares
+# Hold and delay cells, against a tenth of the cell area, both without unused
+# spares
 set hold_share [expr {$design_area > 0 ? 100.0 * $hold_area / $design_area : 0.0}]
+set used_note [expr {[dict size $used_spares] ? ", [dict size $used_spares] used spares counted as design cells" : ""}]
 rule hold-buffers [expr {$hold_share <= 10.0}] \
-    [format "%.0f um2 of hold and delay cells, %.2f %% of %.0f um2 of cells (at most 10 %%); %d spare delay cells and %.0f um2 of spares left out" \
-        $hold_area $hold_share $design_area $spare_delays [expr {$cell_area - $design_area}]]
+    [format "%.0f um2 of hold and delay cells, %.2f %% of %.0f um2 of cells (at most 10 %%); %d spare delay cells and %.0f um2 of spares left out%s" \
+        $hold_area $hold_share $design_area $spare_delays [expr {$cell_area - $design_area}] $used_note]
 
 set aspect [expr {double([$die dy]) / [$die dx]}]
 lassign $aspect_goal low high
@@ -315,8 +346,9 @@ if {[info exists scan_enable_pin]} {
     set scan_enable [$block findNet $scan_enable_net]
 }
 
-# Spares stay out of scan, with their scan pins tied and their outputs open.
-# Any other hook-up puts a spare in a chain or on the enable.
+# Unused spares stay out of scan, with their scan pins tied and their outputs
+# open. Any other hook-up puts a spare in a chain or on the enable. A used
+# spare register is a design flop and must be in a chain.
 proc tied {iterm} {
     set net [$iterm getNet]
     if {$net eq "NULL"} {
@@ -328,9 +360,16 @@ proc tied {iterm} {
 
 set spare_flops 0
 set chained {}
+set used_registers {}
 foreach inst $cells {
     set master [$inst getMaster]
     if {![string match spare_* [$inst getName]]} continue
+    if {![unused_spare $inst]} {
+        if {[string match sg13g2_*df* [$master getName]]} {
+            lappend used_registers [$inst getName]
+        }
+        continue
+    }
     if {[string match sg13g2_*df* [$master getName]]} {
         incr spare_flops
     }
@@ -348,12 +387,18 @@ foreach inst $cells {
 }
 
 proc spare_note {} {
+    set note ""
     if {[llength $::chained]} {
-        return "; spares in chains: [lrange $::chained 0 4]"
+        append note "; spares in chains: [lrange $::chained 0 4]"
     } elseif {$::spare_flops} {
-        return "; $::spare_flops spare flops, none in a chain"
+        append note "; $::spare_flops spare flops, none in a chain"
     }
-    return ""
+    if {[llength $::unchained]} {
+        append note "; used spare registers in no chain: [lrange $::unchained 0 4]"
+    } elseif {[llength $::used_registers]} {
+        append note "; [llength $::used_registers] used spare registers, each in a chain"
+    }
+    return $note
 }
 
 set plain {}
@@ -363,7 +408,7 @@ set flops {}
 foreach inst $cells {
     set master [$inst getMaster]
     if {![string match sg13g2_*df* [$master getName]]} continue
-    if {[string match spare_* [$inst getName]]} continue
+    if {[unused_spare $inst]} continue
     if {[lsearch -exact [lmap pattern $scan_exclude { string match $pattern [$inst getName] }] 1] >= 0} continue
     if {![string match sg13g2_sdf* [$master getName]]} {
         lappend plain [$inst getName]
@@ -383,9 +428,11 @@ set spares_out [expr {$spare_flops ? "; $spare_flops spare flops left out" : ""}
 rule scan-flops [expr {[llength $flops] && ![llength $plain] && ![llength $loose]}] \
     "[llength $flops] scan flops; plain: [lrange $plain 0 4]; enable elsewhere: [lrange $loose 0 4]$spares_out"
 
+set unchained $used_registers
 if {$stitched == 0} {
-    rule scan-chains [expr {![llength $chained]}] "not stitched yet, so no chain to measure[spare_note]"
+    rule scan-chains [expr {![llength $chained] && ![llength $unchained]}] "not stitched yet, so no chain to measure[spare_note]"
 } else {
+    set reached {}
     set longest 0
     set lengths {}
     foreach bterm [$block getBTerms] {
@@ -402,8 +449,10 @@ if {$stitched == 0} {
                     set inst [$iterm getInst]
                     set master [[$inst getMaster] getName]
                     if {[[$iterm getMTerm] getName] eq "SCD"} {
-                        if {[string match spare_* [$inst getName]]} {
+                        if {[unused_spare $inst]} {
                             lappend chained [$inst getName]
+                        } elseif {[string match spare_* [$inst getName]]} {
+                            lappend reached [$inst getName]
                         }
                         incr length
                         set next [[$inst findITerm Q] getNet]
@@ -425,7 +474,13 @@ if {$stitched == 0} {
         regexp {\[(\d+)\]} [$bterm getName] - bit
         dict set lengths $bit $length
     }
-    rule scan-chains [expr {$longest <= $scan_chain_max && ![llength $chained]}] \
+    set unchained {}
+    foreach name $used_registers {
+        if {$name ni $reached} {
+            lappend unchained $name
+        }
+    }
+    rule scan-chains [expr {$longest <= $scan_chain_max && ![llength $chained] && ![llength $unchained]}] \
         "$stitched flops stitched, longest chain $longest (limit $scan_chain_max)[spare_note]"
 
     # The level's own chains form one scan group, so they differ by one flop
