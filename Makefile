@@ -731,10 +731,24 @@ r12-spares-placed-$(1): $(R12)/$(1)/7_repair.odb
 endef
 $(foreach level,$(LEVELS),$(eval $(call r12_placed,$(level))))
 
+# The placed-design check must fail on a spare flop whose clock pin has left
+# its tie net, open or on a register's output
+R12_PLACED_CASES := build/cases/r12_placed
+
+r12-placed-cases: $(R12)/dre_stripe/7_repair.odb
+	@set -e; for kind in open logic; do \
+	    rm -rf $(R12_PLACED_CASES)/$$kind; mkdir -p $(R12_PLACED_CASES)/$$kind; \
+	    cp $(R12)/dre_stripe/7_repair.def $(R12_PLACED_CASES)/$$kind/; \
+	    tests/faults/spare_clock.sh $(R12_PLACED_CASES)/$$kind/7_repair.def $$kind; \
+	    if SDC=$(R12_CONSTRAINTS_dre_stripe)/func.sdc $(call check_placed,dre_stripe,$(R12_PLACED_CASES)/$$kind/7_repair.def,func) \
+	        > $(R12_PLACED_CASES)/$$kind/placed_func.log 2>&1; then echo "placed check passed the $$kind case"; exit 1; fi; \
+	    grep 'FAIL  check-setup .*spare clock pins not tied: spare_' $(R12_PLACED_CASES)/$$kind/placed_func.log; \
+	done
+
 r12-equiv-dre_stripe: $(R12)/dre_stripe/7_repair.odb $(ECO_SOURCE)/applied
 	$(call equivalence,dre_stripe,$(R12)/dre_stripe/7_repair.v,build/equiv/r12_dre_stripe,$(addprefix $(ECO_SOURCE)/,$(STRIPE_RTL)))
 
-.PHONY: r12-equiv-dre_stripe $(foreach level,$(LEVELS),r12-check-$(level) r12-placed-$(level) r12-early-$(level) r12-spares-placed-$(level))
+.PHONY: r12-equiv-dre_stripe r12-placed-cases $(foreach level,$(LEVELS),r12-check-$(level) r12-placed-$(level) r12-early-$(level) r12-spares-placed-$(level))
 
 #------------------------------------------------------------------------------
 # Checks and pictures

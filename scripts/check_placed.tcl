@@ -71,10 +71,25 @@ if {[info exists ::env(STOPPED_CELLS)] && $mode in $::env(STOPPED_MODES)} {
     set stopped $::env(STOPPED_CELLS)
 }
 # Spare flops have their clock pins tied low, so they are listed as
-# unclocked registers and passed too.
+# unclocked registers and passed too, but only where a tie cell drives the
+# pin's net. An open spare clock pin or one on a logic net is a finding.
+proc tied_clock {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} {
+        return 0
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    set driver [$net getFirstOutput]
+    expr {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]}
+}
+
 set findings 0
 set passed_over 0
 set spare_clocks 0
+set untied {}
 set section ""
 set channel [open $setup_log]
 foreach line [split [read $channel] \n] {
@@ -89,15 +104,19 @@ foreach line [split [read $channel] \n] {
         continue
     }
     if {[string match *unclocked* $section] && [string match spare_*/CLK $line]} {
-        incr spare_clocks
-        continue
+        if {[tied_clock [string range $line 0 end-4]]} {
+            incr spare_clocks
+            continue
+        }
+        lappend untied $line
     }
     incr findings
 }
 close $channel
 set headers [count_lines $setup_log {^Warning: There are}]
+set untied_note [expr {[llength $untied] ? "; spare clock pins not tied: [lrange $untied 0 3]" : ""}]
 rule check-setup [expr {$findings == 0 && ($headers == 0 || $passed_over + $spare_clocks > 0)}] \
-    "$mode: $findings findings, $passed_over pins of stopped-clock cells, $spare_clocks tied clock pins of spare flops ([file tail $setup_log])"
+    "$mode: $findings findings, $passed_over pins of stopped-clock cells, $spare_clocks tied clock pins of spare flops ([file tail $setup_log])$untied_note"
 
 #------------------------------------------------------------------------------
 # Macros and supplies
