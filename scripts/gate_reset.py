@@ -70,7 +70,20 @@ def flops(path):
     return found, held
 
 
-def write_probe(top_netlist, reference_netlist, target, listing):
+def used_registers(table):
+    """Spare registers that a metal-only change uses, with their function."""
+    try:
+        with open(table) as file:
+            rows = [line.split() for line in file if line.startswith("spare_")]
+    except OSError as error:
+        fail(str(error))
+    registers = {row[0]: row[3] for row in rows if len(row) > 3 and re.fullmatch(r"sg13g2_\w*df\w*", row[1])}
+    if not rows:
+        fail(f"{table}: no used spare")
+    return registers
+
+
+def write_probe(top_netlist, reference_netlist, target, listing, table=None):
     added, held = flops(top_netlist)
     for name in flops(reference_netlist)[0]:
         added.pop(name, None)
@@ -87,6 +100,16 @@ def write_probe(top_netlist, reference_netlist, target, listing):
         print(f"{len(unreset)} added registers have no reset (reset pin tied off), not watched: {', '.join(unreset)}")
     if spares:
         print(f"{len(spares)} added registers are held in reset (reset pin tied low), not watched: {', '.join(spares)}")
+
+    # A spare register that the change uses is no longer held, so it must be
+    # among the watched
+    if table:
+        registers = used_registers(table)
+        missing = [f"{name} ({function})" for name, function in registers.items() if name not in names]
+        if missing:
+            fail(f"used spare registers not watched: {', '.join(missing)}")
+        print(f"{len(registers)} used spare registers watched: "
+              + ", ".join(f"{name} ({function})" for name, function in registers.items()))
     if not names:
         return
 
@@ -259,7 +282,7 @@ def pair(first, second):
 
 def main():
     arguments = sys.argv[1:]
-    if len(arguments) == 5 and arguments[0] == "probe":
+    if len(arguments) in (5, 6) and arguments[0] == "probe":
         write_probe(*arguments[1:])
         return
     probed = None
@@ -270,8 +293,15 @@ def main():
         except OSError as error:
             fail(str(error))
         arguments = arguments[2:]
+    registers = {}
+    if arguments[:1] == ["--used"] and len(arguments) >= 2:
+        registers = used_registers(arguments[1])
+        arguments = arguments[2:]
     if not arguments:
-        fail("usage: gate_reset.py [--probed LIST] LOG... | gate_reset.py probe TOP_NETLIST REFERENCE TARGET LIST")
+        fail("usage: gate_reset.py [--probed LIST] [--used TABLE] LOG... | "
+             "gate_reset.py probe TOP_NETLIST REFERENCE TARGET LIST [TABLE]")
+    if registers and not (probed and set(registers) <= set(probed)):
+        fail("used spare registers without probe lines")
     runs = [read_log(path) for path in arguments]
 
     faults = []
@@ -300,6 +330,10 @@ def main():
     if probed:
         print(f"added registers: {len(probed)} watched at their reset pins, fewest resets of one in a run "
               f"{min(fewest)}")
+    for name, function in registers.items():
+        rows = [next(row for row in found["probe"] if row[0] == name) for found in runs]
+        print(f"used spare register {name} ({function}): {sum(int(row[1]) for row in rows)} reset releases "
+              f"in {len(runs)} runs, {sum(int(row[2]) for row in rows)} with the register unknown")
 
     if faults:
         fail("; ".join(faults))

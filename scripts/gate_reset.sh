@@ -9,7 +9,8 @@
 # benches. REFERENCE_NETLIST is the top whose registers the bench already
 # watches at the outputs. SEEDS lists the seeds of the runs with drawn offsets
 # from a drawn start state, UNKNOWN_SEEDS those with drawn offsets from an
-# unknown one.
+# unknown one. SPARES_USED is the spare use table of a metal-only change,
+# whose spare registers must be watched.
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
@@ -23,6 +24,7 @@ stripe_netlist=${STRIPE_NETLIST:-$stripe_final/dre_stripe.v}
 reference_netlist=${REFERENCE_NETLIST:-build/dre_top/final/dre_top.v}
 bus_master=$benches/dre_ahb_master.sv
 bench=$benches/gate/dre_gate_reset_tb.sv
+used=${SPARES_USED:-}
 seeds=${SEEDS:-1 2 3 4 5 6}
 unknown_seeds=${UNKNOWN_SEEDS:-7 8}
 
@@ -31,7 +33,7 @@ fail() {
     exit 1
 }
 
-for file in "$top_netlist" "$stripe_netlist" "$bus_master" "$bench"; do
+for file in "$top_netlist" "$stripe_netlist" "$bus_master" "$bench" ${used:+"$used"}; do
     [ -s "$file" ] || fail "missing input $file"
 done
 for seed in $seeds $unknown_seeds; do
@@ -47,12 +49,15 @@ judged=()
 if [ ! "$top_netlist" -ef "$reference_netlist" ]; then
     [ -s "$reference_netlist" ] || fail "missing input $reference_netlist"
     python3 scripts/gate_reset.py probe "$top_netlist" "$reference_netlist" "$out/dre_gate_reset_probe.sv" \
-        "$out/reset_probed.txt" || exit 1
+        "$out/reset_probed.txt" ${used:+"$used"} || exit 1
     if [ -s "$out/reset_probed.txt" ]; then
         sources+=" $out/dre_gate_reset_probe.sv"
         judged=(--probed "$out/reset_probed.txt")
     fi
+elif [ -n "$used" ]; then
+    fail "SPARES_USED given, but $top_netlist is the reference netlist, so no register is probed"
 fi
+[ -z "$used" ] || judged+=(--used "$used")
 
 # Seed 0 has the fixed offsets and every flop unknown at the start; the other
 # seeds draw the offsets, and with a drawn start every flop and latch too

@@ -7,7 +7,8 @@
 # be checked in place of a build output. TOP_FINAL and STRIPE_FINAL name
 # another release's final folders and TOP_SOURCE the root that holds its
 # benches. CHAIN_DOC names the folder of that release's committed chain
-# lists.
+# lists, and STRIPE_CHAIN_DOC the partition's where it comes from another
+# release.
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
@@ -35,9 +36,9 @@ done
 # Chain lists against the committed ones. doc/chains holds release 1.0's,
 # so without CHAIN_DOC a level is compared only from its default folder.
 compare_chains() {
-    local level=$1 list=$2 folder=$3 committed
-    if [ -n "${CHAIN_DOC:-}" ]; then
-        committed=$CHAIN_DOC/$level.txt
+    local level=$1 list=$2 folder=$3 doc=$4 committed
+    if [ -n "$doc" ]; then
+        committed=$doc/$level.txt
         [ -s "$committed" ] || fail "missing committed chain list $committed"
     elif [ -z "${TOP_CHAINS:-}${STRIPE_CHAINS:-}" ] && [ "$folder" = "build/$level/final" ]; then
         committed=doc/chains/$level.txt
@@ -48,8 +49,8 @@ compare_chains() {
     cmp -s "$list" "$committed" || fail "$committed differs from $list"
     echo "chain list $list equals $committed"
 }
-compare_chains dre_top "$top_chains" "$top_final"
-compare_chains dre_stripe "$stripe_chains" "$stripe_final"
+compare_chains dre_top "$top_chains" "$top_final" "${CHAIN_DOC:-}"
+compare_chains dre_stripe "$stripe_chains" "$stripe_final" "${STRIPE_CHAIN_DOC:-${CHAIN_DOC:-}}"
 
 # Group of each chain and the longest chain, from the list; by default the
 # longest chain is compared over 600 shifts

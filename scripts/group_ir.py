@@ -5,7 +5,8 @@
 #------------------------------------------------------------------------------
 # Inputs may be replaced through the environment, so that a damaged copy can
 # be checked in place of a build output. STRIPE_FINAL, STRIPE_VIEWS and
-# TOP_FINAL name another release's folders.
+# TOP_FINAL name another release's folders, and SPARES_USED the top's spare
+# use table after a metal-only change.
 
 import concurrent.futures
 import csv
@@ -100,7 +101,9 @@ def main():
         "dre_top": (os.environ.get("TOP_DEF", os.path.join(top_final, "dre_top.def")),
                     os.environ.get("TOP_SPEF", os.path.join(top_final, "dre_top.spef"))),
     }
-    for path in [*inputs["dre_stripe"], *inputs["dre_top"], stripe_lef, stripe_lib, "scripts/group_ir.tcl"]:
+    spares_used = os.environ.get("SPARES_USED", "")
+    for path in [*inputs["dre_stripe"], *inputs["dre_top"], stripe_lef, stripe_lib, "scripts/group_ir.tcl",
+                 *([spares_used] if spares_used else [])]:
         if not os.path.isfile(path) or os.path.getsize(path) == 0:
             fail(f"missing input {path}")
 
@@ -111,6 +114,8 @@ def main():
         used.append([level, "spef", spef_file, hashlib.sha256(open(spef_file, "rb").read()).hexdigest()])
     for view, path in [("lef", stripe_lef), ("lib", stripe_lib)]:
         used.append(["dre_stripe", view, path, hashlib.sha256(open(path, "rb").read()).hexdigest()])
+    if spares_used:
+        used.append(["dre_top", "spares_used", spares_used, hashlib.sha256(open(spares_used, "rb").read()).hexdigest()])
 
     selected = os.environ.get("CASES", "").split()
     plan = {"dre_stripe": STRIPE_CASES, "dre_top": TOP_CASES}

@@ -5,7 +5,8 @@
 
 # Run in openroad from the project's root with LEVEL, CASE and OUT set (DEF,
 # SPEF and, at the top, BLOCK_LEF, BLOCK_LIB and LOADS may replace the
-# defaults, and STRIPE_FINAL and TOP_FINAL the levels' final folders). Prints RESULT, LOAD and NET
+# defaults, and STRIPE_FINAL and TOP_FINAL the levels' final folders). At the
+# top SPARES_USED names the spare use table of a metal-only change. Prints RESULT, LOAD and NET
 # lines for scripts/group_ir.py and exits 1 on any error. MODEL=block,
 # FEED=centre and IDLE=none give comparison figures that the report does not
 # judge.
@@ -58,6 +59,26 @@ read_spef $spef
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+
+# Spares that a change uses are design cells and switch as such
+set used_spares {}
+if {$level eq "dre_top" && [info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+    if {[catch {open $::env(SPARES_USED)} channel]} {
+        fail "cannot read $::env(SPARES_USED)"
+    }
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^(spare_[0-9]{2}_[a-z0-9]+_[0-9]+)\s} $line - name]} {
+            lappend used_spares $name
+        }
+    }
+    close $channel
+    if {![llength $used_spares]} {
+        fail "no used spare in $::env(SPARES_USED)"
+    }
+}
+proc unused_spare {name} {
+    expr {[string match spare_* $name] && $name ni $::used_spares}
+}
 
 #------------------------------------------------------------------------------
 # Case table
@@ -128,12 +149,13 @@ foreach port [get_ports -quiet *] {
 # Registers
 #------------------------------------------------------------------------------
 
-# Spare flops are held in reset with their clock tied, so they never toggle
+# Unused spare flops are held in reset with their clock tied, so they never
+# toggle
 set quiet_pins {}
 set toggling_pins {}
 foreach pin [all_registers -output_pins] {
     set inst [get_full_name [get_cells -of_objects $pin]]
-    if {[regexp -- $toggling $inst] && ![string match spare_* $inst]} {
+    if {[regexp -- $toggling $inst] && ![unused_spare $inst]} {
         lappend toggling_pins $pin
     } else {
         lappend quiet_pins $pin
@@ -186,7 +208,7 @@ if {[llength $quiet_pins]} {
 if {[llength $toggling_pins]} {
     set_power_activity -pins $toggling_pins -density $toggle -duty 0.5
 }
-puts "NOTE [llength $toggling_pins] register outputs toggle, [llength $quiet_pins] hold"
+puts "NOTE [llength $toggling_pins] register outputs toggle, [llength $quiet_pins] hold, [llength $used_spares] spares used"
 
 #------------------------------------------------------------------------------
 # Clock gates
@@ -199,7 +221,7 @@ puts "NOTE [llength $toggling_pins] register outputs toggle, [llength $quiet_pin
 # write or bank copy enables them, and scan_en is 0.
 set marching [expr {[string match bist* $case] || $case eq "idle"}]
 foreach pin [get_pins -quiet */GATE] {
-    if {[string match spare_* [get_full_name $pin]]} continue
+    if {[unused_spare [get_full_name [get_cells -of_objects $pin]]]} continue
     set duty [expr {!$marching}]
     if {[regexp {u_testclk\.g_group\[([0-9])\]} [get_full_name $pin] -> gate]} {
         set slot [expr {[regexp {[0-9]$} $case] ? [string index $case end] : -1}]
