@@ -751,6 +751,47 @@ r12-equiv-dre_stripe: $(R12)/dre_stripe/7_repair.odb $(ECO_SOURCE)/applied
 .PHONY: r12-equiv-dre_stripe r12-placed-cases $(foreach level,$(LEVELS),r12-check-$(level) r12-placed-$(level) r12-early-$(level) r12-spares-placed-$(level))
 
 #------------------------------------------------------------------------------
+# Own checks on release 1.3
+#------------------------------------------------------------------------------
+
+# The ECO'd top with release 1.2's partition, each check into a folder of its
+# own, with the spare use table wherever a check must tell used spares from
+# unused ones. As for release 1.2, no build output is a prerequisite, and
+# every check runs whatever failed.
+R13_OWN        := $(R13)/own
+R13_OWN_CHECKS := r13-final-dre_top r13-spares r13-shift-sim r13-bist-sim r13-reset-xcheck r13-shift-ir r13-flat-timing
+R13_USED       := $(R13_FINAL)/dre_top_spares_used.txt
+r13_netlists    = TOP_FINAL=$(R13_FINAL) STRIPE_FINAL=$(R12)/dre_stripe/final TOP_SOURCE=$(R13_SOURCE)
+
+.PHONY: r13-own $(R13_OWN_CHECKS)
+r13-own:
+	@$(MAKE) -k $(R13_OWN_CHECKS)
+
+r13-final-dre_top:
+	SPARES_USED=$(R13_USED) $(call check_floorplan,dre_top,$(R13_FINAL)/dre_top.def,$(R12_BLOCK_LEF),$(R12_BLOCK_LIB))
+
+r13-spares:
+	python3 scripts/spare_check.py $(R12)/dre_stripe/final/dre_stripe.def
+	python3 scripts/spare_check.py $(R13_FINAL)/dre_top.def --lef $(R12_BLOCK_LEF) --used $(R13_USED)
+
+r13-shift-sim:
+	$(r13_netlists) CHAIN_DOC=doc/chains/r13 STRIPE_CHAIN_DOC=doc/chains/r12 OUT=$(R13_OWN)/shift scripts/gate_shift.sh
+
+r13-bist-sim:
+	$(r13_netlists) OUT=$(R13_OWN)/bist scripts/gate_bist.sh
+
+r13-reset-xcheck:
+	$(r13_netlists) SPARES_USED=$(R13_USED) OUT=$(R13_OWN)/reset scripts/gate_reset.sh
+
+r13-shift-ir:
+	TOP_FINAL=$(R13_FINAL) STRIPE_FINAL=$(R12)/dre_stripe/final STRIPE_VIEWS=$(R12_VIEWS) SPARES_USED=$(R13_USED) \
+	    OUT=$(R13_OWN)/shift_ir scripts/group_ir.py
+
+r13-flat-timing:
+	FLAT_PARTITION_DIR=$(R12)/dre_stripe/final FLAT_TOP_DIR=$(R13_FINAL) FLAT_PARTITION_SDC_DIR=$(R12_CONSTRAINTS_dre_stripe) \
+	    FLAT_PARTITION_VIEWS=$(R12_VIEWS) FLAT_OUT=$(R13_OWN)/flat python3 scripts/flat_timing.py
+
+#------------------------------------------------------------------------------
 # Checks and pictures
 #------------------------------------------------------------------------------
 
