@@ -57,6 +57,7 @@ step design-top-r12    signoff run signoff/dre_top_r12.toml --only lock,design -
 step place-stripe      make r12-place-dre_stripe
 step placed-stripe     make r12-placed-dre_stripe
 step placed-cases      make placed-cases
+step placed-cases-r12  make r12-placed-cases
 step equiv-stripe      make r12-equiv-dre_stripe
 step floorplan-stripe  make r12-check-dre_stripe
 step floorplan-cases   make check-cases
