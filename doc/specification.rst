@@ -1256,3 +1256,9 @@ tie cell's net, if a spare output is connected, or if the spare area lies outsid
 and its distance. The chain check fails on a spare in any chain, and the hold-buffer share counts the design's delay
 cells without the spares'. Spares are counted in power and IR, since sign-off reads the final netlist with them. The
 spare list of each level (instance, cell, location and cluster) is a hand-off view, generated from the routed DEF.
+
+After a metal-only change the checks read the change's spare use table. A used spare must have every input driven by
+the design (a port, a cell other than a tie cell, or a spare tie-high cell that the change uses too) and every
+output loaded, and a used spare register must be in a chain. Used spares count as design cells in the
+hold-buffer share and in the IR runs. Unused spares keep the rules above, and the placed-design check passes the
+unclocked clock pin of a spare flop only where a tie cell drives its net.
