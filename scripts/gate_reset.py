@@ -102,14 +102,18 @@ def write_probe(top_netlist, reference_netlist, target, listing, table=None):
         print(f"{len(spares)} added registers are held in reset (reset pin tied low), not watched: {', '.join(spares)}")
 
     # A spare register that the change uses is no longer held, so it must be
-    # among the watched
+    # among the watched, unless the change ties its reset off
     if table:
         registers = used_registers(table)
-        missing = [f"{name} ({function})" for name, function in registers.items() if name not in names]
+        missing = [f"{name} ({function})" for name, function in registers.items()
+                   if name not in names and name not in unreset]
         if missing:
             fail(f"used spare registers not watched: {', '.join(missing)}")
-        print(f"{len(registers)} used spare registers watched: "
-              + ", ".join(f"{name} ({function})" for name, function in registers.items()))
+        watched = [f"{name} ({function})" for name, function in registers.items() if name in names]
+        print(f"{len(watched)} used spare registers watched: {', '.join(watched) or 'none'}")
+        for name, function in registers.items():
+            if name in unreset:
+                print(f"used spare register {name} ({function}) has its reset tied off, so it is not watched")
     if not names:
         return
 
@@ -300,8 +304,11 @@ def main():
     if not arguments:
         fail("usage: gate_reset.py [--probed LIST] [--used TABLE] LOG... | "
              "gate_reset.py probe TOP_NETLIST REFERENCE TARGET LIST [TABLE]")
-    if registers and not (probed and set(registers) <= set(probed)):
+    # The probe has already failed on a used register that is neither watched
+    # nor without a reset
+    if registers and not probed:
         fail("used spare registers without probe lines")
+    registers = {name: function for name, function in registers.items() if name in (probed or [])}
     runs = [read_log(path) for path in arguments]
 
     faults = []
