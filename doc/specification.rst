@@ -1257,26 +1257,29 @@ and its distance. The chain check fails on a spare in any chain, and the hold-bu
 cells without the spares'. Spares are counted in power and IR, since sign-off reads the final netlist with them. The
 spare list of each level (instance, cell, location and cluster) is a hand-off view, generated from the routed DEF.
 
-From release 1.3 on, the spare check and the chain check read the table of the spares that a metal-only change
-uses. A used spare must have every input off the tie nets and every output loaded, and a used spare register must be
-in a chain. Every other spare keeps the rules above.
+After a metal-only change the checks read the change's spare use table. A used spare must have every input driven by
+the design (a port, a cell other than a tie cell, or a spare tie-high cell that the change uses too) and every
+output loaded, and a used spare register must be in a chain. Used spares count as design cells in the
+hold-buffer share and in the IR runs. Unused spares keep the rules above, and the placed-design check passes the
+unclocked clock pin of a spare flop only where a tie cell drives its net.
 
 12.4 Release 1.3
 ----------------
 
-Release 1.3 adds the scene-cut interrupt (IRQ_STATUS[4] and IRQ_ENABLE[4], the Interface, sections 4.2 and 4.4) to release 1.2's
-routed top by changing metal alone. Every cell keeps its master and place, and the partition is release 1.2's. The
-RTL change sets the new status bit on the solve-done event while the synchronized STATUS[8] reads 1. STATUS[8]
-crosses in two ``hclk`` stages and the solve's toggle in three, and the solver updates the level one pixel cycle
-before the event pulse, so the level has settled when its event fires. The new bit shares the gated clock of
-IRQ_STATUS[3:0], whose enable already opens on every solve-done event, so the gate needs no change.
+Release 1.3 adds the scene-cut interrupt (IRQ_STATUS[4] and IRQ_ENABLE[4], the Interface, sections 4.2 and 4.4) to
+release 1.2's routed top by changing metal alone. Every cell keeps its master and place, and the partition is
+release 1.2's. The RTL change sets the new status bit on the solve-done event while the synchronized STATUS[8]
+reads 1. The solver writes STATUS[8] on the edge that raises its solve-done pulse, and the event's toggle flips at
+least one pixel cycle later. STATUS[8] then crosses in two ``hclk`` stages and the toggle in three, so the level has
+settled when its event fires. The next solve comes at least 512 pixel cycles later.
 
-The change takes twelve spares of two clusters, listed below. Cluster 05 lies on the spine beside the interrupt
-registers, and cluster 20 in the west channel beside the read-data register and ``irq``.
+The change takes fifteen spares of two clusters, listed below. Cluster 05 lies on the spine, about 280 um from the
+interrupt banks, and cluster 20 in the west channel between that logic and the read-data register
+and ``irq``. No cluster lies within 200 um of the interrupt banks.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 16 22 50
+   :widths: 12 18 22 48
 
    * - Cluster
      - Cells
@@ -1285,11 +1288,11 @@ registers, and cluster 20 in the west channel beside the read-data register and 
    * - 05
      - ``sdfrbpq_1``
      - IRQ_STATUS[4]
-     - D from the next value below, clock of IRQ_STATUS[0]
+     - D from the next value below
    * - 05
      - ``sdfrbpq_1``
      - IRQ_ENABLE[4]
-     - D from ``ahb_hwdata[4]``, clock of IRQ_ENABLE[0]
+     - D from the next value below
    * - 05
      - AND2, NAND2, A21OI, INV
      - next IRQ_STATUS[4]
@@ -1298,17 +1301,32 @@ registers, and cluster 20 in the west channel beside the read-data register and 
      - MUX2
      - next IRQ_ENABLE[4]
      - hwdata[4] on a write of IRQ_ENABLE, else IRQ_ENABLE[4]
+   * - 05
+     - NAND2
+     - ``irq`` term
+     - NOT (IRQ_STATUS[4] AND IRQ_ENABLE[4])
+   * - 05
+     - BUF (``buf_4``, ``buf_1``)
+     - drivers
+     - the two next values, towards cluster 20
    * - 20
-     - AND2, OR2
+     - INV, OR2
      - ``irq``
-     - the old OR term, OR (IRQ_STATUS[4] AND IRQ_ENABLE[4])
+     - the old OR term, OR the ``irq`` term
    * - 20
      - A21OI, two NAND2
      - read data bit 4
      - the old bit, OR the next status on a read of IRQ_STATUS, OR the next enable on a read of IRQ_ENABLE
 
-The two registers take clock, reset and scan enable from leaves of their neighbours' trees and join scan chains 18
-and 19, so all four chains of the top's group hold 713 flops. The generated table of the change,
-``doc/spares/r13/dre_top_used.txt``, gives each spare's nets, and ``doc/spares/r13/dre_top.txt`` lists the 612
-spares left. Clusters 04, 05, 06, 07, 18, 19, 20 and 21 reach cells of the register file within 300 um. Of these,
-only 05 and 20 are partly used, so six whole clusters remain there for a later fix.
+Each register loads its full next state in every cycle, the hold term included, so it needs no clock gate. Both take
+a free leaf of the AHB branch's tree about 60 to 75 um away, and the gated leaves of the IRQ_STATUS and IRQ_ENABLE
+banks keep their release 1.2 loads. Reset and scan enable come from nets of their trees with room, and the
+registers join scan chains 18 and 19 between neighbouring flops, so all four chains of the top's group hold 713
+flops. Chain 18 passes from the pixel branch to the AHB branch and back there. Both branches run on ``scan_clk4`` in
+the scan modes.
+
+The generated table of the change, ``doc/spares/r13/dre_top_used.txt``, gives each spare's nets, and
+``doc/spares/r13/dre_top.txt`` lists the 609 spares left. Clusters 04, 05, 06, 07, 18, 19, 20 and 21 each reach some
+cells of the register file within 300 um. Cluster 06 is whole and nearest to the interrupt banks. Cluster 05 has no
+register, buffer, AND2, NAND2, A21OI or MUX2 left, and cluster 20 keeps its registers, clock gate and buffers but no NAND2,
+A21OI or OR2.
