@@ -193,23 +193,23 @@ max = 74
 [[fault]]
 name    = "shift_simulation"
 build   = "tests/faults/shift_sim.sh build/r12/dre_stripe/final"
-command = "TOP_FINAL=build/r13/dre_top/final STRIPE_FINAL=build/r12/dre_stripe/final CHAIN_DOC=doc/chains/r13 scripts/gate_shift.sh"
+command = "TOP_FINAL=build/r13/dre_top/final STRIPE_FINAL=build/r12/dre_stripe/final TOP_SOURCE=build/r13/source CHAIN_DOC=doc/chains/r13 STRIPE_CHAIN_DOC=doc/chains/r12 scripts/gate_shift.sh"
 says    = "shift-sim FAIL"
 needs   = ["build/r13/dre_top/final/dre_top.v", "build/r13/dre_top/final/dre_top_chains.txt", "build/r12/dre_stripe/final/dre_stripe.v", "build/r12/dre_stripe/final/dre_stripe_chains.txt"]
 
 [[fault]]
 name    = "bist_simulation"
 build   = "tests/faults/bist_sim.sh"
-command = "TOP_FINAL=build/r13/dre_top/final STRIPE_FINAL=build/r12/dre_stripe/final scripts/gate_bist.sh"
+command = "TOP_FINAL=build/r13/dre_top/final STRIPE_FINAL=build/r12/dre_stripe/final TOP_SOURCE=build/r13/source scripts/gate_bist.sh"
 says    = "bist-sim FAIL fault run"
 needs   = ["build/r13/dre_top/final/dre_top.v", "build/r12/dre_stripe/final/dre_stripe.v"]
 
 [[fault]]
 name    = "reset_four_state"
 build   = "tests/faults/reset_xcheck.sh build/r13/dre_top/final"
-command = "TOP_FINAL=build/r13/dre_top/final STRIPE_FINAL=build/r12/dre_stripe/final scripts/gate_reset.sh"
+command = "TOP_FINAL=build/r13/dre_top/final STRIPE_FINAL=build/r12/dre_stripe/final TOP_SOURCE=build/r13/source SPARES_USED=build/r13/dre_top/final/dre_top_spares_used.txt scripts/gate_reset.sh"
 says    = "mbist_done unknown in"
-needs   = ["build/r13/dre_top/final/dre_top.v", "build/r12/dre_stripe/final/dre_stripe.v", "build/dre_top/final/dre_top.v"]
+needs   = ["build/r13/dre_top/final/dre_top.v", "build/r12/dre_stripe/final/dre_stripe.v", "build/dre_top/final/dre_top.v", "build/r13/dre_top/final/dre_top_spares_used.txt"]
 
 [[fault]]
 name    = "flat_timing"
@@ -221,14 +221,28 @@ needs   = ["build/r13/dre_top/final/dre_top.v", "build/r12/dre_stripe/final/dre_
 [[fault]]
 name    = "spare_distance"
 build   = "tests/faults/spare_distance.sh build/r13/dre_top/final build/r12/dre_stripe/views/dre_stripe.lef"
-command = "python3 scripts/spare_check.py build/r13/dre_top/final/dre_top.def --lef build/r12/dre_stripe/views/dre_stripe.lef"
+command = "python3 scripts/spare_check.py build/r13/dre_top/final/dre_top.def --lef build/r12/dre_stripe/views/dre_stripe.lef --used build/r13/dre_top/final/dre_top_spares_used.txt"
 says    = "FAIL  distance"
-needs   = ["build/r13/dre_top/final/dre_top.def", "build/r12/dre_stripe/views/dre_stripe.lef"]
+needs   = ["build/r13/dre_top/final/dre_top.def", "build/r12/dre_stripe/views/dre_stripe.lef", "build/r13/dre_top/final/dre_top_spares_used.txt"]
+
+[[fault]]
+name    = "spare_chain"
+build   = "tests/faults/spare_chain.sh build/r13/dre_top/final"
+command = "LEVEL=dre_top DEF=build/r13/dre_top/final/dre_top.def BLOCK_LEF=build/r12/dre_stripe/views/dre_stripe.lef BLOCK_LIB=build/r12/dre_stripe/views/dre_stripe_slow.lib SPARES_USED=build/r13/dre_top/final/dre_top_spares_used.txt RULES=scan-chains openroad -no_splash -exit scripts/check_floorplan.tcl"
+says    = "used spare registers in no chain: spare_05_dff_0"
+needs   = ["build/r13/dre_top/final/dre_top.def", "build/r13/dre_top/final/dre_top_spares_used.txt", "build/r12/dre_stripe/views/dre_stripe.lef", "build/r12/dre_stripe/views/dre_stripe_slow.lib"]
+
+[[fault]]
+name    = "spare_tied"
+build   = "tests/faults/spare_use.sh build/r13/dre_top/final tied"
+command = "python3 scripts/spare_check.py build/r13/dre_top/final/dre_top.def --lef build/r12/dre_stripe/views/dre_stripe.lef --used build/r13/dre_top/final/dre_top_spares_used.txt"
+says    = "used spares not driven by the design: spare_05_and2_0/A"
+needs   = ["build/r13/dre_top/final/dre_top.def", "build/r12/dre_stripe/views/dre_stripe.lef", "build/r13/dre_top/final/dre_top_spares_used.txt"]
 
 [[fault]]
 name    = "release_hashes"
 build   = "tests/faults/release_hashes.sh"
-command = "python3 scripts/release_hashes.py"
+command = "python3 scripts/release_hashes.py doc/handoff.rst=build/handoff doc/handoff_1.1.rst=build/handoff_1.1 doc/handoff_1.2.rst=build/handoff_1.2"
 says    = "FAIL  build/handoff/dre_top/dre_top.gds: SHA-256"
-needs   = ["build/handoff/dre_stripe/*", "build/handoff/dre_top/*", "build/handoff_1.1/dre_stripe/*", "build/handoff_1.1/dre_top/*"]
+needs   = ["build/handoff/dre_stripe/*", "build/handoff/dre_top/*", "build/handoff_1.1/dre_stripe/*", "build/handoff_1.1/dre_top/*", "build/handoff_1.2/dre_stripe/*", "build/handoff_1.2/dre_top/*"]
 release = true
