@@ -564,7 +564,7 @@ $(R13_SYNTH)/dre_top.v: $(R13_SYNTH)/key build/dre_stripe/lint/cells.sv
 r13-source: $(R13_SOURCE)/applied
 r13-synth:  $(R13_SYNTH)/dre_top.v
 
-# The change on spare cells, proved against the new netlist
+# The change on spare cells, checked against the new netlist on random values
 R13_START := $(R12)/dre_top/11_finish.odb
 R13_FINAL := $(R13_BUILD)/final
 

@@ -4,12 +4,13 @@
 # Scene-cut interrupt mapped onto the top's spare cells
 #------------------------------------------------------------------------------
 """Maps release 1.3's interrupt change onto spare cells of release 1.2's routed
-top, and proves the mapping against the new RTL's synthesized netlist.
+top, and checks the mapping against the new RTL's synthesized netlist.
 
 Each signal that the change reads is given by its meaning, as a function of
 registers and ports, and is found in the routed netlist by simulation on random
 values. The gates go to the nearest clusters that hold them. The patched
-netlist must equal the new netlist at every endpoint.
+netlist must equal the new netlist at every endpoint on the same values; the
+proof of the mapping is sign-off's equivalence check of the routed netlist.
 """
 
 import argparse
@@ -191,7 +192,7 @@ def main():
         found[f"old:{group}"] = routed.instances[instance][1][pin]
 
     #--------------------------------------------------------------------------
-    # Proof against the new netlist
+    # Check against the new netlist
     #--------------------------------------------------------------------------
 
     values = {name: routed.values[net] for name, net in found.items()}

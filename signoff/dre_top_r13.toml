@@ -240,6 +240,13 @@ says    = "used spares not driven by the design: spare_05_and2_0/A"
 needs   = ["build/r13/dre_top/final/dre_top.def", "build/r12/dre_stripe/views/dre_stripe.lef", "build/r13/dre_top/final/dre_top_spares_used.txt"]
 
 [[fault]]
+name    = "spare_mapping"
+build   = "tests/faults/spare_patch.sh"
+command = "python3 scripts/spare_patch.py --netlist build/r12/dre_top/final/dre_top.v --def build/r12/dre_top/final/dre_top.def --lef build/r12/dre_stripe/views/dre_stripe.lef --new build/r13/synth/dre_top.v --liberty $FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib --macro dre_stripe=build/r12/dre_stripe/views/dre_stripe_slow.lib --chains build/r12/dre_top/final/dre_top_chains.txt --table build/r13/fault_spare_use.txt --tcl build/r13/fault_patch.tcl"
+says    = "spare_patch: FAIL  u_regs.irq_enable[4]$_DFF_PN0_/D"
+needs   = ["build/r12/dre_top/final/dre_top.v", "build/r12/dre_top/final/dre_top.def", "build/r12/dre_top/final/dre_top_chains.txt", "build/r12/dre_stripe/views/dre_stripe.lef", "build/r12/dre_stripe/views/dre_stripe_slow.lib", "build/r13/synth/dre_top.v"]
+
+[[fault]]
 name    = "release_hashes"
 build   = "tests/faults/release_hashes.sh"
 command = "python3 scripts/release_hashes.py doc/handoff.rst=build/handoff doc/handoff_1.1.rst=build/handoff_1.1 doc/handoff_1.2.rst=build/handoff_1.2"
