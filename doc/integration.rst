@@ -402,3 +402,24 @@ places, power grid and supply taps are release 1.0's. For an integrator the chan
   on the workload (all levels) and 5.31 mV of functional drop at the top (Release 1.2 run record).
 - Hand-off: ``make r12`` writes each level's views to ``build/handoff_1.2/<level>/``, the top's folder with the top's
   own views only, as in release 1.1. Hand-off Views, Release 1.2 lists them with their checksums.
+
+10 Release 1.3
+==============
+
+Release 1.3 adds the scene-cut interrupt, IRQ_STATUS[4] and IRQ_ENABLE[4] (the Interface, sections 4.2 and 4.4), to
+release 1.2's top by changing metal alone. Every base layer of release 1.2's top is kept: the same cells, fill
+included, in the same places. The partition and its views are release 1.2's. For an integrator the changes are
+listed below.
+
+- Registers: IRQ_STATUS[4] is set by a solve that broadcasts a scene cut, and IRQ_ENABLE[4] is its enable. Both
+  reset to 0. ``irq`` is the registered OR over bits 4:0. Software that writes 1s to IRQ_ENABLE or IRQ_STATUS beyond
+  bit 3 now sets or clears bit 4. No port changes.
+- Netlist: the two new registers are spare cells and keep their spare names, ``spare_05_dff_0`` (IRQ_STATUS[4])
+  and ``spare_05_dff_1`` (IRQ_ENABLE[4]). The spare use table (``dre_top_spares_used.txt``) gives each used spare's
+  function and nets, and the spare list (``dre_top_spares.txt``) now lists only the 609 spares left.
+- Scan: the two registers sit in chains 18 and 19, so all four chains of the top's group hold 713 flops, and
+  patterns must come from release 1.3's chain list. The partitions' chains are release 1.2's.
+- Timing and power: every mode's worst setup and hold at the top is release 1.2's. The read-data endpoints of the
+  register file lose up to 0.5 ns of their setup margin, and keep at least 1.39 ns.
+- Hand-off: ``make r13`` writes the top's views to ``build/handoff_1.3/dre_top/`` and copies release 1.2's partition
+  views to ``build/handoff_1.3/dre_stripe/``. Hand-off Views, Release 1.3 lists them with their checksums.

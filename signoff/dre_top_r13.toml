@@ -178,13 +178,13 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# The change alters the pins of 37 nets (the table of spare use, counted by
-# the edit stage). The router moves a few neighbours to make way: release
-# 1.1's ECO rerouted 1,304 nets for 712 it touched (1.83 times), so the bound
-# is twice the change's count.
+# The change alters the pins of 39 nets (the spare use table's connections,
+# counted by the edit stage before routing). The router may move neighbours
+# to make way: release 1.1's ECO rerouted 1,304 nets for the 712 it touched
+# (1.83 times), so the bound is twice the change's count.
 [[goal]]
 figure = "nets_rerouted"
-max = 74
+max = 78
 
 # ------------------------------------------------------------------------------
 # Own checks on bad inputs
@@ -200,7 +200,7 @@ needs   = ["build/r13/dre_top/final/dre_top.v", "build/r13/dre_top/final/dre_top
 [[fault]]
 name    = "bist_simulation"
 build   = "tests/faults/bist_sim.sh"
-command = "TOP_FINAL=build/r13/dre_top/final STRIPE_FINAL=build/r12/dre_stripe/final TOP_SOURCE=build/r13/source scripts/gate_bist.sh"
+command = "TOP_FINAL=build/r13/dre_top/final STRIPE_FINAL=build/r12/dre_stripe/final scripts/gate_bist.sh"
 says    = "bist-sim FAIL fault run"
 needs   = ["build/r13/dre_top/final/dre_top.v", "build/r12/dre_stripe/final/dre_stripe.v"]
 
