@@ -79,7 +79,7 @@
       "+test=bist_pin",
       "+test=test_modes",
       "+test=hist_collide",
-      "+test=scene_cut"
+      "+test=scene_cut_irq"
     ]
   },
   "spec": "doc/specification.rst",
