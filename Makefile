@@ -675,6 +675,29 @@ r13-finish: $(R13_BUILD)/3_finish.odb
 r13:        $(R13_HANDOFF)/dre_top/manifest.txt $(R13_HANDOFF)/dre_stripe/manifest.txt
 r13-lists:  doc/chains/r13/dre_top.txt doc/chains/r13/dre_stripe.txt doc/spares/r13/dre_top_used.txt doc/spares/r13/dre_top.txt
 
+# Release 1.3 with IRQ_ENABLE[4] at 0 against release 1.2, whose RTL is
+# release 1.1's, renamed, on frames that cut. Every output is compared in
+# every cycle but bit 4 of the read data of IRQ_STATUS and IRQ_ENABLE, which
+# the bench checks against its own model. R13_LOCKSTEP_DUT names another
+# source folder for release 1.3's side.
+R13_LOCKSTEP       := $(R13)/lockstep
+R13_LOCKSTEP_DUT   := $(R13_SOURCE)
+R13_LOCKSTEP_CASES := cut_scene cut_threshold
+
+.PHONY: r13-lockstep
+r13-lockstep: $(R13_SOURCE)/applied
+	rm -rf $(R13_LOCKSTEP)
+	python3 $(R13_SOURCE)/tests/rename_release.py --release 1.2 --source $(ECO_SOURCE)/rtl --out $(R13_LOCKSTEP)/release > /dev/null
+	for case in $(R13_LOCKSTEP_CASES); do \
+	    $(call simulate,$(R13_LOCKSTEP)/$$case,$$(tr '\n' ' ' < $(R13_LOCKSTEP)/release/files.f) $(addprefix $(R13_LOCKSTEP_DUT)/,$(ECO_TOP_FILES)) $(addprefix $(R13_SOURCE)/,tb/dre_ahb_master.sv tb/dre_video_source.sv tb/dre_lockstep_tb.sv),dre_lockstep_tb,+cases=$(R13_SOURCE)/tests/cases/ +test=$$case) \
+	        > $(R13_LOCKSTEP)/$$case.log 2>&1 || true; \
+	done
+	@for case in $(R13_LOCKSTEP_CASES); do \
+	    grep -E 'LOCKSTEP (MISMATCH|MODEL)|^ERROR' $(R13_LOCKSTEP)/$$case.log | head -2; \
+	    grep -E '^run |^solves|^bit 4|^LOCKSTEP' $(R13_LOCKSTEP)/$$case.log | tail -4; \
+	done
+	@! grep -L '^LOCKSTEP PASS' $(addprefix $(R13_LOCKSTEP)/,$(addsuffix .log,$(R13_LOCKSTEP_CASES))) | grep -q .
+
 #------------------------------------------------------------------------------
 # Own checks on release 1.2
 #------------------------------------------------------------------------------

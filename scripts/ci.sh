@@ -47,6 +47,11 @@ step function-eco      signoff run signoff/dre_top_eco.toml --only lock,design,b
 step design-r12        signoff run signoff/dre_stripe_r12.toml --only lock,design --out build/ci/signoff_dre_stripe_r12
 step design-top-r12    signoff run signoff/dre_top_r12.toml --only lock,design --out build/ci/signoff_dre_top_r12
 
+# Release 1.3's second patch, applied after release 1.1's
+step r13-source        make r13-source
+step r13-lockstep      make r13-lockstep
+step function-r13      signoff run signoff/dre_top_r13.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_dre_top_r13
+
 #------------------------------------------------------------------------------
 # Flow of release 1.2 through placement of both levels
 #------------------------------------------------------------------------------
