@@ -440,12 +440,26 @@ The fields are listed below. Disparities are in quarter pixels, and knot slopes 
      - W1C
      - 0
      - a BIST run ended
+   * - IRQ_STATUS
+     - [4]
+     - scene cut
+     - W1C
+     - 0
+     - a solve's knot set was broadcast, and the solve was a scene cut (the Specification, section 4.4.1). Release
+       1.3 and later.
    * - IRQ_ENABLE
      - [3:0]
      - enables
      - RW
      - 0
-     - one enable for each IRQ_STATUS bit
+     - one enable for each of IRQ_STATUS[3:0]
+   * - IRQ_ENABLE
+     - [4]
+     - scene-cut enable
+     - RW
+     - 0
+     - enable of IRQ_STATUS[4]. Release 1.3 and later. ID is unchanged, and earlier releases read this bit as 0
+       whatever is written.
    * - COMFORT
      - [7:0]
      - CMIN (C)
@@ -557,8 +571,11 @@ the ``hclk`` side sees the request of the copy that carries its snapshot fall.
 
 The pixel domain's events (solve done, solve skipped or late, framing error, BIST done) cross to ``hclk`` as
 toggles, so none is lost or repeated, except as stated for the resets in section 6. An event sets its IRQ_STATUS
-bit. Writing 1 clears a bit, and an event in the same cycle as the clearing write leaves the bit set. ``irq`` is the
-OR of IRQ_STATUS AND IRQ_ENABLE, registered, so it follows a change of either register one ``hclk`` cycle later.
+bit. In release 1.3 and later, a solve-done event whose broadcast was a scene cut also sets IRQ_STATUS[4]. These are
+the solves after which STATUS[8] reads 1. Skipped and late solves do not broadcast and do not set bit 4, and neither
+does a reset or a BIST start, which clears STATUS[8]. Writing 1 clears a bit, and an event in the same cycle as the
+clearing write leaves the bit set. ``irq`` is the OR of IRQ_STATUS AND IRQ_ENABLE over bits 4:0 (bits 3:0 before
+release 1.3), registered, so it follows a change of either register one ``hclk`` cycle later.
 
 
 5 Memory BIST
