@@ -174,11 +174,12 @@ The test command is
 
     make ci
 
-It runs sign-off's function checks (lock, design, bench, coverage, mutants) at both levels and on release 1.1's
-patched sources, the reference model's tests and the patched model's, the lockstep comparison of release 1.1 with
-release 1.0, the unit benches, the top bench in the simulator, the design checks of release 1.2's configurations,
-and release 1.2's levels through placement with the placed-design, floorplan, spare and early sign-off checks and
-the equivalence of the placed partition with its RTL. It takes about 20 minutes.
+It runs sign-off's function checks (lock, design, bench, coverage, mutants) at both levels and on the patched
+sources of releases 1.1 and 1.3, the reference model's tests and the patched model's, the lockstep comparisons of
+release 1.1 with release 1.0 and of release 1.3 with release 1.2, the unit benches, the top bench in the simulator,
+the design checks of release 1.2's configurations, and release 1.2's levels through placement with the
+placed-design, floorplan, spare and early sign-off checks and the equivalence of the placed partition with its RTL.
+It took about 20 minutes before release 1.3's steps, which add about as much as release 1.1's function checks.
 
 `make` builds release 1.0's levels to GDS and writes their hand-off views (GDS, DEF, LEF, Liberty at three corners,
 netlists, SPEF, the four modes' SDC and the chain list) to `build/handoff/`. `make eco` applies release 1.1's
