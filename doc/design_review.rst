@@ -505,3 +505,151 @@ are listed below.
      - low
      - The figures are corrected and the rows beside ``u_bins`` are named as covered by neighbouring clusters.
      - ``make r12-spares``: worst 267.0 um (partition) and 268.0 um (top)
+
+5 Findings of the Release 1.3 Review
+====================================
+
+The plan of release 1.3 (the scene-cut interrupt as a metal-only change of release 1.2's routed top) was reviewed
+after its first layout and sign-off run, by one reader who had no part in it. The reader worked from the RTL patch,
+the spare use table and its generator, the edit, route and finish stages and their reports, the sign-off
+configuration, the Interface and the Specification, sections 2, 6, 7, 10 and 12. The reader's probes timed release
+1.2's and the first mapping's final layouts in every mode at the slow and fast corners, measured every changed net,
+and simulated ``dre_regs`` with ``dre_cfg_sync`` under random crossing delays, resets, BIST clears and clearing
+writes. Faults come first, then the cases found sound. The layout figures of the second mapping are those of Scene-
+Cut Interrupt, Metal-Only (Release 1.3), the run record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 8 31 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix in the design
+     - Covering test or run
+   * - DR-61
+     - No test exercised the new bit, and the register test still expected IRQ_ENABLE to read 0x0F after a write
+       of ones, so ``bench``, ``coverage``, ``mutants`` and ``gatesim`` failed.
+     - high
+     - Every outcome check reads IRQ_STATUS[4] against the case's STATUS[8] and clears bits 4:0. A new run,
+       ``scene_cut_irq``, enables bit 4 alone and checks ``irq`` one cycle after each change, clears across a cut
+       solve, reads in every cycle, a pixel reset and an AHB reset alone while STATUS[8] reads 1. It takes the
+       place of ``scene_cut`` in the sign-off design, whose twelve runs are the limit, and plays all of its cases.
+     - sign-off ``bench``, ``coverage``, ``mutants``, ``gatesim`` (PASS); 12 of 13 hand mutants of the new logic
+       caught in the simulator (the survivor uses the unsynchronized level, which no RTL simulation shows)
+   * - DR-62
+     - The Interface had no IRQ_STATUS[4] or IRQ_ENABLE[4], and section 12.4 of the Specification misstated when
+       the level changes and how far cluster 05 lies from the interrupt registers.
+     - medium
+     - The Interface, sections 4.2 and 4.4, gives both bits from release 1.3 on, and says how software tells
+       release 1.3 from earlier ones (IRQ_ENABLE[4] reads back). Section 12.4 is corrected.
+     - the register test, whose masks follow section 4.2 (PASS)
+   * - DR-63
+     - The registers took the gated leaves of IRQ_STATUS[0] and IRQ_ENABLE[0], 258 and 277 um away. The leaves
+       grew to 315 and 344 um, the IRQ_ENABLE bank's clock slew rose from 68.6 to 144.7 ps (limit 150), and the
+       design's worst hold moved onto that bank (0.137 to 0.121 ns, func, fast).
+     - medium
+     - Each register loads its full next state in every cycle, the hold term included, so it takes a free leaf
+       of the AHB tree 59 and 75 um away. The banks' leaves keep release 1.2's loads and wires. The spare clock
+       gates stay free for a later bank.
+     - sign-off ``clocks`` (68.6 ps, release 1.2's), ``slack`` (worst hold 0.137 ns func, 0.122 ns shift, both
+       release 1.2's), ``equiv`` and ``rtl`` (PASS with the clock gates proved as enables)
+   * - DR-64
+     - The long nets were driven by ``_1`` cells without repeaters, the four legs between clusters 05 and 20 ran
+       459 to 497 um, and the tap on the IRQ_STATUS select (``_01335_``, a ``nor2_1``) gave the top's worst slew,
+       0.937 ns of 1.0 ns.
+     - medium
+     - The next values leave cluster 05 through its ``buf_4`` and ``buf_1``, and the ``irq`` term crosses as one
+       NAND output, so three legs remain. The select tap stays: no cluster lies within 200 um of its driver and no
+       other routed net carries the select. Its slew of 0.939 ns stays the top's thinnest electrical margin.
+     - sign-off ``electrical`` (PASS, 0.939 of 1.0 ns); the run record's endpoint comparison (read data keeps at
+       least 1.39 ns of setup)
+   * - DR-65
+     - Release 1.3's own checks and planted faults were not in place, and two faults errored on the clean copy.
+     - medium
+     - The spare check, the chain rule, the hold share, the reset check and the IR runs read the spare use table.
+       ``make r13-own`` runs them, and the faults of release 1.2 are pointed at release 1.3's top, with three
+       new ones: a used register out of its chain, a used input back on its tie net, and a swapped input in the
+       mapping.
+     - sign-off ``faults`` (PASS, all planted faults caught); ``make r13-own`` (PASS)
+   * - DR-66
+     - ``frozen`` leaves ``clock_tree`` out, so a later edit that moved a design sink to another leaf would pass.
+     - low
+     - Left out, as the release's request asks where the new registers' clock pins fail the item. The
+       configuration gives the reason. Base layers hold the tree's cells and places.
+     - sign-off ``frozen`` (PASS on the kept items); no own check of the sinks, since ``clock_tree`` is
+       sign-off's
+   * - DR-67
+     - A BIST start 1 to 4 ``pix_clk`` cycles after knot 31 of a cut solve clears STATUS[8] before it crosses, so
+       IRQ_STATUS[0] is set and IRQ_STATUS[4] may stay clear. The probe lost bit 4 in 132 of 415 such solves.
+     - low
+     - The window is stated in the Interface, section 7. Removing it needs a cut-qualified toggle on the pixel
+       side, which no cluster near the solver can give in metal.
+     - none: no bench case sweeps a BIST start across knot 31
+   * - DR-68
+     - The draft of section 12.4 overstated the spares left near the interrupt bank.
+     - low
+     - Section 12.4 names the cells left in clusters 05, 06 and 20. Only cluster 06 is whole near the bank.
+     - ``make r13-lists`` (609 spares left), ``make r13-spares`` (PASS)
+   * - DR-69
+     - Chain 18 now passes pixel branch, AHB branch, pixel branch, which section 7 did not describe, and the
+       hand-off netlist names the two registers only by spare names.
+     - low
+     - Section 12.4 describes the links, and the integration notes name both registers' functions.
+     - sign-off ``slack`` in ``shift`` and ``capture`` (PASS, the new links hold by +0.145 ns and more);
+       ``make r13-shift-sim`` (20 chains at 713 and 1,064 to 1,065 flops, PASS)
+   * - DR-70
+     - The generator matches nets and compares the patched netlist on 65,536 random vectors, which is no proof.
+     - low
+     - It is called a check, and sign-off's ``equiv`` and ``rtl`` are the proof.
+     - sign-off ``equiv`` and ``rtl`` (PASS); fault ``spare_mapping`` (caught)
+   * - DR-71
+     - Order of the level and the event: the level is written on the edge that raises ``solve_done``, the toggle
+       flips a cycle later, the level crosses in two stages and the event in three, and the next solve comes at
+       least 512 ``pix_clk`` cycles later.
+     - high
+     - Sound as built.
+     - the review probe (4,000 solves, either path a cycle late: bit 4 equal to the cut every time);
+       ``scene_cut_irq`` and the lockstep (PASS)
+   * - DR-72
+     - AHB reset alone while STATUS[8] reads 1, and pixel reset alone.
+     - high
+     - Sound as built: the receivers follow the toggles for four cycles and ``cut_synced`` refills in two.
+     - the review probe (no false set in 3,200 solves); ``scene_cut_irq`` cases ``cut_commit`` and ``cut_first``
+       (PASS). A pixel reset with the toggle at 1 and STATUS[8] at 1 is not played.
+   * - DR-73
+     - Skipped, late and abandoned solves, and CUT_THR = 0.
+     - medium
+     - Sound as built: none raises solve-done.
+     - every bench run's outcome check (PASS)
+   * - DR-74
+     - Event and clearing write in one cycle, and the clock gates.
+     - medium
+     - Sound as built: the set wins, and the registers need no gate (DR-63).
+     - ``scene_cut_irq`` (clears in every cycle across a cut solve, PASS); sign-off ``equiv``
+   * - DR-75
+     - Read data of bit 4 from the raw address.
+     - medium
+     - Sound as built.
+     - sign-off ``equiv`` and ``rtl``; ``scene_cut_irq`` reads in every cycle (PASS)
+   * - DR-76
+     - Hold on the new short paths, capture and ``mbist``.
+     - medium
+     - Sound as built.
+     - sign-off ``slack`` in all four modes at three corners (PASS)
+   * - DR-77
+     - Antennas without diodes, fanout and the metal-only bounds.
+     - medium
+     - Sound as built. The reset net ``net2116`` carries 8 loads, the limit.
+     - sign-off ``antenna``, ``drc``, ``lvs``, ``frozen`` and ``electrical`` (PASS)
+   * - DR-78
+     - X at power-up and the renamed registers.
+     - medium
+     - Sound as built.
+     - ``make r13-reset-xcheck`` (PASS, both registers watched, 49 releases each, never unknown); sign-off
+       ``equiv`` and ``rtl``
+   * - DR-79
+     - Hold-cell share and IR.
+     - low
+     - Sound as built.
+     - ``make r13-final-dre_top`` (2.72%), sign-off ``ir`` and ``make r13-shift-ir`` (PASS)

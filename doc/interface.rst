@@ -703,6 +703,10 @@ The outcomes where two requests meet on one address or resource are listed below
        abandoned without an event
    * - BIST start during a pixel reset
      - ignored, except in the window of section 6.1
+   * - BIST start within four ``pix_clk`` cycles after knot 31 of a solve that was a scene cut (release 1.3 and
+       later)
+     - IRQ_STATUS[0] is set, and IRQ_STATUS[4] may stay clear, since the start clears STATUS[8] before the level
+       has crossed to ``hclk``
    * - merge, and a ``tuser`` of either eye before the broadcast starts
      - the solve is abandoned, STATUS[5] and IRQ_STATUS[1] are set, and the knots and filter state are unchanged
    * - knot broadcast, and a ``tuser`` after the broadcast starts

@@ -72,3 +72,18 @@ dre_top_r12,setup_slack_ns,0.386891
 dre_top_r12,synth_cells,8823
 dre_top_r12,timed_endpoints,36022
 dre_top_r12,wire_length_um,1.52332e+06
+dre_top_r13,bench_latency_cycles,549
+dre_top_r13,bench_row_cycles,959
+dre_top_r13,cell_area_um2,292645
+dre_top_r13,core_area_um2,7.65994e+06
+dre_top_r13,die_area_um2,7.78064e+06
+dre_top_r13,excepted_endpoints,570
+dre_top_r13,exceptions,24
+dre_top_r13,hold_slack_ns,0.122226
+dre_top_r13,max_delays_ns,17
+dre_top_r13,period_ns,7.005
+dre_top_r13,power_mw,127.907
+dre_top_r13,setup_slack_ns,0.386503
+dre_top_r13,synth_cells,8814
+dre_top_r13,timed_endpoints,36048
+dre_top_r13,wire_length_um,1.52649e+06
