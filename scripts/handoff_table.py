@@ -214,6 +214,7 @@ def main():
     parser.add_argument("--release", help="release that the views make up, for the title")
     parser.add_argument("--target", default="make", help="make command that wrote the views")
     parser.add_argument("--spares", action="store_true", help="the levels also hand off a spare list")
+    parser.add_argument("--used", nargs="*", default=[], help="levels that also hand off a metal-only change's spare use table")
     arguments = parser.parse_args()
     views = VIEWS + ([("spare list", "_spares.txt", "final")] if arguments.spares else [])
     os.chdir(ROOT)
@@ -242,7 +243,8 @@ def main():
         if not folder.is_dir():
             faults.append(f"{folder} missing")
             continue
-        rows, found = read_level(folder, level, build, views)
+        level_views = views + ([("spare use table", "_spares_used.txt", "final")] if level in arguments.used else [])
+        rows, found = read_level(folder, level, build, level_views)
         faults += found
         levels.append((level, rows))
     if faults:
