@@ -568,7 +568,7 @@ r13-synth:  $(R13_SYNTH)/dre_top.v
 R13_START := $(R12)/dre_top/11_finish.odb
 R13_FINAL := $(R13_BUILD)/final
 
-$(R13_BUILD)/patch.tcl $(R13_BUILD)/spare_use.txt &: $(R13_START) $(R13_SYNTH)/dre_top.v scripts/spare_patch.py scripts/eco_cones.py scripts/def_reader.py $(R12_BLOCK_LIB)
+$(R13_BUILD)/patch.tcl $(R13_BUILD)/spare_use.txt &: $(R13_START) $(R12)/dre_top/final/dre_top_chains.txt $(R13_SYNTH)/dre_top.v scripts/spare_patch.py scripts/eco_cones.py scripts/def_reader.py $(R12_BLOCK_LIB)
 	@mkdir -p $(R13_BUILD)
 	python3 scripts/spare_patch.py --netlist $(R12)/dre_top/final/dre_top.v --def $(R12)/dre_top/final/dre_top.def \
 	    --lef $(R12_BLOCK_LEF) --new $(R13_SYNTH)/dre_top.v --liberty $(KIT_LIBS_SLOW) --macro dre_stripe=$(R12_BLOCK_LIB) \
