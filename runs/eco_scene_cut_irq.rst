@@ -192,3 +192,23 @@ distance, each on release 1.3's top) and three new ones: ``spare_chain`` (a used
 ``spare_tied`` (a used input back on its tie net) and ``spare_mapping`` (the multiplexer's inputs swapped in the
 mapping). The release hash fault runs with ``--release``. The incremental global route stored no new congestion
 marker, and release 1.2's three stay.
+
+``signoff run signoff/dre_top_r13.toml --release`` on the same layout at commit ``bbe542b`` ended with SIGNOFF PASS,
+33 checks passed in 1,426 s, with ``faults`` 9 of 9 (the release hash fault included) and ``record`` 17 of 17 within
+its bounds.
+
+A clean ``make signoff`` of commit ``ee29590`` from an empty ``build/`` ended with exit 0 after 3,971 s. The results
+are listed below. ``lock`` is not applicable in a clone, which has no copy of the lock beside it.
+
+==========================================  ==============================================================
+Step                                        Result
+==========================================  ==============================================================
+``signoff/dre_stripe_r12.toml``             SIGNOFF PASS, 30 passed
+``signoff/dre_top_r13.toml``                SIGNOFF PASS, 32 passed
+``make r13-own``                            every check PASS, with the results of section 5
+``scripts/release_hashes.py``               PASS, 98 views and 6 manifests of releases 1.0, 1.1 and 1.2
+==========================================  ==============================================================
+
+Both levels' sign-off figures equal those of the runs in the repository's build, apart from the bench's run time,
+and the clean build's release 1.3 manifests, spare use table and flat timing summary are byte for byte the same. CI
+on a clean clone of ``ee29590`` passed 30 of 30 steps in 1,667 s, beside the clean run.

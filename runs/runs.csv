@@ -49,3 +49,6 @@ release12_clean_stripe,dre_stripe,316418d,clean make signoff of release 1.2: par
 release12_clean_top,dre_top,316418d,clean make signoff of release 1.2: top whole sign-off and own checks,GDS,0.387,1.201,1.496,0.387,0.000,0.122,3,0,292645,release_1.2.rst
 release13_top,dre_top,ab8a276,release 1.3 top (metal-only change on spares): whole sign-off with --record,GDS,0.387,1.201,1.496,0.387,0.000,0.122,0,0,292645,eco_scene_cut_irq.rst
 release13_flat,both,ab8a276,flat timing of release 1.3 (make r13-flat-timing),GDS,0.453,1.289,1.552,0.453,0.000,0.087,not run,0,not run,eco_scene_cut_irq.rst
+release13_release_top,dre_top,bbe542b,release 1.3 top: signoff --release,GDS,0.387,1.201,1.496,0.387,0.000,0.122,0,0,292645,eco_scene_cut_irq.rst
+release13_clean_stripe,dre_stripe,ee29590,clean make signoff of release 1.3: release 1.2 partition whole sign-off,GDS,1.222,1.580,44.217,1.222,0.000,0.094,2,0,401340,eco_scene_cut_irq.rst
+release13_clean_top,dre_top,ee29590,clean make signoff of release 1.3: top whole sign-off and own checks,GDS,0.387,1.201,1.496,0.387,0.000,0.122,0,0,292645,eco_scene_cut_irq.rst

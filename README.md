@@ -14,17 +14,46 @@ the hand-off notes in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The block has three releases, listed below. Release 1.1 adds scene-cut detection to the curve solver (the
+The block has four releases, listed below. Release 1.1 adds scene-cut detection to the curve solver (the
 specification, section 4.4.1) as a functional ECO on release 1.0's routed top ([eco/README.rst](eco/README.rst)).
 Release 1.2 is the next full mask set: release 1.1's function laid out anew at both levels, with clusters of spare
-cells for later fixes in metal alone (the specification, section 12). Releases 1.0 and 1.1 still build exactly as
-they were released.
+cells for later fixes in metal alone (the specification, section 12). Release 1.3 adds the scene-cut interrupt
+(IRQ_STATUS[4] and IRQ_ENABLE[4]) to release 1.2's top with fifteen of those spares, by changing metal alone, over
+release 1.2's partition (the specification, section 12.4). Releases 1.0, 1.1 and 1.2 still build exactly as they
+were released.
 
 | Release | Commit | What it holds | Sign-off |
 |---|---|---|---|
 | 1.0 | `ad76550` (records up to `d969da4`) | both levels built from `rtl/`, hand-off views in `build/handoff/` | clean `make signoff`: SIGNOFF PASS at both levels, own checks PASS; `--release` PASS at both levels ([runs/release.rst](runs/release.rst)); whole sign-off again with `make signoff-1.0` |
 | 1.1 | `bc3794c` (records after it) | release 1.0's partition and the ECO'd top (`make eco`), hand-off views in `build/handoff_1.1/` | clean `make signoff`: SIGNOFF PASS on the partition, release 1.0's top and the ECO'd top, own checks PASS; `--release` PASS on the ECO'd top ([runs/release_1.1.rst](runs/release_1.1.rst)); again with `make signoff-1.1` |
-| 1.2 | `35b654a` (records after it) | both levels laid out anew from the patched sources with spares (`make r12`), hand-off views in `build/handoff_1.2/` | clean `make signoff`: SIGNOFF PASS at both levels, own checks PASS, releases 1.0 and 1.1 equal to their hand-off tables; `--release` PASS at both levels ([runs/release_1.2.rst](runs/release_1.2.rst)) |
+| 1.2 | `35b654a` (records after it) | both levels laid out anew from the patched sources with spares (`make r12`), hand-off views in `build/handoff_1.2/` | clean `make signoff`: SIGNOFF PASS at both levels, own checks PASS, releases 1.0 and 1.1 equal to their hand-off tables; `--release` PASS at both levels ([runs/release_1.2.rst](runs/release_1.2.rst)); again with `make signoff-1.2` |
+| 1.3 | `ee29590` (records after it) | release 1.2's partition and its top changed in metal alone on spare cells (`make r13`), hand-off views in `build/handoff_1.3/` | clean `make signoff`: SIGNOFF PASS on release 1.2's partition and the ECO'd top, own checks PASS, releases 1.0 to 1.2 equal to their hand-off tables; `--release` PASS on the ECO'd top ([runs/eco_scene_cut_irq.rst](runs/eco_scene_cut_irq.rst)) |
+
+Release 1.3's figures are listed below, from the whole sign-off of `signoff/dre_top_r13.toml` with `--record` at
+commit `ab8a276` and from `make r13-own` and `make r13-lockstep` on the same layout, recorded in
+[runs/eco_scene_cut_irq.rst](runs/eco_scene_cut_irq.rst) and [runs/signoff.csv](runs/signoff.csv). The partition is
+release 1.2's, with release 1.2's figures below. A clean `make signoff` of commit `ee29590` from an empty `build/` ended with exit 0 after 3,971 s and gave the same
+figures (only the bench's run time differs) and release 1.3's views byte for byte. The used spares and the rerouted nets are drawn in
+[doc/figures/dre_top_r13_spares.png](doc/figures/dre_top_r13_spares.png).
+
+| Target | Required | Release 1.3 top | Run |
+|---|---|---|---|
+| Setup, slow corner, 5% OCV | slack >= 0 in every mode | +0.387 ns (func), +1.201 ns (shift), +1.496 ns (capture); every mode's worst is release 1.2's | sign-off `slack` |
+| Hold, every corner | slack >= 0 in every mode | +0.122 ns (shift and capture), +0.137 ns (func and mbist), release 1.2's | sign-off `slack` |
+| Flat timing, every mode | slack >= 0 | setup +0.453 ns (func), +1.289 ns (shift); hold +0.087 ns, release 1.2's | `make r13-flat-timing` |
+| Metal-only change | every base layer kept; no cell added, removed, moved or resized | base layers, ports, pins, pin order, outline, placement unchanged; 0, 0, 0, 0 cells; 39 nets rerouted (at most 78) | sign-off `frozen`, `goals` |
+| Spares used | the change on spares within reach | 15 of 624 in clusters 05 and 20 (2 registers, 11 gates, 2 buffers), 609 left; every used input on the design, every unused one tied | `make r13-spares`, [doc/spares/r13/](doc/spares/r13/) |
+| Scan chains | full scan, balanced in group | group 4: 4 x 713, both used registers in a chain | `make r13-final-dre_top` |
+| Release 1.2 with IRQ_ENABLE[4] = 0 | every output, every cycle, with cuts | 159,138 and 221,992 comparisons, no difference; bit 4 of 148 reads checked against the bench's model | `make r13-lockstep` |
+| Scan shift, BIST, four-state reset on the final netlists | pass | 20 chains of their lengths; 2 good runs and a fault in each of the 20 SRAMs; 10 control outputs and both new registers known | `make r13-own` |
+| Hold buffers | under 10% of cell area | 2.72% | `make r13-final-dre_top` |
+| Static IR, workload | 1.3% | 0.443% (5.32 mV) | sign-off `ir` |
+| Static IR, scan and BIST | same shares | worst capture (group 2) 14.51 mV, BIST 13.72 mV | `make r13-shift-ir` |
+| Slew | at most 1.0 ns | 0.939 ns (`spare_20_aoi21_0/A1`, the IRQ_STATUS select tap; release 1.2's worst 0.683 ns) | sign-off `electrical` |
+| Power, workload | | 127.9 mW (all levels) | sign-off `power` |
+| Mutants | 26 of 30 and 14 of 20 | 29 of 30, 17 of 20 | sign-off `mutants` |
+| Coverage | 90% of lines and branches | 99.46% and 98.20% | sign-off `coverage` |
+| Planted faults | each caught | 8 of 8 (release 1.2's five, a used register out of its chain, a used input on its tie net, a swapped input in the mapping), and the release hashes in `--release` | sign-off `faults` |
 
 Release 1.2's figures are listed below, from the whole sign-off of `signoff/dre_stripe_r12.toml` and
 `signoff/dre_top_r12.toml` with `--record` at commit `7281245` (layouts of commit `ee95ce5`) and from `make r12-own`
@@ -138,13 +167,19 @@ configurations with release 1.0's planted faults and the spare check's, the rele
 clusters' distance, contents and share, the fix of the thin flat `scan_en` path at its cause (the partition's
 budget, [runs/release_1.2.rst](runs/release_1.2.rst), section 1), its hand-off views
 ([doc/handoff_1.2.rst](doc/handoff_1.2.rst)), and releases 1.0 and 1.1 rebuilt equal to their hand-off tables
-(`make release-hashes`).
+(`make release-hashes`). For release 1.3: the ECO'd top's whole sign-off under `signoff/dre_top_r13.toml` (SIGNOFF
+PASS with `frozen` keeping the base layers and all four cell goals at 0), the release bars (`--release`, SIGNOFF PASS, 33 checks), the own checks that tell used
+spares from unused ones, the lockstep with release 1.2, its hand-off views ([doc/handoff_1.3.rst](doc/handoff_1.3.rst)),
+and releases 1.0 to 1.2 rebuilt equal to their hand-off tables.
 
-What is open: nothing in signoff/pending. The thinnest margins of release 1.2 are flat hold of +0.087 ns (a scan
+What is open: nothing in signoff/pending. Release 1.3's thinnest margin is the slew of its IRQ_STATUS select tap,
+0.939 of 1.0 ns, since no cluster lies within 200 um of the select's `nor2_1` and no other routed net carries it. A
+BIST start within four pixel cycles after a cut solve's knot 31 can leave IRQ_STATUS[4] clear (the Interface,
+section 7), and no bench case sweeps that window. `frozen` leaves `clock_tree` out, as the release asks where the new
+registers' clock pins fail it. The two used registers keep their spare names, and only the spare use table maps them
+to IRQ_STATUS[4] and IRQ_ENABLE[4]. The thinnest margins of release 1.2 are flat hold of +0.087 ns (a scan
 input into the distributor, fast corner), the partition's hold of +0.094 ns, and the partition's main draw of
-mutants at exactly the bar (26 of 30). No trial metal-only fix was made with the spares, so their use rests on the
-recipe in the specification, section 12.1; a spare that a fix uses keeps its `spare_` name, and the spare check and
-the chain rule would then need to know it. The top's mutant survivors of release 1.1 and 1.2 are main 7 and control
+mutants at exactly the bar (26 of 30). The top's mutant survivors of release 1.1 and 1.2 are main 7 and control
 92, 103 and 104, each argued in [runs/mutants.rst](runs/mutants.rst), section 6, without a test that catches it;
 release 1.0's top survivors got no new test, since its bench is locked. No pattern generator's patterns were
 simulated, and in capture with random chain data the histogram SRAM can read and write one address at once, which
@@ -159,8 +194,9 @@ where it reads 0 (the design review table, [doc/design_review.rst](doc/design_re
 The RTL was frozen as of commit `d92784d`. One change followed, for a review finding: commit `9d69893` puts the
 top's register banks behind clock gates (runs/clock_gating.rst), and the new netlist is proved equal to the frozen
 RTL. Coverage is 100% of lines and 99.4% of branches at the partition and 99.4% and 98.2% at the top, with no
-exclusion, and it runs in CI. Since release 1.0, `rtl/` and `tb/` are locked, and release 1.1's changes are the
-patch `eco/scene_cut.patch`, which make applies to a copy.
+exclusion, and it runs in CI. Since release 1.0, `rtl/` and `tb/` are locked. Release 1.1's changes are the
+patch `eco/scene_cut.patch`, and release 1.3's the patch `eco/scene_cut_irq.patch`, which make applies after it, each
+to a copy.
 
 ## Required tools
 
@@ -179,27 +215,30 @@ sources of releases 1.1 and 1.3, the reference model's tests and the patched mod
 release 1.1 with release 1.0 and of release 1.3 with release 1.2, the unit benches, the top bench in the simulator,
 the design checks of release 1.2's configurations, and release 1.2's levels through placement with the
 placed-design, floorplan, spare and early sign-off checks and the equivalence of the placed partition with its RTL.
-It took about 20 minutes before release 1.3's steps, which add about as much as release 1.1's function checks.
+On a clean clone of commit `ee29590` it passed 30 of 30 steps in 1,667 s, beside a clean `make signoff` on the
+same machine.
 
 `make` builds release 1.0's levels to GDS and writes their hand-off views (GDS, DEF, LEF, Liberty at three corners,
 netlists, SPEF, the four modes' SDC and the chain list) to `build/handoff/`. `make eco` applies release 1.1's
 patch, runs the ECO stage on release 1.0's routed top and writes release 1.1's views to `build/handoff_1.1/`.
 `make r12` builds release 1.2's levels from the patched sources into `build/r12/` and writes their views, spare
-lists included, to `build/handoff_1.2/`. `make signoff` does all three from a clean checkout, runs whole sign-off
-on release 1.2's partition and top, the own checks on release 1.2 (`make r12-own`), and compares the rebuilt views
-and manifests of releases 1.0, 1.1 and 1.2 with their hand-off tables (`make release-hashes`). `make signoff-1.0`
-and `make signoff-1.1` run the earlier releases' sign-off.
+lists included, to `build/handoff_1.2/`. `make r13` applies release 1.3's patch after release 1.1's, maps the change
+onto release 1.2's spares, changes the routed top in metal and writes release 1.3's views, the spare use table
+included, to `build/handoff_1.3/`. `make signoff` does all four from a clean checkout, runs whole sign-off on
+release 1.2's partition and release 1.3's top, the own checks on release 1.3 (`make r13-own`), and compares the
+rebuilt views and manifests of releases 1.0, 1.1 and 1.2 with their hand-off tables (`make release-hashes`).
+`make signoff-1.0`, `make signoff-1.1` and `make signoff-1.2` run the earlier releases' sign-off.
 
 ## Layout
 
 | Folder | Contents |
 |---|---|
 | rtl/ | SystemVerilog, one module per file |
-| eco/ | release 1.1's patch and its ECO method, which release 1.2 builds from too |
+| eco/ | release 1.1's patch and its ECO method, which release 1.2 builds from too, and release 1.3's patch |
 | tb/, tests/ | top bench, netlist benches (tb/gate/), unit benches (tests/unit/), generated cases (tests/cases/), planted faults (tests/faults/) |
 | model/ | reference model and its tests |
 | constraints/ | SDC by level and mode; release 1.2's partition in constraints/r12/ |
-| flow/ | floorplan, macro, pin, scan, grid, placement, clock tree, routing, view and GDS scripts |
+| flow/ | floorplan, macro, pin, scan, grid, placement, clock tree, routing, view and GDS scripts; release 1.3's metal-only stages in flow/r13/ |
 | scripts/ | own checks, chain lists, hand-off SDC, CI |
 | tools/ | tool command lines and the synthesis script |
 | signoff/ | sign-off configurations, locked limits, open items |
