@@ -112,3 +112,14 @@ release 1.0's routed top and keeps ports, pins, pin order, outline, placement an
 added registers, the new gate and the ECO's buffers are excepted, with the reason. The ECO's own goals bound the
 cells added and removed, the cells moved (0) and the nets rerouted. ``equiv`` compares the ECO netlist with the
 patched RTL's synthesis, and ``rtl`` compares it with the patched RTL.
+
+4 Release 1.3 Patch
+===================
+
+Release 1.3's scene-cut interrupt is a second patch, ``eco/scene_cut_irq.patch``, which make applies after
+``eco/scene_cut.patch`` to a copy under ``build/r13/source/``. It changes the register file (IRQ_STATUS[4], set by
+a solve-done event while the synchronized STATUS[8] reads 1, IRQ_ENABLE[4] and ``irq`` over bits 4:0), the top
+bench (the run ``scene_cut_irq`` and the bit-4 checks of every run) and the lockstep bench, which compares release
+1.3 with IRQ_ENABLE[4] at 0 against release 1.2 (``make r13-lockstep``). The model has no registers and is
+unchanged. The layout change is metal-only on release 1.2's spares (``flow/r13/``), recorded in the run record
+Scene-Cut Interrupt, Metal-Only (Release 1.3).
