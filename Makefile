@@ -1094,6 +1094,99 @@ release-hashes:
 	python3 scripts/release_hashes.py $(RELEASE_TABLES)
 
 #------------------------------------------------------------------------------
+# Release 1.4: partition power recovery under release 1.3's top
+#------------------------------------------------------------------------------
+
+# The third patch applies after the second, to a copy of its own
+R14            := build/r14
+R14_PATCH      := eco/stripe_power.patch
+R14_SOURCE     := $(R14)/source
+R14_RTL        := $(addprefix $(R14_SOURCE)/,$(RTL))
+
+$(R14_SOURCE)/applied: $(R14_PATCH) $(R13_SOURCE)/applied
+	rm -rf $(R14_SOURCE)
+	mkdir -p $(R14_SOURCE)
+	cd $(R13_SOURCE) && cp -r rtl tb tests model $(CURDIR)/$(R14_SOURCE)
+	patch -s -p1 -d $(R14_SOURCE) < $(R14_PATCH)
+	cd $(R14_SOURCE) && find rtl tb tests model -type f -not -name '*.pyc' | sort | xargs sha256sum > applied.new && mv applied.new applied
+
+$(R14_RTL): $(R14_SOURCE)/applied ;
+
+# The partition laid out anew from the patched sources on release 1.2's
+# floorplan, its pins, grid and spare clusters
+R14_STRIPE     := $(R14)/dre_stripe
+R14_VIEWS      := $(R14_STRIPE)/views
+R14_BLOCK_LEF  := $(R14_VIEWS)/dre_stripe.lef
+R14_BLOCK_LIB  := $(R14_VIEWS)/dre_stripe_slow.lib
+R14_PARTITION_LIBS := $(foreach corner,slow typ fast,$(R14_VIEWS)/dre_stripe_$(corner).lib)
+R14_OWN_VIEWS  := $(R14_BLOCK_LEF) $(R14_PARTITION_LIBS)
+R14_HANDOFF    := build/handoff_1.4
+R14_LAYOUT     := BUILD=$(R14_STRIPE) CONSTRAINTS=$(R12_CONSTRAINTS_dre_stripe) SPARES=1
+
+$(R14_STRIPE)/synth/key: $(R14_RTL) tools/synth.tcl tools/tools.mk $(wildcard constraints/dre_stripe/*.sdc) FORCE
+	$(call key,$(call synthesize,dre_stripe,constraints/dre_stripe/func.sdc,$(R14_STRIPE)/synth/dre_stripe.v,$(R14_STRIPE)/synth,$(R14_RTL)))
+
+$(R14_STRIPE)/synth/dre_stripe.v: $(R14_STRIPE)/synth/key build/dre_stripe/lint/cells.sv
+	$(call lint,dre_stripe,build/dre_stripe/lint/cells.sv,$(R14_RTL)) > $(R14_STRIPE)/synth/lint.log 2>&1 || (grep ERROR $(R14_STRIPE)/synth/lint.log; exit 1)
+	$(call synthesize,dre_stripe,constraints/dre_stripe/func.sdc,$@,$(R14_STRIPE)/synth,$(R14_RTL)) > $(R14_STRIPE)/synth/synth.log 2>&1
+
+# Registers and clock gates start global placement at the kept layout's places
+R14_SEED := $(R14_STRIPE)/seed.tcl
+
+$(R14_SEED): $(R12)/dre_stripe/11_finish.odb scripts/placement_seed.tcl
+	@mkdir -p $(@D)
+	SPLIT='u_rowbuf.row_word 64 u_rowbuf.g_row held' DB=$< SEED=$@ SPARE_BOXES=$(R14_STRIPE)/spare_boxes.txt $(call layout,dre_stripe,scripts/placement_seed.tcl) > $(R14_STRIPE)/seed.log 2>&1 || (tail -5 $(R14_STRIPE)/seed.log; exit 1)
+
+# The top is routed on release 1.2's abstract, so the pins stage places the
+# pins where it has them, the grid stage obstructs what it leaves free, and
+# the finish stage takes the keep-outs off again
+R14_PINS := $(R14_STRIPE)/keep_pins.tcl
+R14_KEEP := $(R14_STRIPE)/keep.tcl
+
+$(R14_PINS) $(R14_KEEP) &: $(R12_BLOCK_LEF) $(R14_SEED) scripts/abstract_keep.py
+	@mkdir -p $(@D)
+	python3 scripts/abstract_keep.py $(R12_BLOCK_LEF) --pins $(R14_PINS) --keep $(R14_KEEP) --spare-boxes $(R14_STRIPE)/spare_boxes.txt > $(R14_STRIPE)/keep.log
+
+R14_SCRIPT_3_pins    := flow/r14/pins.tcl
+R14_SCRIPT_5_grid    := flow/r14/grid.tcl
+R14_SCRIPT_11_finish := flow/r14/finish.tcl
+r14_script = $(or $(R14_SCRIPT_$(1)),$(call SCRIPT_$(1),dre_stripe))
+R14_ENV    := $(R14_LAYOUT) PIN_SCRIPT=$(R14_PINS) KEEP_SCRIPT=$(R14_KEEP) SEED_SCRIPT=$(R14_SEED)
+
+define r14_stage
+$(R14_STRIPE)/$(1).key: $(if $(PREVIOUS_$(1)),$(R14_STRIPE)/$(PREVIOUS_$(1)).odb) $(call r14_script,$(1)) $(call INPUT_$(1),dre_stripe,$(R14_STRIPE)) flow/open.tcl $(R14_PINS) $(R14_KEEP) $(R14_SEED) $(if $(filter 5_grid,$(1)),flow/dre_stripe/grid.tcl) $(wildcard $(R12_CONSTRAINTS_dre_stripe)/*.sdc) FORCE
+	$$(call key,$(R14_ENV) $$(call layout,dre_stripe,$(call r14_script,$(1))),$$(call section,$(SECTION_$(1)),flow/dre_stripe/settings.tcl))
+
+$(R14_STRIPE)/$(1).odb: $(R14_STRIPE)/$(1).key
+	@mkdir -p $(R14_STRIPE)/reports
+	$(R14_ENV) $$(call layout,dre_stripe,$(call r14_script,$(1))) > $(R14_STRIPE)/$(1).log 2>&1 || (tail -20 $(R14_STRIPE)/$(1).log; exit 1)
+endef
+$(foreach name,$(STAGES),$(eval $(call r14_stage,$(name))))
+$(eval $(call finals,dre_stripe,$(R14_STRIPE),,,))
+
+# Views, one corner a session
+$(R14_VIEWS)/key: $(R14_STRIPE)/11_finish.odb $(foreach corner,slow typ fast,$(R14_STRIPE)/final/dre_stripe_$(corner).spef) flow/abstract.tcl $(wildcard constraints/dre_stripe/*.sdc $(R12_CONSTRAINTS_dre_stripe)/*.sdc) FORCE
+	$(call key,CONSTRAINTS=$(R12_CONSTRAINTS_dre_stripe) FREE_PINS='$(R12_FREE_PINS_dre_stripe)' $(call layout,dre_stripe,flow/abstract.tcl))
+
+$(R14_OWN_VIEWS) &: $(R14_VIEWS)/key
+	for corner in slow typ fast; do \
+	    VIEWS=$(R14_VIEWS) SOURCE=$(R14_STRIPE)/11_finish.odb SPEF=$(R14_STRIPE)/final/dre_stripe_$$corner.spef CORNER=$$corner \
+	        CONSTRAINTS=$(R12_CONSTRAINTS_dre_stripe) FREE_PINS='$(R12_FREE_PINS_dre_stripe)' \
+	        $(call layout,dre_stripe,flow/abstract.tcl) > $(R14_VIEWS)/$$corner.log 2>&1 || exit 1; \
+	done
+
+$(R14_STRIPE)/final/dre_stripe_spares.txt: $(R14_STRIPE)/11_finish.odb scripts/spare_list.py
+	python3 scripts/spare_list.py $(R14_STRIPE)/final/dre_stripe.def $@
+
+.PHONY: r14-source r14-synth r14-place r14-cts r14-route r14-views
+r14-source: $(R14_SOURCE)/applied
+r14-synth:  $(R14_STRIPE)/synth/dre_stripe.v
+r14-place:  $(R14_STRIPE)/7_repair.odb
+r14-cts:    $(R14_STRIPE)/9_cts_repair.odb
+r14-route:  $(R14_STRIPE)/11_finish.odb
+r14-views:  $(R14_OWN_VIEWS)
+
+#------------------------------------------------------------------------------
 # Continuous integration
 #------------------------------------------------------------------------------
 

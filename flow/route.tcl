@@ -55,11 +55,21 @@ if {$diodes} {
 
 # Capacity held back per layer: the cells' pins crowd the lower metals, and
 # the power straps take their share of the upper ones.
+# Inside kept obstructions (KEEP_SCRIPT) the keep-outs already take a
+# quarter to a half of each layer, and the level's keep_adjustments apply.
+# The global router counts a track that a keep-out cuts short in a gcell as
+# lost, so it may end with a few edges over, which the detailed router
+# resolves on the free track segments.
 set_routing_layers -signal $signal_layers
+set congestion_args {}
+if {[info exists ::env(KEEP_SCRIPT)]} {
+    set layer_adjustments $keep_adjustments
+    set congestion_args -allow_congestion
+}
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -verbose -congestion_report_file $build/reports/congestion.rpt
+global_route -verbose {*}$congestion_args -congestion_report_file $build/reports/congestion.rpt
 
 # Repair on the global routes' wires, then route again in full: an
 # incremental route leaves a few hundred edges in the layers' reserve.
@@ -70,7 +80,7 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-global_route -verbose -congestion_iterations 100 -congestion_report_file $build/reports/congestion_repaired.rpt
+global_route -verbose -congestion_iterations 100 {*}$congestion_args -congestion_report_file $build/reports/congestion_repaired.rpt
 estimate_parasitics -global_routing
 puts "after repair on global routes"
 report_scenes

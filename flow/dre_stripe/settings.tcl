@@ -183,6 +183,16 @@ set layer_adjustments {
     Metal5     0.30
     TopMetal1  0.10
 }
+
+# Inside release 1.2's obstructions (release 1.4) the keep-outs take most of
+# that reserve already
+set keep_adjustments {
+    Metal2     0.15
+    Metal3     0.15
+    Metal4     0.15
+    Metal5     0.15
+    TopMetal1  0.05
+}
 set antenna_margin    30
 set antenna_blocks    {}
 set fill_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
