@@ -3,7 +3,8 @@
 # simulate.sh
 # One Poppy run of a bench with the kit's models
 #------------------------------------------------------------------------------
-# Arguments: build folder, sources (one word), bench top, plusargs (one word)
+# Arguments: build folder, sources (one word), bench top, plusargs (one word).
+# SIMULATE_THREADS caps the threads of a run (4 unless given).
 set -euo pipefail
 
 folder=$1
@@ -26,4 +27,5 @@ list=$folder/$top.f
     printf '%s\n' "${sources[@]}"
 } > "$list"
 
-poppy sim -f "$list" --top "$top" "${plusargs[@]}"
+threads=${SIMULATE_THREADS:-4}
+poppy sim -f "$list" --top "$top" --threads "$threads" --build-threads "$threads" "${plusargs[@]}"

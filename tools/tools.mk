@@ -17,3 +17,7 @@ equivalence = tools/equiv.sh $(1) $(2) $(3) $(4)
 
 # Simulation of the top bench: build folder, sources, bench top, plusargs
 simulate = tools/simulate.sh $(1) "$(2)" $(3) "$(4)"
+
+# A failed assertion's line in the simulator's log, with its file and line
+# as the first two groups (an extended regular expression)
+sim_assertion := ^ERROR: ([^ ]+):([0-9]+): \[ProcAssertFail\]
