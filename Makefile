@@ -699,6 +699,106 @@ r13-lockstep: $(R13_SOURCE)/applied
 	@! grep -L '^LOCKSTEP PASS' $(addprefix $(R13_LOCKSTEP)/,$(addsuffix .log,$(R13_LOCKSTEP_CASES))) | grep -q .
 
 #------------------------------------------------------------------------------
+# Release 1.4 locksteps
+#------------------------------------------------------------------------------
+
+# The third patch applies after the second, to a copy of its own
+R14        := build/r14
+R14_PATCH  := eco/stripe_power.patch
+R14_SOURCE := $(R14)/source
+
+$(R14_SOURCE)/applied: $(R14_PATCH) $(R13_SOURCE)/applied
+	rm -rf $(R14_SOURCE)
+	mkdir -p $(R14_SOURCE)
+	cd $(R13_SOURCE) && cp -r rtl tb tests model $(CURDIR)/$(R14_SOURCE)
+	patch -s -p1 -d $(R14_SOURCE) < $(R14_PATCH)
+	cd $(R14_SOURCE) && find rtl tb tests model -type f -not -name '*.pyc' | sort | xargs sha256sum > applied.new && mv applied.new applied
+
+.PHONY: r14-source
+r14-source: $(R14_SOURCE)/applied
+
+# Release 1.3 and the patched sources side by side under a locked bench, the
+# bench driven by the patched side, every output compared at each falling
+# clock edge and 1 ps after any change. A run fails on a mismatch, a failed
+# assertion, a bench verdict other than BENCH PASS or a missing log.
+# R14_LOCKSTEP_DUT names another source folder for the patched side.
+R14_LOCKSTEP     := $(R14)/lockstep
+R14_LOCKSTEP_DUT := $(R14_SOURCE)
+R14_STRIPE_RUNS  := $(shell python3 -c "import json; print(' '.join(a.split('=')[1] for a in json.load(open('designs/dre_stripe_r12.json'))['bench']['plusargs']))")
+R14_TOP_RUNS     := $(shell python3 -c "import json; print(' '.join(a.split('=')[1] for a in json.load(open('designs/dre_top_r13.json'))['bench']['plusargs']))")
+R14_LOCKSTEP_SCRIPTS := scripts/lockstep.sh scripts/lockstep_pair.py scripts/lockstep_verdict.py
+
+.PHONY: r14-lockstep-stripe r14-lockstep-top r14-lockstep-faults
+r14-lockstep-stripe: $(R14_SOURCE)/applied $(R14_LOCKSTEP_SCRIPTS)
+	REFERENCE=$(R13_SOURCE) scripts/lockstep.sh dre_stripe $(R14_LOCKSTEP_DUT) $(R14_LOCKSTEP)/dre_stripe $(R14_STRIPE_RUNS)
+	@python3 scripts/lockstep_verdict.py --assertion '$(sim_assertion)' $(R14_LOCKSTEP)/dre_stripe $(R14_STRIPE_RUNS) > $(R14_LOCKSTEP)/dre_stripe.txt \
+	    || { cat $(R14_LOCKSTEP)/dre_stripe.txt; exit 1; }
+	@cat $(R14_LOCKSTEP)/dre_stripe.txt
+
+r14-lockstep-top: $(R14_SOURCE)/applied $(R14_LOCKSTEP_SCRIPTS)
+	REFERENCE=$(R13_SOURCE) scripts/lockstep.sh dre_top $(R14_LOCKSTEP_DUT) $(R14_LOCKSTEP)/dre_top $(R14_TOP_RUNS)
+	@python3 scripts/lockstep_verdict.py --assertion '$(sim_assertion)' $(R14_LOCKSTEP)/dre_top $(R14_TOP_RUNS) > $(R14_LOCKSTEP)/dre_top.txt \
+	    || { cat $(R14_LOCKSTEP)/dre_top.txt; exit 1; }
+	@cat $(R14_LOCKSTEP)/dre_top.txt
+
+# Mutants of the patched partition, each as kind:level:run:evidence, the
+# evidence a mismatch, a failed assertion or both. Every one must be caught.
+# The locked bench passes bin_reset and row_reset, and only the assertion
+# sees row_reset. a_bank_copy compares the disparity alone, so bank_rgb has
+# no assertion. Each failed assertion prints a line, so the mutants' logs are
+# kept compressed.
+R14_FAULTS := row_stale:dre_stripe:workload:mismatch,a_row_held \
+              bin_stale:dre_stripe:workload:mismatch,a_bin_held \
+              bank_late:dre_stripe:workload:mismatch,a_bank_copy \
+              bank_group:dre_stripe:workload:mismatch,a_bank_copy \
+              bank_rgb:dre_stripe:workload:mismatch \
+              row_bist:dre_stripe:bist:mismatch,a_row_held \
+              bin_bist:dre_stripe:bist:mismatch,a_bin_held \
+              row_reset:dre_stripe:reset_running:a_row_held \
+              bin_reset:dre_stripe:reset_stopped:mismatch,a_bin_held \
+              pixel_late:dre_stripe:workload:mismatch \
+              bank_late:dre_top:workload:mismatch,a_bank_copy \
+              row_stale:dre_top:workload:mismatch,a_row_held
+R14_FAULT_DIR := $(R14)/faults
+
+# A passing run's log, damaged, must fail the verdict as well
+R14_LOG_FAULTS := missing no_bench bench_fail no_verdict assertion exit
+
+r14-lockstep-faults: $(R14_SOURCE)/applied $(R14_LOCKSTEP_SCRIPTS) tests/faults/stripe_power.sh tests/faults/lockstep_log.sh
+	rm -rf $(R14_FAULT_DIR)
+	@set -e; for fault in $(R14_FAULTS); do \
+	    kind=$$(echo $$fault | cut -d: -f1); level=$$(echo $$fault | cut -d: -f2); \
+	    run=$$(echo $$fault | cut -d: -f3); evidence=$$(echo $$fault | cut -d: -f4 | tr , ' '); \
+	    [ -n "$$evidence" ] || { echo "fault $$fault names no evidence"; exit 1; }; \
+	    source=$(R14_FAULT_DIR)/$$kind/source; \
+	    if [ ! -d $$source ]; then \
+	        mkdir -p $$source; cp -r $(R14_SOURCE)/rtl $(R14_SOURCE)/tb $(R14_SOURCE)/tests $$source; \
+	        tests/faults/stripe_power.sh $$source $$kind > $(R14_FAULT_DIR)/$$kind/mutant.log; \
+	    fi; \
+	    out=$(R14_FAULT_DIR)/$$kind/$$level; \
+	    REFERENCE=$(R13_SOURCE) JOBS=1 scripts/lockstep.sh $$level $$source $$out $$run; \
+	    for expect in $$evidence; do \
+	        if python3 scripts/lockstep_verdict.py --assertion '$(sim_assertion)' $$out $$run --expect $$expect > $$out/$$expect.txt; \
+	        then result=CAUGHT; else result=MISSED; fi; \
+	        echo "$$result  $$kind $$level $$run $$expect: $$(sed -n '1s/^[A-Z]* *[a-z_]* *//p' $$out/$$expect.txt)" >> $(R14_FAULT_DIR)/verdict.txt; \
+	    done; \
+	    gzip $$out/$$run.log; \
+	done
+	REFERENCE=$(R13_SOURCE) JOBS=1 scripts/lockstep.sh dre_stripe $(R14_SOURCE) $(R14_FAULT_DIR)/clean workload
+	python3 scripts/lockstep_verdict.py --assertion '$(sim_assertion)' $(R14_FAULT_DIR)/clean workload > /dev/null
+	@set -e; for kind in $(R14_LOG_FAULTS); do \
+	    cp -r $(R14_FAULT_DIR)/clean $(R14_FAULT_DIR)/log_$$kind; \
+	    tests/faults/lockstep_log.sh $(R14_FAULT_DIR)/log_$$kind workload $$kind \
+	        "$$(gzip -dc $(R14_FAULT_DIR)/row_stale/dre_stripe/workload.log.gz | grep -m 1 -E '$(sim_assertion)')" > /dev/null; \
+	    if python3 scripts/lockstep_verdict.py --assertion '$(sim_assertion)' $(R14_FAULT_DIR)/log_$$kind workload > $(R14_FAULT_DIR)/log_$$kind/verdict.txt; \
+	    then echo "MISSED  log $$kind: the verdict passed" >> $(R14_FAULT_DIR)/verdict.txt; \
+	    else echo "CAUGHT  log $$kind: $$(sed -n 2p $(R14_FAULT_DIR)/log_$$kind/verdict.txt | sed 's/^ *//')" >> $(R14_FAULT_DIR)/verdict.txt; fi; \
+	done
+	@cat $(R14_FAULT_DIR)/verdict.txt
+	@echo "faults: $$(grep -c '^CAUGHT' $(R14_FAULT_DIR)/verdict.txt) of $$(grep -c . $(R14_FAULT_DIR)/verdict.txt) caught"
+	@! grep -qv '^CAUGHT' $(R14_FAULT_DIR)/verdict.txt
+
+#------------------------------------------------------------------------------
 # Own checks on release 1.2
 #------------------------------------------------------------------------------
 
