@@ -52,6 +52,12 @@ step r13-source        make r13-source
 step r13-lockstep      make r13-lockstep
 step function-r13      signoff run signoff/dre_top_r13.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_dre_top_r13
 
+# Release 1.4's third patch, in lockstep with release 1.3 at both levels
+step r14-source        make r14-source
+step r14-lockstep      make r14-lockstep-stripe
+step r14-lockstep-top  make r14-lockstep-top
+step r14-faults        make r14-lockstep-faults
+
 #------------------------------------------------------------------------------
 # Flow of release 1.2 through placement of both levels
 #------------------------------------------------------------------------------
