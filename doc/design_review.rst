@@ -653,3 +653,193 @@ Cut Interrupt, Metal-Only (Release 1.3), the run record.
      - low
      - Sound as built.
      - ``make r13-final-dre_top`` (2.72%), sign-off ``ir`` and ``make r13-shift-ir`` (PASS)
+
+6 Findings of the Release 1.4 Review
+====================================
+
+Release 1.4 keeps release 1.3's function and lowers the partition's power with the third patch on release 1.3's
+sources: clock gates on the registers at the macro outputs (``row_word``, ``bin_word``), on ``in_data_q`` and on
+``macro_din``, four write data banks in the occlusion window, and the histogram macro's read and write enables
+tied to its port enables. The patch was reviewed before the new partition's first sign-off. The review worked from
+the patch applied to release 1.3's sources, the Specification, sections 3, 7 and 9 to 12, the Interface, both
+testbenches, release 1.2's final partition netlist and the first release 1.4 layout up to its clock-tree repair.
+
+The review's probe is a counting monitor bound into ``dre_rowbuf``, ``dre_hist``, ``dre_window`` and
+``dre_stripe``. It ran on the patched sources in the simulator, on the partition bench's 12 runs and on the top
+bench's 12 runs with release 1.3's top, and every run ended BENCH PASS with no assertion failure. Its mutants were
+run on the partition bench. Its timing figures come from OpenSTA on that layout's post-clock-tree DEF with placement
+parasitics, so they are estimates and no sign-off figure. Faults and weaknesses come first, then the cases found
+sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 8 31 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix in the design
+     - Covering test or run
+   * - DR-80
+     - Every new gate can be forced open without any function check seeing it, since an open gate gives back
+       release 1.3's register. The probe's mutants with the row gates, the bank loads or the pixel gate enabled
+       in every cycle passed the workload, bist, knots, reference and gaps runs with no assertion failure. Such
+       mutants in the new lines can only survive, and lower sign-off's mutant score.
+     - medium
+     - None in the design. A surviving mutant of this kind goes to ``signoff/pending`` with its reason, as the
+       release's rules ask. The locksteps' own mutants must close a gate (a stale copy), because opening one
+       proves nothing.
+     - sign-off ``mutants`` (not yet run on the patched sources); ``make r14-lockstep-faults``
+   * - DR-81
+     - The gate of ``macro_din`` on ``write_take`` saves almost nothing. Release 1.2's final netlist already
+       clocks ``macro_din`` through 13 gates that synthesis inferred on ``write_take`` (``clockgate$_8`` to
+       ``clockgate$_20``, four or five flops each). Only ``row_word``, ``bin_word``, ``in_data_q`` and the
+       window's write bus were loaded in every cycle.
+     - low
+     - Kept, since it is equal in function. The power record must not credit it with a saving.
+     - sign-off ``power`` on the new partition (by bank in ``power/instances.tsv``)
+   * - DR-82
+     - ``row_read`` and ``bin_fetch`` have no reset. With a reset added there, a read that a reset interrupts in
+       the next cycle never reaches the copy, and the locked bench cannot see it, because a stale copy is never
+       used before the next read. The probe's mutants with that reset passed reset_running and reset_stopped
+       and failed only ``a_row_held`` and ``a_bin_held``. The partition's ``hist_data`` port follows ``bin_word``
+       in every cycle, so the partition lockstep would see such a copy too.
+     - medium
+     - Sound as built: the enables have no reset and become known at the first clock edge in reset. Only the
+       assertions and the partition lockstep guard the choice.
+     - ``a_row_held``, ``a_bin_held`` (reset_running); ``make r14-lockstep-stripe``; own check four-state reset
+   * - DR-83
+     - ``a_bank_copy`` compares the disparity alone. A mutant that loads the entries' RGB from the next bank
+       passes it.
+     - low
+     - Sound as built: RGB and disparity load in one process from one bank. The bench failed that mutant with
+       30,854 errors in knots and 46,080 in workload.
+     - ``make r14-lockstep-stripe``
+   * - DR-84
+     - The scan chains grow to 1,092 flops of the 1,100 allowed. Release 1.2 stitched 4,259 flops and release
+       1.4's scan stage takes 4,368, which adds 128 bank flops and five enable flops and removes the 24 of
+       ``write_rgb``. Section 7 still estimates about 3,800 flops a partition and says that the RTL gates only the
+       window entries and the knot banks.
+     - low
+     - None in the patch. A further bank of that size would break the limit. Section 7 needs text for release
+       1.4 and later on the new gates and the chain lengths.
+     - partition's final check (scan balance); own check shift simulation at 1,092 flops
+   * - DR-85
+     - The top lockstep's minimum runs miss two cases. Only frame_edges reaches the largest shift at the top,
+       since the workload stays within -6 and +6 pixels. Only framing plays a missing line, a short line, a
+       missing ``tuser``, blanking below the minimum and a skew beyond the limit.
+     - low
+     - ``make r14-lockstep-top`` must keep frame_edges and framing among its runs. Both passed in the bench on
+       the patched partition.
+     - ``make r14-lockstep-top`` on frame_edges and framing
+   * - DR-86
+     - Equality with release 1.3 rests on simulation and on the invariant that the macro's output holds between
+       reads. Sign-off's ``equiv`` proves the netlist equal to the patched RTL, not to release 1.3.
+     - low
+     - Accepted. The assertions check the invariant in every RTL run of both benches.
+     - none formal; ``make r14-lockstep-stripe``, ``make r14-lockstep-top``
+   * - DR-87
+     - A skipped read while its word is written, at the ping-pong swap at the row's end and with the write
+       running ahead in the same row.
+     - high
+     - Sound as built: the patch skips no SRAM read. The copy stands for the macro's output, which changes only
+       on an edge that samples MEN with REN. A write with REN low leaves the output as it was, which release 1.3
+       already relies on, since its reader steps a word's two pixels while the writer writes the same macro
+       (11,808 such cycles in the stripe workload). A read one word behind the writer occurs in every run. The
+       probe found 4 swaps with a read landing and 9 rows cut by the next start in gaps, and one more cut row in
+       framing. It found a write to the held word's address with no read since once in gaps and 22 times in
+       reset_pix, and in no run a held word used after such a write.
+     - ``a_row_held`` in every run of both benches; ``make r14-lockstep-stripe`` (all 12 runs),
+       ``make r14-lockstep-top``
+   * - DR-88
+     - A row's first and last pixels and the stripe overlap's edges.
+     - high
+     - Sound as built: no new enable depends on the step or the position. Steps 0 and 991 and targets at
+       positions 0 and 991 occur in every run with video, and targets dropped beyond both ends in every run with
+       a nonzero shift. Stripe 1 is set in workload, gaps, knots, margin and reset_stopped, and stripe 0 in the
+       other partition runs.
+     - ``make r14-lockstep-stripe``; ``make r14-lockstep-top`` (four partitions, both stripes)
+   * - DR-89
+     - The largest shift in both directions, D/4 pixels a view for a change of D/2.
+     - high
+     - Sound as built: bank b loads on the one-hot ``target_hot`` that ``write_hot`` registers, so entry k is
+       written at an edge only if its bank loaded at the edge before, whatever the shift or the wrap around the
+       entry ring. Every depth of 48 to 64 in steps of 8 gives whole groups. Shifts of -16 and +16 pixels occur in
+       knots (1,471 and 1,292 steps), reference, random_a, reset_running, reset_stopped and test_modes, and at the
+       top in frame_edges only (10,845 and 8,868). The stripe workload reaches -10 and +8 pixels and has 2,032
+       targets that wrap the ring.
+     - ``a_bank_copy``; ``make r14-lockstep-stripe``; ``make r14-lockstep-top`` with frame_edges (DR-85)
+   * - DR-90
+     - Line gaps, blanking, a late or missing line.
+     - medium
+     - Sound as built: the pixel gate opens on ``in_valid`` at the port, and the row buffer takes ``in_data_q``
+       only with ``in_valid_q``, one edge after a valid beat loaded it. Copies and banks hold through blanking.
+       gaps plays gaps within and beyond the margin, rows of 1 to 495 beats and row starts 600 to 1,030 cycles
+       apart, histogram an ``in_sof`` while counting, and framing the cases of DR-85. A mutant gated on
+       ``in_valid_q`` failed workload with 32 errors.
+     - ``make r14-lockstep-stripe`` (gaps, margin, histogram); ``make r14-lockstep-top`` with framing
+   * - DR-91
+     - A pixel reset mid-row and mid-frame.
+     - high
+     - Sound as built: a read sampled before the assertion still lands in its copy (DR-82), no read starts in
+       reset, since the macro enables are reset, and ``write_hot`` is reset, so no entry takes a bank. The banks
+       and ``in_data_q`` have no reset, like ``write_rgb`` and ``in_data_q`` before. In reset_running the probe saw
+       a reset with a row read landing once, with a bin read landing twice and with an entry write pending once.
+       In reset_pix, summed over the four partitions, 34 resets fell mid-row, and 2, 12 and 14 met those cases.
+     - ``a_row_held``, ``a_bin_held``; ``make r14-lockstep-stripe`` (reset_running, reset_stopped, random_a,
+       random_b); ``make r14-lockstep-top`` (reset_pix, reset_both_ahb); own check four-state reset
+   * - DR-92
+     - A BIST start, and the collar's multiplexing of the enables.
+     - high
+     - Sound as built: a row gate's enable takes the macro's own select, BIST access and read while
+       ``sram_bist_en`` is 1 and MEN with REN otherwise, and the histogram's takes ``sram_bist_read``, which drives
+       both of port A's BIST enables. The guard holds the functional enables off around the select change, and the
+       compare two cycles after a read meets the copy loaded on the edge after it. The bist run gives 4,520 BIST
+       reads a macro under three selects between frames, and bist_pin starts a run from the pin in line 0 of a
+       frame.
+       Mutants without the BIST term failed both the assertions and the bench.
+     - ``a_row_held``, ``a_bin_held``; ``make r14-lockstep-stripe`` (bist, random_a, random_b);
+       ``make r14-lockstep-top`` (bist_reg, bist_pin); own check BIST simulation
+   * - DR-93
+     - Scan capture with random chain data, where a held word or bin comes from the chain and not from an SRAM.
+     - high
+     - Sound as built: every new gate opens while ``scan_en`` is 1, so shift loads every copy. After capture
+       the mode change resets the reader, the histogram and the collar. ``row_word`` is used only for words read
+       in the current row, ``bin_word`` only by an update whose read was issued, by a read-out with
+       ``hist_valid`` and by a compare after a BIST read, so no chain value reaches a checked output. The
+       partition's ``hist_data`` port shows it while ``hist_valid`` is 0, until the first port A read. The top's
+       merge takes ``hist_data`` only with ``hist_valid``, and neither bench checks it there. The RTL has no
+       chains, so neither lockstep sees this case.
+     - sign-off ``gatesim`` (test_modes of both benches on the final netlists); own check shift simulation
+   * - DR-94
+     - Clock-gate enables on new timing paths. A gate's clock pin sits ahead of its leaf buffers, so each enable
+       loses that insertion (0.26 against 0.63 ns at row gate 2 after the tree).
+     - medium
+     - Sound as built. Setup at the slow corner in ``func`` is 2.116 ns at the bank gates (target decode and a
+       16-input OR), 2.465 ns at the pixel gate (port ``in_valid`` at its 3.0 ns budget), 3.248 ns at the
+       ``macro_din`` gate and more at the row and bin gates. The SRAM read into the copies keeps 1.131 ns. In
+       ``shift`` the worst ``scan_en`` path to a gate is 1.285 ns, at an existing curve gate, and the new
+       ``A_REN`` and ``B_WEN`` pins follow MEN within 8 ps. Hold at the new endpoints is at least 0.195 ns at the fast
+       corner.
+     - sign-off ``slack`` in every mode and corner; own check flat timing (``in_valid`` and ``scan_en`` from the
+       frozen top)
+   * - DR-95
+     - Hold after downsizing.
+     - medium
+     - The patch resizes nothing. A recovery stage that downsizes after routing changes tree and data delays,
+       so hold must be judged after it.
+     - sign-off ``slack`` (hold at the fast and slow corners, every mode); own check flat timing at the fast
+       corner; final check hold-buffer share. Open: no layout with a downsizing stage has been timed.
+   * - DR-96
+     - Each scan group's and BIST's IR.
+     - medium
+     - Sound as planned: in ``shift`` and ``capture`` every new gate is open, so the group toggles as in release
+       1.3, with the 11 gates of the RTL in place of the 13 that synthesis put on ``macro_din``. In BIST the copies
+       load only after reads.
+     - sign-off ``ir``; own check group IR at the new power. Open: neither has run on release 1.4.
+   * - DR-97
+     - Histogram macro enables tied to the port enables.
+     - low
+     - Sound as built: with MEN low a port does nothing, whatever REN and WEN are, and ``A_REN`` and ``B_WEN``
+       carry the MEN nets.
+     - ``a_no_collision``; ``make r14-lockstep-stripe`` (histogram); ``make r14-lockstep-top`` (hist_collide)
