@@ -1197,18 +1197,8 @@ release-hashes:
 # Release 1.4: partition power recovery under release 1.3's top
 #------------------------------------------------------------------------------
 
-# The third patch applies after the second, to a copy of its own
-R14            := build/r14
-R14_PATCH      := eco/stripe_power.patch
-R14_SOURCE     := $(R14)/source
+# The patched sources are release 1.4's lockstep section's copy
 R14_RTL        := $(addprefix $(R14_SOURCE)/,$(RTL))
-
-$(R14_SOURCE)/applied: $(R14_PATCH) $(R13_SOURCE)/applied
-	rm -rf $(R14_SOURCE)
-	mkdir -p $(R14_SOURCE)
-	cd $(R13_SOURCE) && cp -r rtl tb tests model $(CURDIR)/$(R14_SOURCE)
-	patch -s -p1 -d $(R14_SOURCE) < $(R14_PATCH)
-	cd $(R14_SOURCE) && find rtl tb tests model -type f -not -name '*.pyc' | sort | xargs sha256sum > applied.new && mv applied.new applied
 
 $(R14_RTL): $(R14_SOURCE)/applied ;
 
@@ -1278,8 +1268,7 @@ $(R14_OWN_VIEWS) &: $(R14_VIEWS)/key
 $(R14_STRIPE)/final/dre_stripe_spares.txt: $(R14_STRIPE)/11_finish.odb scripts/spare_list.py
 	python3 scripts/spare_list.py $(R14_STRIPE)/final/dre_stripe.def $@
 
-.PHONY: r14-source r14-synth r14-place r14-cts r14-route r14-views
-r14-source: $(R14_SOURCE)/applied
+.PHONY: r14-synth r14-place r14-cts r14-route r14-views
 r14-synth:  $(R14_STRIPE)/synth/dre_stripe.v
 r14-place:  $(R14_STRIPE)/7_repair.odb
 r14-cts:    $(R14_STRIPE)/9_cts_repair.odb
