@@ -1239,31 +1239,47 @@ $(R14_PINS) $(R14_KEEP) &: $(R12_BLOCK_LEF) $(R14_SEED) scripts/abstract_keep.py
 
 R14_SCRIPT_3_pins    := flow/r14/pins.tcl
 R14_SCRIPT_5_grid    := flow/r14/grid.tcl
+R14_SCRIPT_10_fix    := flow/r14/fix.tcl
 R14_SCRIPT_11_finish := flow/r14/finish.tcl
 r14_script = $(or $(R14_SCRIPT_$(1)),$(call SCRIPT_$(1),dre_stripe))
+
+# A stage after the timing repair routes the nets that still break a rule
+# again, inside the keep-outs
+R14_STAGES := $(patsubst 10_eco,10_eco 10_fix,$(STAGES))
+SECTION_10_fix := Routing
+INPUT_10_fix    = $(wildcard constraints/$(1)/*.sdc)
+R14_PREVIOUS_10_fix    := 10_eco
+R14_PREVIOUS_11_finish := 10_fix
+r14_previous = $(or $(R14_PREVIOUS_$(1)),$(PREVIOUS_$(1)))
 R14_ENV    := $(R14_LAYOUT) PIN_SCRIPT=$(R14_PINS) KEEP_SCRIPT=$(R14_KEEP) SEED_SCRIPT=$(R14_SEED)
 
 define r14_stage
-$(R14_STRIPE)/$(1).key: $(if $(PREVIOUS_$(1)),$(R14_STRIPE)/$(PREVIOUS_$(1)).odb) $(call r14_script,$(1)) $(call INPUT_$(1),dre_stripe,$(R14_STRIPE)) flow/open.tcl $(R14_PINS) $(R14_KEEP) $(R14_SEED) $(if $(filter 5_grid,$(1)),flow/dre_stripe/grid.tcl) $(wildcard $(R12_CONSTRAINTS_dre_stripe)/*.sdc) FORCE
+$(R14_STRIPE)/$(1).key: $(if $(call r14_previous,$(1)),$(R14_STRIPE)/$(call r14_previous,$(1)).odb) $(call r14_script,$(1)) $(call INPUT_$(1),dre_stripe,$(R14_STRIPE)) flow/open.tcl $(R14_PINS) $(R14_KEEP) $(R14_SEED) $(if $(filter 5_grid,$(1)),flow/dre_stripe/grid.tcl) $(wildcard $(R12_CONSTRAINTS_dre_stripe)/*.sdc) FORCE
 	$$(call key,$(R14_ENV) $$(call layout,dre_stripe,$(call r14_script,$(1))),$$(call section,$(SECTION_$(1)),flow/dre_stripe/settings.tcl))
 
 $(R14_STRIPE)/$(1).odb: $(R14_STRIPE)/$(1).key
 	@mkdir -p $(R14_STRIPE)/reports
 	$(R14_ENV) $$(call layout,dre_stripe,$(call r14_script,$(1))) > $(R14_STRIPE)/$(1).log 2>&1 || (tail -20 $(R14_STRIPE)/$(1).log; exit 1)
 endef
-$(foreach name,$(STAGES),$(eval $(call r14_stage,$(name))))
+$(foreach name,$(R14_STAGES),$(eval $(call r14_stage,$(name))))
 $(eval $(call finals,dre_stripe,$(R14_STRIPE),,,))
 
 # Views, one corner a session
 $(R14_VIEWS)/key: $(R14_STRIPE)/11_finish.odb $(foreach corner,slow typ fast,$(R14_STRIPE)/final/dre_stripe_$(corner).spef) flow/abstract.tcl $(wildcard constraints/dre_stripe/*.sdc $(R12_CONSTRAINTS_dre_stripe)/*.sdc) FORCE
 	$(call key,CONSTRAINTS=$(R12_CONSTRAINTS_dre_stripe) FREE_PINS='$(R12_FREE_PINS_dre_stripe)' $(call layout,dre_stripe,flow/abstract.tcl))
 
-$(R14_OWN_VIEWS) &: $(R14_VIEWS)/key
+# The hand-off abstract is the layout's own with release 1.2's obstructions,
+# once every own obstruction is seen to lie inside them, and it must equal
+# release 1.2's abstract
+$(R14_OWN_VIEWS) &: $(R14_VIEWS)/key scripts/abstract_compare.py $(R12_BLOCK_LEF)
 	for corner in slow typ fast; do \
 	    VIEWS=$(R14_VIEWS) SOURCE=$(R14_STRIPE)/11_finish.odb SPEF=$(R14_STRIPE)/final/dre_stripe_$$corner.spef CORNER=$$corner \
 	        CONSTRAINTS=$(R12_CONSTRAINTS_dre_stripe) FREE_PINS='$(R12_FREE_PINS_dre_stripe)' \
 	        $(call layout,dre_stripe,flow/abstract.tcl) > $(R14_VIEWS)/$$corner.log 2>&1 || exit 1; \
 	done
+	mv $(R14_BLOCK_LEF) $(R14_VIEWS)/dre_stripe_own.lef
+	python3 scripts/abstract_compare.py $(R12_BLOCK_LEF) $(R14_VIEWS)/dre_stripe_own.lef --splice $(R14_BLOCK_LEF) > $(R14_VIEWS)/splice.log \
+	    || { cat $(R14_VIEWS)/splice.log; rm -f $(R14_BLOCK_LEF); exit 1; }
 
 $(R14_STRIPE)/final/dre_stripe_spares.txt: $(R14_STRIPE)/11_finish.odb scripts/spare_list.py
 	python3 scripts/spare_list.py $(R14_STRIPE)/final/dre_stripe.def $@
@@ -1274,6 +1290,119 @@ r14-place:  $(R14_STRIPE)/7_repair.odb
 r14-cts:    $(R14_STRIPE)/9_cts_repair.odb
 r14-route:  $(R14_STRIPE)/11_finish.odb
 r14-views:  $(R14_OWN_VIEWS)
+
+# Release 1.3's routed top, unchanged, with the new partition: its GDS
+# merge, chain list and own views are new, its layout files are release
+# 1.3's
+R14_TOP       := $(R14)/dre_top
+R14_TOP_FINAL := $(R14_TOP)/final
+R14_TOP_VIEWS := $(R14_TOP)/views
+R14_TOP_OWN_VIEWS := $(R14_TOP_VIEWS)/dre_top.lef $(foreach corner,slow typ fast,$(R14_TOP_VIEWS)/dre_top_$(corner).lib)
+
+$(R14_TOP_FINAL)/gds.key: $(R13_FINAL)/dre_top.def flow/gds.py $(R14_STRIPE)/final/dre_stripe.gds $(R14_BLOCK_LEF) FORCE
+	$(call key,$(call gds_merge,dre_top,$(R13_FINAL)/dre_top.def,$(R14_TOP_FINAL)/dre_top.gds,$(R14_BLOCK_LEF),$(R14_STRIPE)/final/dre_stripe.gds))
+
+$(R14_TOP_FINAL)/dre_top.gds: $(R14_TOP_FINAL)/gds.key
+	$(call gds_merge,dre_top,$(R13_FINAL)/dre_top.def,$@,$(R14_BLOCK_LEF),$(R14_STRIPE)/final/dre_stripe.gds) > $(R14_TOP_FINAL)/gds.log 2>&1 || (tail -5 $(R14_TOP_FINAL)/gds.log; exit 1)
+
+$(R14_TOP_FINAL)/dre_top_chains.txt: $(R13_BUILD)/3_finish.odb scripts/chain_list.tcl $(R14_STRIPE)/final/dre_stripe_chains.txt $(R14_BLOCK_LEF)
+	@mkdir -p $(@D)
+	$(call chain_list,dre_top,$(R13_FINAL)/dre_top.def,$@,$(R14_BLOCK_LEF),$(R14_STRIPE)/final/dre_stripe_chains.txt) > $(R14_TOP_FINAL)/chains.log 2>&1 || (tail -5 $(R14_TOP_FINAL)/chains.log; exit 1)
+
+$(R14_TOP_VIEWS)/key: $(R13_BUILD)/3_finish.odb $(foreach corner,slow typ fast,$(R13_FINAL)/dre_top_$(corner).spef) flow/abstract.tcl $(wildcard constraints/dre_top/*.sdc) $(R14_PARTITION_LIBS) $(R14_BLOCK_LEF) FORCE
+	$(call key,FREE_PINS='$(R12_FREE_PINS_dre_top)' $(call layout,dre_top,flow/abstract.tcl))
+
+$(R14_TOP_OWN_VIEWS) &: $(R14_TOP_VIEWS)/key
+	@mkdir -p $(R14_TOP_VIEWS)
+	for corner in slow typ fast; do \
+	    VIEWS=$(R14_TOP_VIEWS) SOURCE=$(R13_BUILD)/3_finish.odb SPEF=$(R13_FINAL)/dre_top_$$corner.spef CORNER=$$corner \
+	        FREE_PINS='$(R12_FREE_PINS_dre_top)' BLOCK_LEF=$(R14_BLOCK_LEF) BLOCK_LIB=$(R14_BLOCK_LIB) \
+	        $(call layout,dre_top,flow/abstract.tcl) > $(R14_TOP_VIEWS)/$$corner.log 2>&1 || exit 1; \
+	done
+
+# Release 1.4's hand-off: the new partition, and release 1.3's top with its
+# new GDS, chain list and views
+$(R14_HANDOFF)/dre_stripe/manifest.txt: $(R14_STRIPE)/final/dre_stripe.gds $(R14_STRIPE)/final/dre_stripe_chains.txt $(R14_STRIPE)/final/dre_stripe_spares.txt $(foreach corner,slow typ fast,$(R14_STRIPE)/final/dre_stripe_$(corner).spef) scripts/write_sdc.tcl $(wildcard constraints/dre_stripe/*.sdc $(R12_CONSTRAINTS_dre_stripe)/*.sdc) $(R14_OWN_VIEWS)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp $(foreach kind,.gds .def .v _power.v _slow.spef _typ.spef _fast.spef _chains.txt _spares.txt,$(R14_STRIPE)/final/dre_stripe$(kind)) $(R14_OWN_VIEWS) $(@D)
+	for mode in $(MODES); do \
+	    CONSTRAINTS=$(R12_CONSTRAINTS_dre_stripe) $(call write_sdc,dre_stripe,$$mode,$(R14_STRIPE)/final/dre_stripe.def,$(@D),,$(R14_BLOCK_LIB)) > $(R14_STRIPE)/final/write_sdc_$$mode.log 2>&1 \
+	        || { tail -5 $(R14_STRIPE)/final/write_sdc_$$mode.log; exit 1; }; \
+	done
+	cd $(@D) && sha256sum $$(ls | grep -v manifest.txt) > manifest.txt
+
+$(R14_HANDOFF)/dre_top/manifest.txt: $(R14_TOP_FINAL)/dre_top.gds $(R14_TOP_FINAL)/dre_top_chains.txt $(R13_FINAL)/dre_top_spares.txt $(R13_FINAL)/dre_top_spares_used.txt $(foreach corner,slow typ fast,$(R13_FINAL)/dre_top_$(corner).spef) scripts/write_sdc.tcl $(wildcard constraints/dre_top/*.sdc) $(R14_TOP_OWN_VIEWS)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp $(foreach kind,.def .v _power.v _slow.spef _typ.spef _fast.spef _spares.txt _spares_used.txt,$(R13_FINAL)/dre_top$(kind)) $(R14_TOP_FINAL)/dre_top.gds $(R14_TOP_FINAL)/dre_top_chains.txt $(R14_TOP_OWN_VIEWS) $(@D)
+	for mode in $(MODES); do \
+	    $(call write_sdc,dre_top,$$mode,$(R13_FINAL)/dre_top.def,$(@D),$(R14_BLOCK_LEF),$(R14_BLOCK_LIB)) > $(R14_TOP_FINAL)/write_sdc_$$mode.log 2>&1 \
+	        || { tail -5 $(R14_TOP_FINAL)/write_sdc_$$mode.log; exit 1; }; \
+	done
+	cd $(@D) && sha256sum $$(ls | grep -v manifest.txt) > manifest.txt
+
+# Committed copies of the chain and spare lists
+doc/chains/r14/dre_stripe.txt: $(R14_STRIPE)/final/dre_stripe_chains.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+doc/chains/r14/dre_top.txt: $(R14_TOP_FINAL)/dre_top_chains.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+doc/spares/r14/dre_stripe.txt: $(R14_STRIPE)/final/dre_stripe_spares.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+.PHONY: r14 r14-lists
+r14:       $(R14_HANDOFF)/dre_stripe/manifest.txt $(R14_HANDOFF)/dre_top/manifest.txt
+r14-lists: doc/chains/r14/dre_stripe.txt doc/chains/r14/dre_top.txt doc/spares/r14/dre_stripe.txt
+
+#------------------------------------------------------------------------------
+# Own checks on release 1.4
+#------------------------------------------------------------------------------
+
+# The new partition under release 1.3's top, each check into a folder of its
+# own. As for release 1.3, no build output is a prerequisite, and every check
+# runs whatever failed.
+R14_OWN        := $(R14)/own
+R14_OWN_CHECKS := r14-abstract r14-final-dre_stripe r14-final-dre_top r14-spares r14-shift-sim r14-bist-sim r14-reset-xcheck r14-shift-ir r14-flat-timing
+r14_netlists    = TOP_FINAL=$(R13_FINAL) STRIPE_FINAL=$(R14_STRIPE)/final TOP_SOURCE=$(R14_SOURCE)
+
+.PHONY: r14-own $(R14_OWN_CHECKS)
+r14-own:
+	@$(MAKE) -k $(R14_OWN_CHECKS)
+
+r14-abstract:
+	python3 scripts/abstract_compare.py $(R12_BLOCK_LEF) $(R14_BLOCK_LEF)
+
+r14-final-dre_stripe:
+	$(call check_floorplan,dre_stripe,$(R14_STRIPE)/final/dre_stripe.def)
+
+r14-final-dre_top:
+	SPARES_USED=$(R13_USED) $(call check_floorplan,dre_top,$(R13_FINAL)/dre_top.def,$(R14_BLOCK_LEF),$(R14_BLOCK_LIB))
+
+r14-spares:
+	python3 scripts/spare_check.py $(R14_STRIPE)/final/dre_stripe.def
+	python3 scripts/spare_check.py $(R13_FINAL)/dre_top.def --lef $(R14_BLOCK_LEF) --used $(R13_USED)
+
+r14-shift-sim:
+	$(r14_netlists) CHAIN_DOC=doc/chains/r14 STRIPE_CHAIN_DOC=doc/chains/r14 OUT=$(R14_OWN)/shift scripts/gate_shift.sh
+
+r14-bist-sim:
+	$(r14_netlists) OUT=$(R14_OWN)/bist scripts/gate_bist.sh
+
+r14-reset-xcheck:
+	$(r14_netlists) SPARES_USED=$(R13_USED) OUT=$(R14_OWN)/reset scripts/gate_reset.sh
+
+r14-shift-ir:
+	TOP_FINAL=$(R13_FINAL) STRIPE_FINAL=$(R14_STRIPE)/final STRIPE_VIEWS=$(R14_VIEWS) SPARES_USED=$(R13_USED) \
+	    OUT=$(R14_OWN)/shift_ir scripts/group_ir.py
+
+r14-flat-timing:
+	FLAT_PARTITION_DIR=$(R14_STRIPE)/final FLAT_TOP_DIR=$(R13_FINAL) FLAT_PARTITION_SDC_DIR=$(R12_CONSTRAINTS_dre_stripe) \
+	    FLAT_PARTITION_VIEWS=$(R14_VIEWS) FLAT_OUT=$(R14_OWN)/flat python3 scripts/flat_timing.py
 
 #------------------------------------------------------------------------------
 # Continuous integration

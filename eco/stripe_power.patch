@@ -9,31 +9,7 @@ diff -ruN a/rtl/dre_hist.sv b/rtl/dre_hist.sv
    input  logic        scan_hold,
    input  logic        bist_guard,
    input  logic        cfg_stripe,
-@@ -332,18 +333,20 @@
- 
-   assign port_b_men = clear_write | fill_write | update_write;
- 
--  // Enables held off in scan shift and around the BIST select
-+  // Enables held off in scan shift and around the BIST select. Release 1.4
-+  // and later: the read and write enables follow the port enables, so that
-+  // an idle port's clock edge sees neither.
-   assign port_a_enable = port_a_men & ~scan_hold & ~bist_guard;
-   assign port_b_enable = port_b_men & ~scan_hold & ~bist_guard;
- 
-   dre_sram_dp256x32 u_bins (
-     .clk        (clk),
-     .a_men      (port_a_enable),
--    .a_ren      (1'b1),
-+    .a_ren      (port_a_enable),
-     .a_addr     (port_a_addr),
-     .a_dout     (bin_read),
-     .b_men      (port_b_enable),
--    .b_wen      (1'b1),
-+    .b_wen      (port_b_enable),
-     .b_addr     (port_b_addr),
-     .b_din      (port_b_din),
-     .bist_clk   (clk),
-@@ -357,8 +360,35 @@
+@@ -357,8 +358,35 @@
    );
  
    // Register at the macro pins

@@ -89,6 +89,11 @@ report_scenes
 # Antennas
 #------------------------------------------------------------------------------
 
+# Inside kept obstructions the detailed router's detours run longer than the
+# global routes, so diodes go in with the level's wider keep_antenna_margin
+if {[info exists ::env(KEEP_SCRIPT)]} {
+    set antenna_margin $keep_antenna_margin
+}
 repair_antennas sg13g2_antennanp -ratio_margin $antenna_margin
 check_antennas -report_file $build/reports/antenna_global.txt
 

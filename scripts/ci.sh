@@ -57,6 +57,8 @@ step r14-source        make r14-source
 step r14-lockstep      make r14-lockstep-stripe
 step r14-lockstep-top  make r14-lockstep-top
 step r14-faults        make r14-lockstep-faults
+step function-r14      signoff run signoff/dre_stripe_r14.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_dre_stripe_r14
+step function-top-r14  signoff run signoff/dre_top_r14.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_dre_top_r14
 
 #------------------------------------------------------------------------------
 # Flow of release 1.2 through placement of both levels

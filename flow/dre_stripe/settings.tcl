@@ -194,5 +194,6 @@ set keep_adjustments {
     TopMetal1  0.05
 }
 set antenna_margin    30
+set keep_antenna_margin 60
 set antenna_blocks    {}
 set fill_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
