@@ -819,6 +819,40 @@ r13-flat-timing:
 	    FLAT_PARTITION_VIEWS=$(R12_VIEWS) FLAT_OUT=$(R13_OWN)/flat python3 scripts/flat_timing.py
 
 #------------------------------------------------------------------------------
+# Power: breakdown of sign-off's figures
+#------------------------------------------------------------------------------
+
+# Breakdown of a partition's and a block's sign-off power, from their output
+# folders. The names can point at another release's runs.
+POWER           := build/power
+POWER_SIGNOFF   ?= build/signoff
+POWER_PARTITION ?= dre_stripe_r12
+POWER_BLOCK     ?= dre_top_r13
+POWER_FILES     := report.json power/instances.tsv activity/activity.tcl layout/final.v
+
+.PHONY: power-breakdown power-breakdown-cases
+power-breakdown:
+	@mkdir -p $(POWER)/breakdown
+	python3 scripts/power_breakdown.py $(POWER_SIGNOFF)/$(POWER_PARTITION) > $(POWER)/breakdown/$(POWER_PARTITION).rst \
+	    || { tail -1 $(POWER)/breakdown/$(POWER_PARTITION).rst; exit 1; }
+	python3 scripts/power_breakdown.py $(POWER_SIGNOFF)/$(POWER_BLOCK) --partition $(POWER_SIGNOFF)/$(POWER_PARTITION) \
+	    > $(POWER)/breakdown/$(POWER_BLOCK).rst || { tail -1 $(POWER)/breakdown/$(POWER_BLOCK).rst; exit 1; }
+	@tail -qn 1 $(POWER)/breakdown/$(POWER_PARTITION).rst $(POWER)/breakdown/$(POWER_BLOCK).rst
+
+# The breakdown must fail on a copy whose instances no longer sum to the
+# report, and on one whose table and netlist disagree on a cell
+power-breakdown-cases:
+	@set -e; for kind in sum cell; do \
+	    case=$(POWER)/fault/$$kind/$(POWER_PARTITION); rm -rf $$case; \
+	    for file in $(POWER_FILES); do mkdir -p $$case/$$(dirname $$file); cp $(POWER_SIGNOFF)/$(POWER_PARTITION)/$$file $$case/$$file; done; \
+	    tests/faults/power_breakdown.sh $$case $$kind; \
+	    if python3 scripts/power_breakdown.py $$case > $$case.log 2>&1; then echo "breakdown passed the $$kind case"; exit 1; fi; \
+	    tail -1 $$case.log; \
+	done
+	@grep -q 'FAIL internal power of the instances' $(POWER)/fault/sum/$(POWER_PARTITION).log
+	@grep -q 'FAIL instance .* is sg13g2_sdfrbpq_9 in the power table' $(POWER)/fault/cell/$(POWER_PARTITION).log
+
+#------------------------------------------------------------------------------
 # Checks and pictures
 #------------------------------------------------------------------------------
 
