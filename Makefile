@@ -819,7 +819,7 @@ r13-flat-timing:
 	    FLAT_PARTITION_VIEWS=$(R12_VIEWS) FLAT_OUT=$(R13_OWN)/flat python3 scripts/flat_timing.py
 
 #------------------------------------------------------------------------------
-# Power: breakdown of sign-off's figures
+# Power: release 1.3's breakdown and the SRAM counts of both releases
 #------------------------------------------------------------------------------
 
 # Breakdown of a partition's and a block's sign-off power, from their output
@@ -830,7 +830,7 @@ POWER_PARTITION ?= dre_stripe_r12
 POWER_BLOCK     ?= dre_top_r13
 POWER_FILES     := report.json power/instances.tsv activity/activity.tcl layout/final.v
 
-.PHONY: power-breakdown power-breakdown-cases
+.PHONY: power-breakdown power-breakdown-cases power-counts
 power-breakdown:
 	@mkdir -p $(POWER)/breakdown
 	python3 scripts/power_breakdown.py $(POWER_SIGNOFF)/$(POWER_PARTITION) > $(POWER)/breakdown/$(POWER_PARTITION).rst \
@@ -851,6 +851,41 @@ power-breakdown-cases:
 	done
 	@grep -q 'FAIL internal power of the instances' $(POWER)/fault/sum/$(POWER_PARTITION).log
 	@grep -q 'FAIL instance .* is sg13g2_sdfrbpq_9 in the power table' $(POWER)/fault/cell/$(POWER_PARTITION).log
+
+# Release 1.4's patch on a copy of release 1.3's sources, kept apart from
+# the release's own build
+POWER_R14_SOURCE := $(POWER)/r14_source
+POWER_R14_PATCH  := eco/stripe_power.patch
+
+$(POWER_R14_SOURCE)/applied: $(POWER_R14_PATCH) $(R13_SOURCE)/applied
+	rm -rf $(POWER_R14_SOURCE)
+	mkdir -p $(POWER_R14_SOURCE)
+	cd $(R13_SOURCE) && cp -r rtl tb tests model $(CURDIR)/$(POWER_R14_SOURCE)
+	patch -s -p1 -d $(POWER_R14_SOURCE) < $(POWER_R14_PATCH)
+	cd $(POWER_R14_SOURCE) && find rtl tb tests model -type f -not -name '*.pyc' | sort | xargs sha256sum > applied.new && mv applied.new applied
+
+# The monitor is bound into the partition beside the locked bench, on the
+# workload and the BIST run of each release
+POWER_STRIPE_FILES := $(shell python3 -c "import json; d = json.load(open('designs/dre_stripe_r12.json')); print(' '.join(f.replace('build/eco/source/', '') for f in d['files'] + d['bench']['files']))")
+POWER_RUNS         := workload bist
+POWER_SOURCE_r13   := $(R13_SOURCE)
+POWER_SOURCE_r14   := $(POWER_R14_SOURCE)
+
+power-counts: $(R13_SOURCE)/applied $(POWER_R14_SOURCE)/applied
+	@set -e; for release in r13 r14; do \
+	    source=$$(case $$release in r13) echo $(POWER_SOURCE_r13) ;; r14) echo $(POWER_SOURCE_r14) ;; esac); \
+	    for run in $(POWER_RUNS); do \
+	        rm -rf $(POWER)/counts/$$release/$$run; mkdir -p $(POWER)/counts/$$release; \
+	        $(call simulate,$(POWER)/counts/$$release/$$run,$$(for file in $(POWER_STRIPE_FILES); do printf '%s/%s ' $$source $$file; done) tests/power/dre_power_monitor.sv tests/power/dre_power_bind_$$release.sv,dre_stripe_tb,+test=$$run) \
+	            > $(POWER)/counts/$$release/$$run.log 2>&1 || { tail -5 $(POWER)/counts/$$release/$$run.log; exit 1; }; \
+	    done; \
+	done
+	python3 scripts/power_counts.py \
+	    --run 1.3 $(POWER)/counts/r13/workload.log $(POWER)/counts/r13/bist.log \
+	    --run 1.4 $(POWER)/counts/r14/workload.log $(POWER)/counts/r14/bist.log \
+	    --liberty $(KIT_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib \
+	    > $(POWER)/counts/counts.rst || { tail -1 $(POWER)/counts/counts.rst; exit 1; }
+	@tail -1 $(POWER)/counts/counts.rst
 
 #------------------------------------------------------------------------------
 # Checks and pictures
