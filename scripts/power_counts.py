@@ -68,7 +68,10 @@ def read_log(path):
 def clock_energies(path, pin):
     """Energy in pJ per rising edge of a macro clock pin, by its when
     condition, from the Liberty file."""
-    text = open(path).read()
+    try:
+        text = open(path).read()
+    except OSError as error:
+        fail(f"{path}: {error}")
     start = text.find(f"pin({pin})")
     if start < 0:
         fail(f"{path}: no pin {pin}")
