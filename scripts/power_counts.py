@@ -187,6 +187,9 @@ def main():
           "often its value changes. For the window entries the value is the data input of each group of 16 "
           "entries (release 1.3's one write bus, release 1.4's bank copies), and the toggles count every entry "
           "flop's data pin.")
+    print("Window entries written per cycle, over all 64: " +
+          ", ".join(f"{release} {run['entry_writes'] / run['cycles']:.4f}" for release, run, _ in runs) + ".")
+    print()
     for release, run, _ in runs:
         outputs = [run["source"][index] for index in range(5)]
         print(f"Macro output changes per cycle, {release}: " +
