@@ -1308,29 +1308,20 @@ $(R14_PINS) $(R14_KEEP) &: $(R12_BLOCK_LEF) $(R14_SEED) scripts/abstract_keep.py
 
 R14_SCRIPT_3_pins    := flow/r14/pins.tcl
 R14_SCRIPT_5_grid    := flow/r14/grid.tcl
-R14_SCRIPT_10_fix    := flow/r14/fix.tcl
 R14_SCRIPT_11_finish := flow/r14/finish.tcl
 r14_script = $(or $(R14_SCRIPT_$(1)),$(call SCRIPT_$(1),dre_stripe))
 
-# A stage after the timing repair routes the nets that still break a rule
-# again, inside the keep-outs
-R14_STAGES := $(patsubst 10_eco,10_eco 10_fix,$(STAGES))
-SECTION_10_fix := Routing
-INPUT_10_fix    = $(wildcard constraints/$(1)/*.sdc)
-R14_PREVIOUS_10_fix    := 10_eco
-R14_PREVIOUS_11_finish := 10_fix
-r14_previous = $(or $(R14_PREVIOUS_$(1)),$(PREVIOUS_$(1)))
 R14_ENV    := $(R14_LAYOUT) PIN_SCRIPT=$(R14_PINS) KEEP_SCRIPT=$(R14_KEEP) SEED_SCRIPT=$(R14_SEED)
 
 define r14_stage
-$(R14_STRIPE)/$(1).key: $(if $(call r14_previous,$(1)),$(R14_STRIPE)/$(call r14_previous,$(1)).odb) $(call r14_script,$(1)) $(call INPUT_$(1),dre_stripe,$(R14_STRIPE)) flow/open.tcl $(R14_PINS) $(R14_KEEP) $(R14_SEED) $(if $(filter 5_grid,$(1)),flow/dre_stripe/grid.tcl) $(wildcard $(R12_CONSTRAINTS_dre_stripe)/*.sdc) FORCE
+$(R14_STRIPE)/$(1).key: $(if $(PREVIOUS_$(1)),$(R14_STRIPE)/$(PREVIOUS_$(1)).odb) $(call r14_script,$(1)) $(call INPUT_$(1),dre_stripe,$(R14_STRIPE)) flow/open.tcl $(R14_PINS) $(R14_KEEP) $(R14_SEED) $(if $(filter 5_grid,$(1)),flow/dre_stripe/grid.tcl) $(wildcard $(R12_CONSTRAINTS_dre_stripe)/*.sdc) FORCE
 	$$(call key,$(R14_ENV) $$(call layout,dre_stripe,$(call r14_script,$(1))),$$(call section,$(SECTION_$(1)),flow/dre_stripe/settings.tcl))
 
 $(R14_STRIPE)/$(1).odb: $(R14_STRIPE)/$(1).key
 	@mkdir -p $(R14_STRIPE)/reports
 	$(R14_ENV) $$(call layout,dre_stripe,$(call r14_script,$(1))) > $(R14_STRIPE)/$(1).log 2>&1 || (tail -20 $(R14_STRIPE)/$(1).log; exit 1)
 endef
-$(foreach name,$(R14_STAGES),$(eval $(call r14_stage,$(name))))
+$(foreach name,$(STAGES),$(eval $(call r14_stage,$(name))))
 $(eval $(call finals,dre_stripe,$(R14_STRIPE),,,))
 
 # Views, one corner a session

@@ -4,7 +4,7 @@
 #------------------------------------------------------------------------------
 
 source flow/open.tcl
-read_db $build/10_fix.odb
+read_db $build/10_eco.odb
 
 # Keep-outs off ahead of the hand-off files
 set removed 0
