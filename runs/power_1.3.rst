@@ -364,8 +364,9 @@ release 1.3's in the idle cycles (3,241 changes against 7,596), which reach no o
 ~~~~~~~~~~~~~~~~~~~~~
 
 Tying each port's read or write enable to its port enable removes the idle edges with an enable high (32,817 on
-port A, 26,312 on port B), 0.045 mW. It is right to do and has no functional risk, since a disabled port ignores
-the other enables. Its 2.03 mW on sign-off's figure is section 4's.
+port A, 26,312 on port B), 0.045 mW, with no functional risk, since a disabled port ignores the other enables.
+Sign-off's figure would drop by 2.03 mW for it (section 4), which the workload does not save, so the patch leaves
+both enables tied high as in release 1.3 and this recovery is not taken.
 
 5.6 Sum
 ~~~~~~~
@@ -381,15 +382,15 @@ Row buffer output registers    registers of about 1.37 mW          1.6
 Histogram output register      as ``row_word``                     0.09
 ``in_data_q``                  gated on ``in_valid``               0.30
 ``macro_din``                  gated on ``write_take``             0.06 (already gated)
-Histogram enables              small                               0.045 (2.03 on the
-                                                                   sign-off figure)
+Histogram enables              small                               not taken (0.045, but
+                                                                   2.03 on the sign-off
+                                                                   figure)
 Total                                                              4.9
 =============================  ==================================  ===================
 
 The breakdown expects about 27.86 - 4.9 = 23.0 mW for the partition and 16.49 + 4 x 23.0 = 108.4 mW for the block,
-both under their goals of 25.0 and 116.5 mW without the 2.0 mW of section 4. With them, sign-off would show about
-21.0 mW and 100.3 mW. None of these savings has been measured yet, since only release 1.4's layout and power run
-can give them.
+both under their goals of 25.0 and 116.5 mW. None of these savings has been measured yet, since only release 1.4's
+layout and power run can give them.
 
 6 Candidates Weighed and Not Taken
 ----------------------------------

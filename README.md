@@ -189,6 +189,28 @@ is listed for it, and the bench does not read STATUS[8] inside the two `hclk` cy
 where it reads 0 (the design review table, [doc/design_review.rst](doc/design_review.rst)). The records in
 [runs/](runs/) list what each check leaves out.
 
+### Release 1.4 (in progress, not released)
+
+Release 1.4 is a re-spun partition with release 1.3's function and lower workload power, under release 1.3's
+routed top, unchanged (issue: at most 25.0 mW for the partition and 116.5 mW for the block). Its RTL change is the
+third patch `eco/stripe_power.patch` (clock gates on the SRAM output registers and the pixel and write data
+registers, and four write data banks in the occlusion window), and its configurations are
+`signoff/dre_stripe_r14.toml` and `signoff/dre_top_r14.toml`. What stands, as of commit `aebf7a6` and the records
+after it:
+
+| Item | State | Record |
+|---|---|---|
+| Power breakdown of release 1.3 and plan | done; the plan expects about 23.0 mW for the partition, not measured | [runs/power_1.3.rst](runs/power_1.3.rst) |
+| Design review of the plan and patch | DR-80 to DR-97, open cases listed there | [doc/design_review.rst](doc/design_review.rst), section 6 |
+| Locksteps with release 1.3 | partition 12 of 12 runs and top 12 of 12 runs equal, 27 of 27 mutants caught | [runs/lockstep_1.4.rst](runs/lockstep_1.4.rst) |
+| Partition layout inside release 1.2's abstract | open: 25 router markers and 41 antenna violations at the finish stage, no parasitics, views or GDS | [runs/layout_1.4.rst](runs/layout_1.4.rst) |
+| Sign-off of both configurations, power goals, own checks on the block, hand-off, clean `make signoff` | not run, since the partition has no layout | |
+
+The layout flow's shared scripts (placement, routing and the partition's settings) gained branches that only a
+layout inside kept obstructions takes. Release 1.2's partition, rebuilt with them, gave the same DEF and netlist
+byte for byte. The tops of releases 1.0 to 1.3 were not rebuilt with them in this work, and `make signoff` still
+covers releases 1.0 to 1.3 only. The specification and the interface do not yet say "release 1.4 and later".
+
 ## RTL Freeze
 
 The RTL was frozen as of commit `d92784d`. One change followed, for a review finding: commit `9d69893` puts the
@@ -212,7 +234,8 @@ The test command is
 
 It runs sign-off's function checks (lock, design, bench, coverage, mutants) at both levels and on the patched
 sources of releases 1.1 and 1.3, the reference model's tests and the patched model's, the lockstep comparisons of
-release 1.1 with release 1.0 and of release 1.3 with release 1.2, the unit benches, the top bench in the simulator,
+release 1.1 with release 1.0, of release 1.3 with release 1.2 and of release 1.4's partition with release 1.3's at
+both levels, with their mutants, sign-off's function checks of release 1.4's configurations, the unit benches, the top bench in the simulator,
 the design checks of release 1.2's configurations, and release 1.2's levels through placement with the
 placed-design, floorplan, spare and early sign-off checks and the equivalence of the placed partition with its RTL.
 On a clean clone of commit `ee29590` it passed 30 of 30 steps in 1,667 s, beside a clean `make signoff` on the
