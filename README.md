@@ -172,7 +172,7 @@ PASS with `frozen` keeping the base layers and all four cell goals at 0), the re
 spares from unused ones, the lockstep with release 1.2, its hand-off views ([doc/handoff_1.3.rst](doc/handoff_1.3.rst)),
 and releases 1.0 to 1.2 rebuilt equal to their hand-off tables.
 
-What is open: nothing in signoff/pending. Release 1.3's thinnest margin is the slew of its IRQ_STATUS select tap,
+What is open: for releases 1.0 to 1.3, nothing in signoff/pending (its one row is release 1.4's, below). Release 1.3's thinnest margin is the slew of its IRQ_STATUS select tap,
 0.939 of 1.0 ns, since no cluster lies within 200 um of the select's `nor2_1` and no other routed net carries it. A
 BIST start within four pixel cycles after a cut solve's knot 31 can leave IRQ_STATUS[4] clear (the Interface,
 section 7), and no bench case sweeps that window. `frozen` leaves `clock_tree` out, as the release asks where the new
@@ -203,6 +203,7 @@ after it:
 | Power breakdown of release 1.3 and plan | done; the plan expects about 23.0 mW for the partition, not measured | [runs/power_1.3.rst](runs/power_1.3.rst) |
 | Design review of the plan and patch | DR-80 to DR-97, open cases listed there | [doc/design_review.rst](doc/design_review.rst), section 6 |
 | Locksteps with release 1.3 | partition 12 of 12 runs and top 12 of 12 runs equal, 27 of 27 mutants caught | [runs/lockstep_1.4.rst](runs/lockstep_1.4.rst) |
+| Sign-off's function checks (lock, design, bench, coverage, mutants) | top: pass; partition: mutants 25 of 30 (83.3%, bar 85%), in signoff/pending, the rest pass | CI on a clean clone of `c1380d8` |
 | Partition layout inside release 1.2's abstract | open: 25 router markers and 41 antenna violations at the finish stage, no parasitics, views or GDS | [runs/layout_1.4.rst](runs/layout_1.4.rst) |
 | Sign-off of both configurations, power goals, own checks on the block, hand-off, clean `make signoff` | not run, since the partition has no layout | |
 
