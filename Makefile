@@ -1306,15 +1306,23 @@ $(R14_PINS) $(R14_KEEP) &: $(R12_BLOCK_LEF) $(R14_SEED) scripts/abstract_keep.py
 	@mkdir -p $(@D)
 	python3 scripts/abstract_keep.py $(R12_BLOCK_LEF) --pins $(R14_PINS) --keep $(R14_KEEP) --spare-boxes $(R14_STRIPE)/spare_boxes.txt > $(R14_STRIPE)/keep.log
 
+# Spare nets join the same pins at the same places as in release 1.2's
+# layout, so the router draws their wires as they were there
+R14_WIRES := $(R14_STRIPE)/spare_wires.tcl
+
+$(R14_WIRES): $(R12)/dre_stripe/final/dre_stripe.def scripts/wire_copy.py
+	@mkdir -p $(@D)
+	python3 scripts/wire_copy.py $< --nets 'spare_.*' --out $@
+
 R14_SCRIPT_3_pins    := flow/r14/pins.tcl
 R14_SCRIPT_5_grid    := flow/r14/grid.tcl
 R14_SCRIPT_11_finish := flow/r14/finish.tcl
 r14_script = $(or $(R14_SCRIPT_$(1)),$(call SCRIPT_$(1),dre_stripe))
 
-R14_ENV    := $(R14_LAYOUT) PIN_SCRIPT=$(R14_PINS) KEEP_SCRIPT=$(R14_KEEP) SEED_SCRIPT=$(R14_SEED)
+R14_ENV    := $(R14_LAYOUT) PIN_SCRIPT=$(R14_PINS) KEEP_SCRIPT=$(R14_KEEP) SEED_SCRIPT=$(R14_SEED) WIRE_SCRIPT=$(R14_WIRES)
 
 define r14_stage
-$(R14_STRIPE)/$(1).key: $(if $(PREVIOUS_$(1)),$(R14_STRIPE)/$(PREVIOUS_$(1)).odb) $(call r14_script,$(1)) $(call INPUT_$(1),dre_stripe,$(R14_STRIPE)) flow/open.tcl $(R14_PINS) $(R14_KEEP) $(R14_SEED) $(if $(filter 5_grid,$(1)),flow/dre_stripe/grid.tcl) $(wildcard $(R12_CONSTRAINTS_dre_stripe)/*.sdc) FORCE
+$(R14_STRIPE)/$(1).key: $(if $(PREVIOUS_$(1)),$(R14_STRIPE)/$(PREVIOUS_$(1)).odb) $(call r14_script,$(1)) $(call INPUT_$(1),dre_stripe,$(R14_STRIPE)) flow/open.tcl $(R14_PINS) $(R14_KEEP) $(R14_SEED) $(R14_WIRES) $(if $(filter 5_grid,$(1)),flow/dre_stripe/grid.tcl) $(wildcard $(R12_CONSTRAINTS_dre_stripe)/*.sdc) FORCE
 	$$(call key,$(R14_ENV) $$(call layout,dre_stripe,$(call r14_script,$(1))),$$(call section,$(SECTION_$(1)),flow/dre_stripe/settings.tcl))
 
 $(R14_STRIPE)/$(1).odb: $(R14_STRIPE)/$(1).key
@@ -1427,7 +1435,7 @@ r14-lists: doc/chains/r14/dre_stripe.txt doc/chains/r14/dre_top.txt doc/spares/r
 # own. As for release 1.3, no build output is a prerequisite, and every check
 # runs whatever failed.
 R14_OWN        := $(R14)/own
-R14_OWN_CHECKS := r14-abstract r14-final-dre_stripe r14-final-dre_top r14-spares r14-shift-sim r14-bist-sim r14-reset-xcheck r14-shift-ir r14-flat-timing
+R14_OWN_CHECKS := r14-abstract r14-splice-fault r14-final-dre_stripe r14-final-dre_top r14-spares r14-shift-sim r14-bist-sim r14-reset-xcheck r14-shift-ir r14-flat-timing
 r14_netlists    = TOP_FINAL=$(R13_FINAL) STRIPE_FINAL=$(R14_STRIPE)/final TOP_SOURCE=$(R14_SOURCE)
 
 .PHONY: r14-own $(R14_OWN_CHECKS)
@@ -1436,6 +1444,15 @@ r14-own:
 
 r14-abstract:
 	python3 scripts/abstract_compare.py $(R12_BLOCK_LEF) $(R14_BLOCK_LEF)
+
+# The splice must fail on an own abstract with an obstruction where the top
+# may route
+r14-splice-fault:
+	tests/faults/splice.sh $(R14_VIEWS)/dre_stripe_own.lef $(R14_OWN)/splice_fault/dre_stripe_own.lef $(R12_BLOCK_LEF)
+	if python3 scripts/abstract_compare.py $(R12_BLOCK_LEF) $(R14_OWN)/splice_fault/dre_stripe_own.lef \
+	    --splice $(R14_OWN)/splice_fault/dre_stripe.lef > $(R14_OWN)/splice_fault/compare.log; then \
+	    echo "FAIL  r14-splice-fault: the splice passed an obstruction where the top may route"; exit 1; \
+	else grep '^FAIL' $(R14_OWN)/splice_fault/compare.log && echo "PASS  r14-splice-fault: the splice failed, as it must"; fi
 
 r14-final-dre_stripe:
 	$(call check_floorplan,dre_stripe,$(R14_STRIPE)/final/dre_stripe.def)

@@ -8,6 +8,13 @@ read_db $build/9_cts_repair.odb
 
 read_scenes
 hold_sram_inputs
+
+# Inside kept obstructions, nets that join the same pins at the same places
+# as in the kept layout (WIRE_SCRIPT) are drawn as they were there, so that
+# they stay inside the obstructions that they made
+if {[info exists ::env(WIRE_SCRIPT)]} {
+    source $::env(WIRE_SCRIPT)
+}
 source $platform/setRC.tcl
 set_dont_use $dont_use
 set_extraction_rules_file $platform/rcx_patterns.rules

@@ -10,12 +10,22 @@ difference. Antenna figures are the layout's own and are not compared.
 With --splice, NEW is the layout's own abstract: every obstruction of it
 must lie inside the kept obstructions or pins of its layer, and the kept
 obstructions then replace its own in the abstract written to OUT, which is
-compared in turn."""
+compared in turn. A top keeps its wires the layer's spacing away from the
+kept obstructions, and the router measures that spacing as a distance at
+corners, so an own obstruction may pass a kept one by a few nanometres at an
+inner corner of the kept ones. Such a piece is listed, and stands only if it
+is the layer's spacing, measured so, away from every place that lies the
+spacing or more outside the kept obstructions and pins, where the top may
+route; any other piece outside fails."""
 
 import argparse
 import sys
 
 import klayout.db as db
+
+# Least spacing per layer, in nm (the kit's technology LEF)
+SPACING_NM = {'Metal1': 180, 'Metal2': 210, 'Metal3': 210, 'Metal4': 210, 'Metal5': 210,
+              'TopMetal1': 1640, 'TopMetal2': 2000}
 
 
 def read(path):
@@ -113,12 +123,28 @@ def main():
                 for pin_layer, box in pin['shapes']:
                     if pin_layer == layer:
                         allowed.insert(db.Box(*box))
-            area = (region - allowed).area() / 1e6
-            print(f'{layer:10s} own obstructions outside the kept ones: {area:.3f} um2')
-            if area:
+            pieces = region - allowed
+            area = pieces.area() / 1e6
+            print(f'{layer:10s} own obstructions outside the kept ones: {area:.3f} um2 in {pieces.count()} pieces')
+            if pieces.is_empty():
+                continue
+            if layer not in SPACING_NM:
+                sys.exit(f'abstract_compare: no spacing known for {layer}')
+            width, height = (round(float(value) * 1000) for value in new['header']['SIZE'].replace('BY', ' ').split())
+            spacing = SPACING_NM[layer]
+            top = db.Region(db.Box(0, 0, width, height)) - allowed.sized(spacing)
+            near = pieces.separation_check(top, spacing)
+            for piece in pieces.each():
+                box = piece.bbox()
+                print(f'           piece ({box.left / 1000:.3f} {box.bottom / 1000:.3f}) - '
+                      f'({box.right / 1000:.3f} {box.top / 1000:.3f}), {piece.area()} nm2')
+            if not (pieces & top).is_empty() or not near.is_empty():
+                print(f'           {near.count()} pieces nearer than {spacing} nm to where the top may route')
                 outside.append(layer)
+            else:
+                print(f'           each piece {spacing} nm or more from where the top may route')
         if outside:
-            print(f'FAIL  splice: own obstructions outside the kept ones on {" ".join(outside)}')
+            print(f'FAIL  splice: own obstructions outside the kept ones and near where the top may route on {" ".join(outside)}')
             sys.exit(1)
         lines = new['lines']
         spliced = lines[:new['obs_start']] + kept['lines'][kept['obs_start']:kept['obs_end']] + lines[new['obs_end']:]

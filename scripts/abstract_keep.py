@@ -7,7 +7,13 @@
 of the block where the abstract has it, the other obstructs, on every routing
 layer, the area that the abstract leaves free, so that a new layout stays
 inside the kept obstructions. Pins, bloated by the keep-out margin, stay
-open."""
+open.
+
+The top keeps its own wires a spacing away from the kept obstructions, so a
+wire of the new layout may reach their edge. Each keep-out therefore stands
+the layer's least spacing away from the kept obstructions, and counts for the
+spacing rules as a wire of the layer's least width: the router then keeps the
+least spacing from it, and so stays inside the kept obstructions."""
 
 import argparse
 import sys
@@ -16,6 +22,12 @@ import klayout.db as db
 
 MARGIN_NM = 500
 PIN_LAYER = 'Metal2'
+
+# Least spacing and width per layer, in nm (the kit's technology LEF)
+SPACING_NM = {'Metal1': 180, 'Metal2': 210, 'Metal3': 210, 'Metal4': 210, 'Metal5': 210,
+              'TopMetal1': 1640, 'TopMetal2': 2000}
+WIDTH_NM = {'Metal1': 160, 'Metal2': 200, 'Metal3': 200, 'Metal4': 200, 'Metal5': 200,
+            'TopMetal1': 1640, 'TopMetal2': 2000}
 
 
 def read_abstract(path):
@@ -95,7 +107,9 @@ def main():
         kept = db.Region()
         for box in obstructions[layer]:
             kept.insert(db.Box(*box))
-        free = die - kept - open_area.get(layer, db.Region())
+        if layer not in SPACING_NM:
+            sys.exit(f'abstract_keep: no spacing known for {layer}')
+        free = die - kept.sized(SPACING_NM[layer]) - open_area.get(layer, db.Region())
         for trapezoid in free.decompose_trapezoids_to_region(db.Polygon.TD_htrapezoids).each():
             box = trapezoid.bbox()
             if trapezoid.num_points() != 4 or trapezoid.area() != box.area():
@@ -122,8 +136,10 @@ def main():
     lines += ['}', 'foreach {x1 y1 x2 y2} $keep_cells {',
               '    odb::dbBlockage_create $keep_block $x1 $y1 $x2 $y2',
               '}']
-    lines += ['foreach {layer x1 y1 x2 y2} $keep_rects {',
-              '    odb::dbObstruction_create $keep_block [$keep_tech findLayer $layer] $x1 $y1 $x2 $y2',
+    lines += ['set keep_width {' + ' '.join(f'{layer} {width}' for layer, width in WIDTH_NM.items()) + '}',
+              'foreach {layer x1 y1 x2 y2} $keep_rects {',
+              '    set keep_out [odb::dbObstruction_create $keep_block [$keep_tech findLayer $layer] $x1 $y1 $x2 $y2]',
+              '    $keep_out setEffectiveWidth [dict get $keep_width $layer]',
               '}', f'puts "keep: {count} routing keep-outs and {cells} placement blockages from the kept abstract"', '']
     with open(arguments.keep, 'w') as out:
         out.write('\n'.join(lines))
