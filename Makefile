@@ -1464,8 +1464,9 @@ r14-spares:
 	python3 scripts/spare_check.py $(R14_STRIPE)/final/dre_stripe.def
 	python3 scripts/spare_check.py $(R13_FINAL)/dre_top.def --lef $(R14_BLOCK_LEF) --used $(R13_USED)
 
+# The top's chain list is release 1.4's, at the new partition's chain lengths
 r14-shift-sim:
-	$(r14_netlists) CHAIN_DOC=doc/chains/r14 STRIPE_CHAIN_DOC=doc/chains/r14 OUT=$(R14_OWN)/shift scripts/gate_shift.sh
+	$(r14_netlists) TOP_CHAINS=$(R14_TOP_FINAL)/dre_top_chains.txt CHAIN_DOC=doc/chains/r14 STRIPE_CHAIN_DOC=doc/chains/r14 OUT=$(R14_OWN)/shift scripts/gate_shift.sh
 
 r14-bist-sim:
 	$(r14_netlists) OUT=$(R14_OWN)/bist scripts/gate_bist.sh

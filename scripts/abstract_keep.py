@@ -133,8 +133,10 @@ def main():
         box = trapezoid.bbox()
         lines.append(f'    {box.left} {box.bottom} {box.right} {box.top}')
         cells += 1
+    # Each blockage carries the property keep, so that the finish stage can
+    # take these off and fill their rows as release 1.2's rows are filled
     lines += ['}', 'foreach {x1 y1 x2 y2} $keep_cells {',
-              '    odb::dbBlockage_create $keep_block $x1 $y1 $x2 $y2',
+              '    odb::dbBoolProperty_create [odb::dbBlockage_create $keep_block $x1 $y1 $x2 $y2] keep 1',
               '}']
     lines += ['set keep_width {' + ' '.join(f'{layer} {width}' for layer, width in WIDTH_NM.items()) + '}',
               'foreach {layer x1 y1 x2 y2} $keep_rects {',
