@@ -9,7 +9,7 @@ diff -ruN a/rtl/dre_hist.sv b/rtl/dre_hist.sv
    input  logic        scan_hold,
    input  logic        bist_guard,
    input  logic        cfg_stripe,
-@@ -357,8 +358,35 @@
+@@ -357,8 +358,48 @@
    );
  
    // Register at the macro pins
@@ -40,9 +40,22 @@ diff -ruN a/rtl/dre_hist.sv b/rtl/dre_hist.sv
      bin_word <= bin_read;
    end
  
++  // Assertion state alone: a copy stands once a fetch has loaded it since
++  // the last reset. Before that the register and the macro's output both
++  // hold their power-up values, which need not agree and are not used.
++  logic bin_taken;
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      bin_taken <= 1'b0;
++    end else if (bin_fetch) begin
++      bin_taken <= 1'b1;
++    end
++  end
++
 +  // The held copy stands in for the macro's output: no read since it was
 +  // taken, so the output still equals it
-+  a_bin_held : assert property (@(posedge clk) !bin_fetch |-> (bin_word === bin_read));
++  a_bin_held : assert property (@(posedge clk) bin_taken && !bin_fetch |-> (bin_word === bin_read));
 +
  endmodule
 diff -ruN a/rtl/dre_rowbuf.sv b/rtl/dre_rowbuf.sv
@@ -81,7 +94,7 @@ diff -ruN a/rtl/dre_rowbuf.sv b/rtl/dre_rowbuf.sv
    end
  
    // Enables held off in scan shift and around the BIST select
-@@ -293,8 +306,42 @@
+@@ -293,8 +306,55 @@
    );
  
    // Register at the macro pins
@@ -112,9 +125,22 @@ diff -ruN a/rtl/dre_rowbuf.sv b/rtl/dre_rowbuf.sv
 +
 +    assign row_word[m] = held;
 +
++    // Assertion state alone: a copy stands once a read has loaded it since
++    // the last reset. Before that the register and the macro's output both
++    // hold their power-up values, which need not agree and are not used.
++    logic taken;
++
++    always_ff @(posedge clk or negedge rst_n) begin
++      if (!rst_n) begin
++        taken <= 1'b0;
++      end else if (row_read[m]) begin
++        taken <= 1'b1;
++      end
++    end
++
 +    // The held copy stands in for the macro's output: no read since it was
 +    // taken, so the output still equals it
-+    a_row_held : assert property (@(posedge clk) !row_read[m] |-> (held === macro_dout[m]));
++    a_row_held : assert property (@(posedge clk) taken && !row_read[m] |-> (held === macro_dout[m]));
 +  end
 +
 +  // Without a reset, so that a reset in the cycle after a read still lets
