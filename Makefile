@@ -1169,24 +1169,33 @@ OWN_CHECKS := final-dre_stripe final-dre_top shift-sim bist-sim reset-xcheck shi
 
 SIGNOFF_CORES ?= 8
 
-# Whole sign-off of release 1.3: release 1.2's partition and the ECO'd top,
-# which reads the partition's verdict, then the own checks on release 1.3, and
-# releases 1.0 to 1.2 rebuilt and held to their hand-off tables; every step
-# runs whatever failed. Each earlier release signs off with make signoff-1.0,
-# signoff-1.1 or signoff-1.2.
-.PHONY: signoff own signoff-1.2
+# Whole sign-off of release 1.4: the new partition and release 1.3's top
+# over it, which reads the partition's verdict, then the own checks on release
+# 1.4, and releases 1.0 to 1.3 rebuilt and held to their hand-off tables; every
+# step runs whatever failed. Each earlier release signs off with make
+# signoff-1.0, signoff-1.1, signoff-1.2 or signoff-1.3.
+.PHONY: signoff own signoff-1.2 signoff-1.3
 r12_own_run = $(MAKE) -k r12-own
 r13_own_run = $(MAKE) -k r13-own
+r14_own_run = $(MAKE) -k r14-own
 
 # Hand-off table and folder of each earlier release
-RELEASE_TABLES := doc/handoff.rst=build/handoff doc/handoff_1.1.rst=build/handoff_1.1 doc/handoff_1.2.rst=build/handoff_1.2
+RELEASE_TABLES := doc/handoff.rst=build/handoff doc/handoff_1.1.rst=build/handoff_1.1 doc/handoff_1.2.rst=build/handoff_1.2 \
+                  doc/handoff_1.3.rst=build/handoff_1.3
 
-signoff: r13 r12 handoff eco
+signoff: r14 r13 r12 handoff eco
+	@status=0; \
+	signoff run signoff/dre_stripe_r14.toml -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/dre_top_r14.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(r14_own_run) || status=1; \
+	python3 scripts/release_hashes.py $(RELEASE_TABLES) || status=1; \
+	exit $$status
+
+signoff-1.3: r13 r12 handoff eco
 	@status=0; \
 	signoff run signoff/dre_stripe_r12.toml -j $(SIGNOFF_CORES) || status=1; \
 	signoff run signoff/dre_top_r13.toml -j $(SIGNOFF_CORES) || status=1; \
 	$(r13_own_run) || status=1; \
-	python3 scripts/release_hashes.py $(RELEASE_TABLES) || status=1; \
 	exit $$status
 
 signoff-1.2: r12 handoff eco
@@ -1410,6 +1419,20 @@ $(R14_HANDOFF)/dre_top/manifest.txt: $(R14_TOP_FINAL)/dre_top.gds $(R14_TOP_FINA
 	done
 	cd $(@D) && sha256sum $$(ls | grep -v manifest.txt) > manifest.txt
 
+# Pictures of the new partition: its GDS with the routing layers, and its
+# placement with the cells of the clock gates that the patch adds highlighted
+doc/figures/dre_stripe_r14_routed.png: $(R14_STRIPE)/final/dre_stripe.gds flow/gds_picture.py
+	klayout -zz -r flow/gds_picture.py -rd gds=$< -rd lyp=$(KIT_DIR)/sg13g2.lyp -rd out=$@ -rd width=1200 \
+	    -rd style=routing > $(R14_STRIPE)/picture_routed.log 2>&1
+
+doc/figures/dre_stripe_r14_gates.png: $(R14_STRIPE)/11_finish.odb flow/picture.tcl
+	PINS=0 POWER=0 FILL=0 HIGHLIGHT='u_rowbuf.g_row* u_rowbuf.u_din_icg* u_hist.u_bin_icg* u_in_icg* u_window.g_bank*' \
+	    CAPTION='dre_stripe release 1.4, routed: the patch clock gates and banks highlighted' \
+	    $(call picture,dre_stripe,$(R14_STRIPE)/final/dre_stripe.def,$@,1200,Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1) > $(R14_STRIPE)/picture_gates.log 2>&1
+
+.PHONY: r14-figures
+r14-figures: doc/figures/dre_stripe_r14_routed.png doc/figures/dre_stripe_r14_gates.png
+
 # Committed copies of the chain and spare lists
 doc/chains/r14/dre_stripe.txt: $(R14_STRIPE)/final/dre_stripe_chains.txt
 	@mkdir -p $(@D)
@@ -1435,7 +1458,7 @@ r14-lists: doc/chains/r14/dre_stripe.txt doc/chains/r14/dre_top.txt doc/spares/r
 # own. As for release 1.3, no build output is a prerequisite, and every check
 # runs whatever failed.
 R14_OWN        := $(R14)/own
-R14_OWN_CHECKS := r14-abstract r14-splice-fault r14-final-dre_stripe r14-final-dre_top r14-spares r14-shift-sim r14-bist-sim r14-reset-xcheck r14-shift-ir r14-flat-timing
+R14_OWN_CHECKS := r14-abstract r14-splice-fault r14-frozen-top r14-frozen-fault r14-final-dre_stripe r14-final-dre_top r14-spares r14-shift-sim r14-bist-sim r14-reset-xcheck r14-shift-ir r14-flat-timing
 r14_netlists    = TOP_FINAL=$(R13_FINAL) STRIPE_FINAL=$(R14_STRIPE)/final TOP_SOURCE=$(R14_SOURCE)
 
 .PHONY: r14-own $(R14_OWN_CHECKS)
@@ -1444,6 +1467,21 @@ r14-own:
 
 r14-abstract:
 	python3 scripts/abstract_compare.py $(R12_BLOCK_LEF) $(R14_BLOCK_LEF)
+
+# The top's layout files in release 1.4's hand-off equal release 1.3's
+# table, byte for byte: this stands in for sign-off's frozen check, which
+# refuses a start equal to the final layout (signoff/pending). It must fail
+# on a copy whose DEF has one line more.
+r14-frozen-top:
+	python3 scripts/frozen_top.py doc/handoff_1.3.rst $(R14_HANDOFF)/dre_top
+
+r14-frozen-fault:
+	rm -rf $(R14_OWN)/frozen_fault && mkdir -p $(R14_OWN)/frozen_fault
+	cp $(R14_HANDOFF)/dre_top/* $(R14_OWN)/frozen_fault/
+	echo '# one line more' >> $(R14_OWN)/frozen_fault/dre_top.def
+	if python3 scripts/frozen_top.py doc/handoff_1.3.rst $(R14_OWN)/frozen_fault > $(R14_OWN)/frozen_fault.log; then \
+	    echo "FAIL  r14-frozen-fault: the frozen top check passed a changed DEF"; exit 1; \
+	else grep '^FAIL' $(R14_OWN)/frozen_fault.log && echo "PASS  r14-frozen-fault: the check failed, as it must"; fi
 
 # The splice must fail on an own abstract with an obstruction where the top
 # may route
