@@ -251,6 +251,12 @@ bank, even if the previous row was short, which is how a framing error is recove
 The macros' bit-mask pins are tied high and ``A_DLY`` is tied to 1. The functional enables are forced off while the
 gated ``scan_en`` is 1, and while the registered BIST select is 1 or in its one-cycle guard on either side.
 
+In release 1.4 and later, a macro's output changes only on the edge that samples a read, so the register that holds
+each macro's output word loads only on the edge after a read, in function or BIST, by a clock gate of its own, and
+holds its copy of the unchanged output otherwise. The register has no reset, so that a reset in the cycle after a
+read still lets it take that read's data. The pixel data register and the macros' write data register load only in
+the cycles that bring or take a beat. The ports' behaviour is release 1.3's in every cycle.
+
 3.2 Histogram
 -------------
 
@@ -265,7 +271,8 @@ For x = 0 of stripe 0, Y(x-1) is taken as Y(x). Stripe 1's own pixels start at x
 always in the overlap. Only own pixels count, on their original d.
 
 Each update is a read, a register stage, an add and a write over three cycles on the two-port macro (port A reads,
-port B writes). Every update in flight is forwarded to a later read of the same bin. The macro has no handling of a
+port B writes). In release 1.4 and later, the register of port A's output loads only on the edge after a read, by a
+clock gate, and holds its copy of the unchanged output otherwise, without a reset. Every update in flight is forwarded to a later read of the same bin. The macro has no handling of a
 read and a write to one address in one cycle, so such a read is suppressed and the forwarded value is used. The
 wrapper asserts that no such cycle reaches the macro, and its simulation model drives X if one does.
 
@@ -356,6 +363,10 @@ The valid bits and L are cleared at each row start. Stripe 0 sends positions 0 t
 
 The compare and write form a one-cycle loop. The target entry is decoded one-hot a cycle ahead and registered, so
 the loop holds only the D-to-1 multiplexer of the stored e, the 8-bit compare and the write enable.
+
+In release 1.4 and later, the entries are split into four groups of D/4, each with its own copy of the step's pixel
+behind a clock gate, which loads only when the step targets an entry of its group. An entry takes its group's copy,
+so its data inputs change only when its own group is written.
 
 3.6 BIST Collar
 ---------------
@@ -787,6 +798,12 @@ on flops that no reset clears, so outside the scan modes every scan output is 0.
 
 In ``capture`` each group captures in its own slot, as in ``shift``, and paths between groups are timed between the
 slots of their clocks. The chain list is generated with the stitched netlists.
+
+In release 1.4 and later, the partition adds the clock gates of sections 3.1, 3.2 and 3.5 (one for each row buffer
+macro's output register, one for the histogram's, one each for the pixel data and write data registers and four for
+the window's write data groups), each with its test enable from the gated ``scan_en``, and its 4,368 scan flops form
+four chains of 1,092 flops. The top's chains are release 1.3's, so the 20 chains are 16 of 1,092 and four of 712 or
+713 flops, and a partition's chains set the shift length.
 
 
 8 Floorplan

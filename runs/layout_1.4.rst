@@ -7,7 +7,7 @@ release 1.3's routed top takes it unchanged. The top routes over the partitions 
 obstruction: 26 to 168 of its nets cross each of Metal2 to TopMetal1 more than 20 um inside a partition's outline
 (release 1.3's routed DEF, counted per layer). The new layout must therefore keep all its wiring inside release
 1.2's obstructions, which cover 73% of Metal2, 74% of Metal3, 69% of Metal4, 40% of Metal5 and 88% of TopMetal1.
-The layout is not closed. This record gives the causes found and the runs that gave them.
+The layout closed at commit b897ba6 (section 4). This record gives the causes found and the runs that gave them.
 
 1 First Layout, Unconstrained
 -----------------------------
@@ -47,9 +47,10 @@ Row buffer registers mapped to their new names              85                  
 Congestion left to the detailed router                      106                               38 markers
 Spare cells seeded and held at release 1.2's sites          61                                2 markers, 40 antenna
 Histogram enables tied high again (commit aebf7a6)          60                                25 markers, 41 antenna
+Keep-outs a spacing off, spare wires as in 1.2 (b897ba6)    26                                none (section 4)
 ==========================================================  ================================  ======================
 
-In the last run (make r14-route at commit aebf7a6), the detailed router stops after four rounds with 251
+In the run of make r14-route at commit aebf7a6, the detailed router stops after four rounds with 251
 violations ("this layout does not close"), the finish stage counts 25 router markers, one wiring fault and 41
 antenna violations, and extraction refuses the layout (13 faults, RCX-0577), so no parasitics, views or GDS exist.
 The markers are shorts of spare tie nets against the supply straps and between neighbours in the north-west spare
@@ -65,7 +66,41 @@ clusters, shorts next to the SRAMs' top edges, and one between the adjacent scan
 * A longer time limit for the detailed router and wires off the tracks, on the same routed database: 251
   violations after four rounds in each case, as without them.
 
-4 What Is Open
+4 The Cause and the Closed Layout
+---------------------------------
+
+The markers of section 2 were read by place. Of the 308 violations in the router's report of that run, 185 lay at
+eleven spare clusters, 34 at the SRAMs' pin rows, 16 at the clock input and the rest in the channel next to the
+occlusion window (x about 800 um). Nearly all of them were shorts or spacing faults of a wire against a keep-out on
+Metal2. Two causes were found:
+
+* **The keep-outs asked for more than the top needs.** Release 1.2's obstructions are its own wires, unbloated: an
+  obstruction's edge is a wire's edge. The keep-outs filled the free area up to that edge, so the router kept the
+  spacing from them, and the spacing of a wide shape at that (0.24 um from 1 um of run and 0.60 um from 10 um on
+  Metal2 to Metal5). A new wire therefore had to stay 0.24 to 0.60 um inside release 1.2's obstructions, where
+  release 1.2's own wires ran at their edge, and a channel one wire wide could not be used at all. The top keeps its
+  wires the spacing away from the obstructions, so the new layout's wires may reach their edge. The keep-outs now
+  stand the layer's least spacing (0.18 um on Metal1, 0.21 um on Metal2 to Metal5, 1.64 um on TopMetal1) off the
+  kept obstructions, and each counts for the spacing rules as a wire of the layer's least width
+  (scripts/abstract_keep.py).
+* **The spare clusters' ties had to be found again in the tightest places.** The 114 spare nets join the same pins
+  at the same places as in release 1.2, whose wires made the obstructions there. The route stage now draws them as
+  release 1.2 has them (scripts/wire_copy.py, which stops if a net's pins differ), before the global route.
+
+The first change alone, tried on the timing repair's database of commit aebf7a6 with the second, left 2 violations
+(a cell under a supply strap); the whole flow at commit b897ba6 (make r14-route) ends the detailed route with no
+violation, and the finish stage counts no router marker, no wiring fault and no antenna violation. Extraction and
+the views follow. Slack at the finish stage (the flow's own figures, slow corner): +1.014 ns in func, +0.673 ns in
+shift, hold +0.085 ns at the fast corner; the cell area is 407,806 um2 against release 1.2's 401,340 um2.
+
+The router measures the spacing as a distance at corners, so at an inner corner of the kept obstructions a wire may
+pass the kept edge by a few nanometres and still keep the spacing from every place where the top may route. The
+views stage found six such slivers (5 to 60 nm long, 5 nm wide, 25 to 300 nm2 each) on Metal2 and Metal3. The
+splice in scripts/abstract_compare.py lists each and lets it stand only if it is the layer's spacing, measured the
+same way, from every place that lies the spacing or more outside the kept obstructions and pins; any other piece
+outside fails. make r14-splice-fault adds a 0.1 um wide obstruction in the free area and is seen to fail.
+
+5 What Is Open
 --------------
 
 The partition does not route inside release 1.2's obstructions with the flow as it stands, so release 1.4 has no
