@@ -194,9 +194,9 @@ max    = 116.5
 [[fault]]
 name    = "shift_simulation"
 build   = "tests/faults/shift_sim.sh build/r14/dre_stripe/final"
-command = "TOP_FINAL=build/r13/dre_top/final STRIPE_FINAL=build/r14/dre_stripe/final TOP_SOURCE=build/r14/source CHAIN_DOC=doc/chains/r14 STRIPE_CHAIN_DOC=doc/chains/r14 scripts/gate_shift.sh"
+command = "TOP_FINAL=build/r13/dre_top/final STRIPE_FINAL=build/r14/dre_stripe/final TOP_SOURCE=build/r14/source TOP_CHAINS=build/r14/dre_top/final/dre_top_chains.txt CHAIN_DOC=doc/chains/r14 STRIPE_CHAIN_DOC=doc/chains/r14 scripts/gate_shift.sh"
 says    = "shift-sim FAIL"
-needs   = ["build/r13/dre_top/final/dre_top.v", "build/r13/dre_top/final/dre_top_chains.txt", "build/r14/dre_stripe/final/dre_stripe.v", "build/r14/dre_stripe/final/dre_stripe_chains.txt"]
+needs   = ["build/r13/dre_top/final/dre_top.v", "build/r14/dre_top/final/dre_top_chains.txt", "build/r14/dre_stripe/final/dre_stripe.v", "build/r14/dre_stripe/final/dre_stripe_chains.txt"]
 
 [[fault]]
 name    = "bist_simulation"
