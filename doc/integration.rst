@@ -423,3 +423,23 @@ listed below.
   register file lose up to 0.5 ns of their setup margin, and keep at least 1.39 ns.
 - Hand-off: ``make r13`` writes the top's views to ``build/handoff_1.3/dre_top/`` and copies release 1.2's partition
   views to ``build/handoff_1.3/dre_stripe/``. Hand-off Views, Release 1.3 lists them with their checksums.
+
+11 Release 1.4
+==============
+
+Release 1.4 lowers the workload power of the partition with release 1.3's function. The partition is laid out anew
+from a third patch (Specification, sections 3.1, 3.2, 3.5 and 7, "release 1.4 and later") inside release 1.2's
+abstract, and release 1.3's routed top takes it unchanged. For an integrator the changes are listed below.
+
+- What stays: the partition's abstract (``dre_stripe.lef``: outline, pins, supply pins and obstructions) equals
+  release 1.2's, and the top's DEF, netlists, SPEF and spare lists are release 1.3's byte for byte. No port, register
+  or pin changes, and the ports behave as in release 1.3 in every cycle.
+- What changes: the partition's GDS, DEF, netlists, SPEF, Liberty views and chain list, and the top's GDS (release
+  1.3's top merged with the new partition), its Liberty and LEF views (written over the new partition's views) and
+  its chain list.
+- Scan: each partition's 4,368 flops form four chains of 1,092, so the 20 chains are 16 of 1,092 and four of 712 or
+  713 flops. The shift length is now 1,092, and patterns must come from release 1.4's chain lists.
+- Power: the partition draws 22.9 mW on the workload in place of 27.9 mW; the block's figure is in Hand-off Views,
+  Release 1.4 and the README.
+- Hand-off: ``make r14`` writes both levels' views to ``build/handoff_1.4/``. Hand-off Views, Release 1.4 lists them
+  with their checksums.

@@ -27,6 +27,20 @@ dre_stripe_r12,setup_slack_ns,1.22178
 dre_stripe_r12,synth_cells,11194
 dre_stripe_r12,timed_endpoints,45792
 dre_stripe_r12,wire_length_um,1.18959e+06
+dre_stripe_r14,bench_latency_cycles,545
+dre_stripe_r14,bench_row_cycles,959
+dre_stripe_r14,cell_area_um2,407806
+dre_stripe_r14,core_area_um2,1.58972e+06
+dre_stripe_r14,die_area_um2,1.61243e+06
+dre_stripe_r14,excepted_endpoints,0
+dre_stripe_r14,exceptions,9
+dre_stripe_r14,hold_slack_ns,0.091488
+dre_stripe_r14,period_ns,7.005
+dre_stripe_r14,power_mw,22.883
+dre_stripe_r14,setup_slack_ns,0.575845
+dre_stripe_r14,synth_cells,11295
+dre_stripe_r14,timed_endpoints,46763
+dre_stripe_r14,wire_length_um,1.24517e+06
 dre_top,bench_latency_cycles,549
 dre_top,bench_row_cycles,959
 dre_top,cell_area_um2,280621
@@ -87,3 +101,18 @@ dre_top_r13,setup_slack_ns,0.386503
 dre_top_r13,synth_cells,8814
 dre_top_r13,timed_endpoints,36048
 dre_top_r13,wire_length_um,1.52649e+06
+dre_top_r14,bench_latency_cycles,549
+dre_top_r14,bench_row_cycles,959
+dre_top_r14,cell_area_um2,292645
+dre_top_r14,core_area_um2,7.65994e+06
+dre_top_r14,die_area_um2,7.78064e+06
+dre_top_r14,excepted_endpoints,570
+dre_top_r14,exceptions,24
+dre_top_r14,hold_slack_ns,0.109662
+dre_top_r14,max_delays_ns,17
+dre_top_r14,period_ns,7.005
+dre_top_r14,power_mw,108.036
+dre_top_r14,setup_slack_ns,0.015743
+dre_top_r14,synth_cells,8814
+dre_top_r14,timed_endpoints,36048
+dre_top_r14,wire_length_um,1.52649e+06

@@ -189,28 +189,31 @@ is listed for it, and the bench does not read STATUS[8] inside the two `hclk` cy
 where it reads 0 (the design review table, [doc/design_review.rst](doc/design_review.rst)). The records in
 [runs/](runs/) list what each check leaves out.
 
-### Release 1.4 (in progress, not released)
+### Release 1.4
 
 Release 1.4 is a re-spun partition with release 1.3's function and lower workload power, under release 1.3's
-routed top, unchanged (issue: at most 25.0 mW for the partition and 116.5 mW for the block). Its RTL change is the
-third patch `eco/stripe_power.patch` (clock gates on the SRAM output registers and the pixel and write data
-registers, and four write data banks in the occlusion window), and its configurations are
-`signoff/dre_stripe_r14.toml` and `signoff/dre_top_r14.toml`. What stands, as of commit `aebf7a6` and the records
-after it:
+routed top, unchanged (goals: at most 25.0 mW for the partition and 116.5 mW for the block). Its RTL change is the
+third patch `eco/stripe_power.patch` (clock gates on the SRAM output registers and on the pixel and write data
+registers, and four write data groups in the occlusion window). The partition is laid out anew inside release
+1.2's abstract, which it keeps, and release 1.3's top takes it unchanged. Its configurations are
+`signoff/dre_stripe_r14.toml` and `signoff/dre_top_r14.toml`. The figures below come from their whole sign-off
+runs with `--record` on the layout of commit `7321a58` (RTL of commit `5b74f07`, whose patch changes only
+assertions and gives the same netlist byte for byte), from `make r14-own` and from the locksteps; each run is named
+in the records.
 
-| Item | State | Record |
+| Item | Result | Record |
 |---|---|---|
-| Power breakdown of release 1.3 and plan | done; the plan expects about 23.0 mW for the partition, not measured | [runs/power_1.3.rst](runs/power_1.3.rst) |
-| Design review of the plan and patch | DR-80 to DR-97, open cases listed there | [doc/design_review.rst](doc/design_review.rst), section 6 |
+| Partition power on the workload | 22.883 mW (release 1.3: 27.855), goal at most 25.0: met | `signoff/dre_stripe_r14.toml`, [runs/power_1.4.rst](runs/power_1.4.rst) |
+| Block power on the workload | 108.036 mW (release 1.3: 127.907), goal at most 116.5: met | `signoff/dre_top_r14.toml`, [runs/power_1.4.rst](runs/power_1.4.rst) |
+| Partition sign-off | SIGNOFF OPEN: 29 checks passed, mutants open (25 of 30, 83.3%, bar 85%; pending row) | [runs/signoff.csv](runs/signoff.csv) |
+| Block sign-off | see the release table and [runs/power_1.4.rst](runs/power_1.4.rst), section 5 | `signoff/dre_top_r14.toml` |
+| Abstract equal to release 1.2's | PASS (`make r14-abstract`), the splice's fault fails as it must (`make r14-splice-fault`) | [runs/layout_1.4.rst](runs/layout_1.4.rst) |
+| Top frozen | sign-off's `frozen` refuses a start equal to the final top (tool row in signoff/pending, with the five goals); `make r14-frozen-top` stands in: the top's DEF, netlists, SPEF and spare lists equal release 1.3's hand-off table | [signoff/pending](signoff/pending) |
 | Locksteps with release 1.3 | partition 12 of 12 runs and top 12 of 12 runs equal, 27 of 27 mutants caught | [runs/lockstep_1.4.rst](runs/lockstep_1.4.rst) |
-| Sign-off's function checks (lock, design, bench, coverage, mutants) | top: pass; partition: mutants 25 of 30 (83.3%, bar 85%), in signoff/pending, the rest pass | CI on a clean clone of `c1380d8` |
-| Partition layout inside release 1.2's abstract | open: 25 router markers and 41 antenna violations at the finish stage, no parasitics, views or GDS | [runs/layout_1.4.rst](runs/layout_1.4.rst) |
-| Sign-off of both configurations, power goals, own checks on the block, hand-off, clean `make signoff` | not run, since the partition has no layout | |
-
-The layout flow's shared scripts (placement, routing and the partition's settings) gained branches that only a
-layout inside kept obstructions takes. Release 1.2's partition, rebuilt with them, gave the same DEF and netlist
-byte for byte. The tops of releases 1.0 to 1.3 were not rebuilt with them in this work, and `make signoff` still
-covers releases 1.0 to 1.3 only. The specification and the interface do not yet say "release 1.4 and later".
+| Partition setup and hold | setup +1.163 ns func, +0.576 ns shift; hold +0.091 ns (release 1.3: +1.222, +1.580, +0.094) | [runs/power_1.4.rst](runs/power_1.4.rst), section 4 |
+| Top setup and hold | func setup +0.016 ns (scan input into partition 3, whose new view asks 0.40 ns more setup at `scan_in[1]`); hold +0.110 ns | [runs/power_1.4.rst](runs/power_1.4.rst), section 4 |
+| Scan | partition chains 4 x 1,092 (limit 1,100), shift simulation of all 20 chains passes | `make r14-shift-sim` |
+| Design review | DR-80 to DR-97 | [doc/design_review.rst](doc/design_review.rst), section 6 |
 
 ## RTL Freeze
 
