@@ -439,7 +439,9 @@ abstract, and release 1.3's routed top takes it unchanged. For an integrator the
   its chain list.
 - Scan: each partition's 4,368 flops form four chains of 1,092, so the 20 chains are 16 of 1,092 and four of 712 or
   713 flops. The shift length is now 1,092, and patterns must come from release 1.4's chain lists.
-- Power: the partition draws 22.9 mW on the workload in place of 27.9 mW; the block's figure is in Hand-off Views,
-  Release 1.4 and the README.
+- Power: on the workload the partition draws 22.9 mW in place of 27.9 mW, and the block 108.0 mW in place of
+  127.9 mW (sign-off's power of both configurations, Power of Release 1.4).
+- Timing: the top's setup margin in ``func`` falls from +0.387 ns to +0.016 ns at ``scan_in[13]`` into partition 3,
+  since the new partition's chain 1 starts farther from its pin; hold is within 13 ps of release 1.3's.
 - Hand-off: ``make r14`` writes both levels' views to ``build/handoff_1.4/``. Hand-off Views, Release 1.4 lists them
   with their checksums.
