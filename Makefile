@@ -1319,9 +1319,9 @@ $(R14_PINS) $(R14_KEEP) &: $(R12_BLOCK_LEF) $(R14_SEED) scripts/abstract_keep.py
 # layout, so the router draws their wires as they were there
 R14_WIRES := $(R14_STRIPE)/spare_wires.tcl
 
-$(R14_WIRES): $(R12)/dre_stripe/final/dre_stripe.def scripts/wire_copy.py
+$(R14_WIRES): $(R12)/dre_stripe/11_finish.odb scripts/wire_copy.py
 	@mkdir -p $(@D)
-	python3 scripts/wire_copy.py $< --nets 'spare_.*' --out $@
+	python3 scripts/wire_copy.py $(R12)/dre_stripe/final/dre_stripe.def --nets 'spare_.*' --out $@
 
 R14_SCRIPT_3_pins    := flow/r14/pins.tcl
 R14_SCRIPT_5_grid    := flow/r14/grid.tcl
