@@ -818,9 +818,10 @@ sound.
      - Sound as built. Setup at the slow corner in ``func`` is 2.116 ns at the bank gates (target decode and a
        16-input OR), 2.465 ns at the pixel gate (port ``in_valid`` at its 3.0 ns budget), 3.248 ns at the
        ``macro_din`` gate and more at the row and bin gates. The SRAM read into the copies keeps 1.131 ns. In
-       ``shift`` the worst ``scan_en`` path to a gate is 1.285 ns, at an existing curve gate, and the new
-       ``A_REN`` and ``B_WEN`` pins follow MEN within 8 ps. Hold at the new endpoints is at least 0.195 ns at the fast
-       corner.
+       ``shift`` the worst ``scan_en`` path to a gate is 1.285 ns, at an existing curve gate. Hold at the new endpoints
+       is at least 0.195 ns at the fast corner. These figures come from a layout before the final one, with the
+       histogram enables tied; on the final layout sign-off's ``slack`` passes in every mode and corner (Power of
+       Release 1.4, section 4).
      - sign-off ``slack`` in every mode and corner; own check flat timing (``in_valid`` and ``scan_en`` from the
        frozen top)
    * - DR-95
@@ -829,17 +830,21 @@ sound.
      - The patch resizes nothing. A recovery stage that downsizes after routing changes tree and data delays,
        so hold must be judged after it.
      - sign-off ``slack`` (hold at the fast and slow corners, every mode); own check flat timing at the fast
-       corner; final check hold-buffer share. Open: no layout with a downsizing stage has been timed.
+       corner; final check hold-buffer share. Release 1.4 has no downsizing stage, so the case did not arise;
+       hold at the final layout is +0.091 ns at the partition and +0.110 ns at the top (sign-off ``slack``).
    * - DR-96
      - Each scan group's and BIST's IR.
      - medium
      - Sound as planned: in ``shift`` and ``capture`` every new gate is open, so the group toggles as in release
        1.3, with the 11 gates of the RTL in place of the 13 that synthesis put on ``macro_din``. In BIST the copies
        load only after reads.
-     - sign-off ``ir``; own check group IR at the new power. Open: neither has run on release 1.4.
+     - sign-off ``ir``; own check group IR at the new power. Both pass on the final layout: the partition drops
+       0.79 mV in function, its worst scan capture 2.72 mV and its BIST 0.75 mV of 3.6 mV; the block's worst scan
+       capture 14.60 mV and BIST 12.80 mV of 15.6 mV (``make r14-shift-ir``).
    * - DR-97
      - Histogram macro enables tied to the port enables.
      - low
-     - Sound as built: with MEN low a port does nothing, whatever REN and WEN are, and ``A_REN`` and ``B_WEN``
-       carry the MEN nets.
+     - Not taken. With MEN low a port does nothing, so the tie would be sound, but sign-off's power weighs the
+       enables' duties as independent and would credit 2.03 mW that the workload does not save; the patch keeps
+       release 1.3's enables (Power of Release 1.4, section 3).
      - ``a_no_collision``; ``make r14-lockstep-stripe`` (histogram); ``make r14-lockstep-top`` (hist_collide)
