@@ -1376,7 +1376,7 @@ R14_TOP_FINAL := $(R14_TOP)/final
 R14_TOP_VIEWS := $(R14_TOP)/views
 R14_TOP_OWN_VIEWS := $(R14_TOP_VIEWS)/dre_top.lef $(foreach corner,slow typ fast,$(R14_TOP_VIEWS)/dre_top_$(corner).lib)
 
-$(R14_TOP_FINAL)/gds.key: $(R13_FINAL)/dre_top.def flow/gds.py $(R14_STRIPE)/final/dre_stripe.gds $(R14_BLOCK_LEF) FORCE
+$(R14_TOP_FINAL)/gds.key: $(R13_BUILD)/3_finish.odb flow/gds.py $(R14_STRIPE)/final/dre_stripe.gds $(R14_BLOCK_LEF) FORCE
 	$(call key,$(call gds_merge,dre_top,$(R13_FINAL)/dre_top.def,$(R14_TOP_FINAL)/dre_top.gds,$(R14_BLOCK_LEF),$(R14_STRIPE)/final/dre_stripe.gds))
 
 $(R14_TOP_FINAL)/dre_top.gds: $(R14_TOP_FINAL)/gds.key

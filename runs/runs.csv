@@ -52,3 +52,7 @@ release13_flat,both,ab8a276,flat timing of release 1.3 (make r13-flat-timing),GD
 release13_release_top,dre_top,bbe542b,release 1.3 top: signoff --release,GDS,0.387,1.201,1.496,0.387,0.000,0.122,0,0,292645,eco_scene_cut_irq.rst
 release13_clean_stripe,dre_stripe,ee29590,clean make signoff of release 1.3: release 1.2 partition whole sign-off,GDS,1.222,1.580,44.217,1.222,0.000,0.094,2,0,401340,eco_scene_cut_irq.rst
 release13_clean_top,dre_top,ee29590,clean make signoff of release 1.3: top whole sign-off and own checks,GDS,0.387,1.201,1.496,0.387,0.000,0.122,0,0,292645,eco_scene_cut_irq.rst
+release14_stripe,dre_stripe,5b74f07,release 1.4 partition (laid out inside release 1.2's abstract): whole sign-off with --record (OPEN: mutants pending),GDS,1.163,0.576,44.158,1.163,0.000,0.091,26,0,407806,power_1.4.rst
+release14_top,dre_top,93e4973,release 1.4 block (release 1.3's top over the new partition): whole sign-off with --record (OPEN: frozen and its goals tool rows),GDS,0.016,0.279,1.078,0.016,0.000,0.110,0,0,292645,power_1.4.rst
+release14_release_stripe,dre_stripe,5b74f07,release 1.4 partition: signoff --release (FAIL: mutants 25 of 30),GDS,1.163,0.576,44.158,1.163,0.000,0.091,26,0,407806,power_1.4.rst
+release14_release_top,dre_top,d377a23,release 1.4 block: signoff --release (FAIL: frozen refuses its start and its five goals are unmeasured; levels since the partition is OPEN),GDS,0.016,0.279,1.078,0.016,0.000,0.110,0,0,292645,power_1.4.rst

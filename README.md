@@ -14,13 +14,14 @@ the hand-off notes in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The block has four releases, listed below. Release 1.1 adds scene-cut detection to the curve solver (the
+The block has five releases, listed below. Release 1.1 adds scene-cut detection to the curve solver (the
 specification, section 4.4.1) as a functional ECO on release 1.0's routed top ([eco/README.rst](eco/README.rst)).
 Release 1.2 is the next full mask set: release 1.1's function laid out anew at both levels, with clusters of spare
 cells for later fixes in metal alone (the specification, section 12). Release 1.3 adds the scene-cut interrupt
 (IRQ_STATUS[4] and IRQ_ENABLE[4]) to release 1.2's top with fifteen of those spares, by changing metal alone, over
-release 1.2's partition (the specification, section 12.4). Releases 1.0, 1.1 and 1.2 still build exactly as they
-were released.
+release 1.2's partition (the specification, section 12.4). Release 1.4 re-spins the partition for 18% less
+workload power under release 1.3's unchanged top; it meets its power goals but is not signed off, for the open
+rows below. Releases 1.0 to 1.3 still build exactly as they were released.
 
 | Release | Commit | What it holds | Sign-off |
 |---|---|---|---|
@@ -28,6 +29,7 @@ were released.
 | 1.1 | `bc3794c` (records after it) | release 1.0's partition and the ECO'd top (`make eco`), hand-off views in `build/handoff_1.1/` | clean `make signoff`: SIGNOFF PASS on the partition, release 1.0's top and the ECO'd top, own checks PASS; `--release` PASS on the ECO'd top ([runs/release_1.1.rst](runs/release_1.1.rst)); again with `make signoff-1.1` |
 | 1.2 | `35b654a` (records after it) | both levels laid out anew from the patched sources with spares (`make r12`), hand-off views in `build/handoff_1.2/` | clean `make signoff`: SIGNOFF PASS at both levels, own checks PASS, releases 1.0 and 1.1 equal to their hand-off tables; `--release` PASS at both levels ([runs/release_1.2.rst](runs/release_1.2.rst)); again with `make signoff-1.2` |
 | 1.3 | `ee29590` (records after it) | release 1.2's partition and its top changed in metal alone on spare cells (`make r13`), hand-off views in `build/handoff_1.3/` | clean `make signoff`: SIGNOFF PASS on release 1.2's partition and the ECO'd top, own checks PASS, releases 1.0 to 1.2 equal to their hand-off tables; `--release` PASS on the ECO'd top ([runs/eco_scene_cut_irq.rst](runs/eco_scene_cut_irq.rst)) |
+| 1.4 (not signed off) | `93e4973` (layout of `7321a58`, records after it) | a new partition from the third patch inside release 1.2's abstract, under release 1.3's top unchanged (`make r14`), hand-off views in `build/handoff_1.4/` ([doc/handoff_1.4.rst](doc/handoff_1.4.rst)) | whole sign-off: partition SIGNOFF OPEN (mutants 25 of 30, pending row), block SIGNOFF OPEN (`frozen` and its five goals, `tool:` rows); `--release`: partition FAIL on mutants alone, block FAIL on `frozen`, its goals and `levels`; power goals met ([runs/power_1.4.rst](runs/power_1.4.rst)) |
 
 Release 1.3's figures are listed below, from the whole sign-off of `signoff/dre_top_r13.toml` with `--record` at
 commit `ab8a276` and from `make r13-own` and `make r13-lockstep` on the same layout, recorded in
@@ -172,7 +174,7 @@ PASS with `frozen` keeping the base layers and all four cell goals at 0), the re
 spares from unused ones, the lockstep with release 1.2, its hand-off views ([doc/handoff_1.3.rst](doc/handoff_1.3.rst)),
 and releases 1.0 to 1.2 rebuilt equal to their hand-off tables.
 
-What is open: for releases 1.0 to 1.3, nothing in signoff/pending (its one row is release 1.4's, below). Release 1.3's thinnest margin is the slew of its IRQ_STATUS select tap,
+What is open: for releases 1.0 to 1.3, nothing in signoff/pending (its rows are release 1.4's, below). Release 1.3's thinnest margin is the slew of its IRQ_STATUS select tap,
 0.939 of 1.0 ns, since no cluster lies within 200 um of the select's `nor2_1` and no other routed net carries it. A
 BIST start within four pixel cycles after a cut solve's knot 31 can leave IRQ_STATUS[4] clear (the Interface,
 section 7), and no bench case sweeps that window. `frozen` leaves `clock_tree` out, as the release asks where the new
@@ -251,21 +253,23 @@ patch, runs the ECO stage on release 1.0's routed top and writes release 1.1's v
 `make r12` builds release 1.2's levels from the patched sources into `build/r12/` and writes their views, spare
 lists included, to `build/handoff_1.2/`. `make r13` applies release 1.3's patch after release 1.1's, maps the change
 onto release 1.2's spares, changes the routed top in metal and writes release 1.3's views, the spare use table
-included, to `build/handoff_1.3/`. `make signoff` does all four from a clean checkout, runs whole sign-off on
-release 1.2's partition and release 1.3's top, the own checks on release 1.3 (`make r13-own`), and compares the
-rebuilt views and manifests of releases 1.0, 1.1 and 1.2 with their hand-off tables (`make release-hashes`).
-`make signoff-1.0`, `make signoff-1.1` and `make signoff-1.2` run the earlier releases' sign-off.
+included, to `build/handoff_1.3/`. `make r14` applies release 1.4's patch after release 1.3's, lays the partition
+out anew inside release 1.2's abstract, merges it into release 1.3's top and writes release 1.4's views to
+`build/handoff_1.4/`. `make signoff` does all five from a clean checkout, runs whole sign-off on release 1.4's
+partition and block, the own checks on release 1.4 (`make r14-own`), and compares the rebuilt views and manifests
+of releases 1.0 to 1.3 with their hand-off tables. `make signoff-1.0` to `make signoff-1.3` run the earlier
+releases' sign-off.
 
 ## Layout
 
 | Folder | Contents |
 |---|---|
 | rtl/ | SystemVerilog, one module per file |
-| eco/ | release 1.1's patch and its ECO method, which release 1.2 builds from too, and release 1.3's patch |
+| eco/ | release 1.1's patch and its ECO method, which release 1.2 builds from too, and the patches of releases 1.3 and 1.4 |
 | tb/, tests/ | top bench, netlist benches (tb/gate/), unit benches (tests/unit/), generated cases (tests/cases/), planted faults (tests/faults/) |
 | model/ | reference model and its tests |
 | constraints/ | SDC by level and mode; release 1.2's partition in constraints/r12/ |
-| flow/ | floorplan, macro, pin, scan, grid, placement, clock tree, routing, view and GDS scripts; release 1.3's metal-only stages in flow/r13/ |
+| flow/ | floorplan, macro, pin, scan, grid, placement, clock tree, routing, view and GDS scripts; release 1.3's metal-only stages in flow/r13/, release 1.4's kept-abstract stages in flow/r14/ |
 | scripts/ | own checks, chain lists, hand-off SDC, CI |
 | tools/ | tool command lines and the synthesis script |
 | signoff/ | sign-off configurations, locked limits, open items |
