@@ -103,9 +103,10 @@ outside fails. make r14-splice-fault adds a 0.1 um wide obstruction in the free 
 5 What Is Open
 --------------
 
-The partition does not route inside release 1.2's obstructions with the flow as it stands, so release 1.4 has no
-layout, no sign-off run of either configuration and no measured power. The placement stage reaches a global route
-with 60 tracks of overflow, and the remaining work is at the detailed router's markers listed in section 2: the
-spare tie nets of the north-west clusters, the channels at the SRAMs' top edges and the scan input pins. If the
-abstract cannot be kept equal, the issue's alternative is a new layout of the top from release 1.3's RTL, which
-would give up the frozen top.
+The layout is closed: sign-off of the partition (``signoff/dre_stripe_r14.toml`` with ``--record``) passes
+placement, routing, antenna, DRC, LVS, timing and drop, and its only open item is the mutant draw of the pending
+row. The finish stage's first DRC run at commit b897ba6 failed three rules (NW.b, pSD.b, pSD.k) at lone fill cells
+between the placement blockages and at row ends beside the spare clusters; the finish stage now takes the kept
+abstract's placement blockages off and fills their rows (commit 7321a58), and DRC passes. The abstract is release
+1.2's (``make r14-abstract``), with the six slivers of section 4 listed by the splice. Power and timing are in Power
+of Release 1.4.
