@@ -40,15 +40,15 @@ diff -ruN a/rtl/dre_hist.sv b/rtl/dre_hist.sv
      bin_word <= bin_read;
    end
  
-+  // Assertion state alone: a copy stands once a fetch has loaded it since
-+  // the last reset. Before that the register and the macro's output both
-+  // hold their power-up values, which need not agree and are not used.
-+  logic bin_taken;
++  // Assertion state alone: a copy stands once the macro has seen a read
++  // since power-up, and the read mark should then have loaded it. Before
++  // that the register and the macro's output both hold their power-up
++  // values, which need not agree and are not used. No reset clears it,
++  // since a reset changes neither the macro's output nor the copy.
++  logic bin_taken = 1'b0;
 +
-+  always_ff @(posedge clk or negedge rst_n) begin
-+    if (!rst_n) begin
-+      bin_taken <= 1'b0;
-+    end else if (bin_fetch) begin
++  always_ff @(posedge clk) begin
++    if (port_a_read) begin
 +      bin_taken <= 1'b1;
 +    end
 +  end
@@ -125,15 +125,15 @@ diff -ruN a/rtl/dre_rowbuf.sv b/rtl/dre_rowbuf.sv
 +
 +    assign row_word[m] = held;
 +
-+    // Assertion state alone: a copy stands once a read has loaded it since
-+    // the last reset. Before that the register and the macro's output both
-+    // hold their power-up values, which need not agree and are not used.
-+    logic taken;
++    // Assertion state alone: a copy stands once the macro has seen a read
++    // since power-up, and the read mark should then have loaded it. Before
++    // that the register and the macro's output both hold their power-up
++    // values, which need not agree and are not used. No reset clears it,
++    // since a reset changes neither the macro's output nor the copy.
++    logic taken = 1'b0;
 +
-+    always_ff @(posedge clk or negedge rst_n) begin
-+      if (!rst_n) begin
-+        taken <= 1'b0;
-+      end else if (row_read[m]) begin
++    always_ff @(posedge clk) begin
++      if (macro_read[m]) begin
 +        taken <= 1'b1;
 +      end
 +    end
