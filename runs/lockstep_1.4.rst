@@ -144,6 +144,20 @@ is left to the netlist's shift simulation and to equivalence, which this record 
 in a run is not seen. Release 1.4's sign-off function checks (bench, coverage, mutants, gate-level runs) were not run
 here.
 
+5.1 The Assertions' Qualifier
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's gate-level runs of the top (``signoff/dre_top_r14.toml``, ``gatesim``), which start every register at a
+random value, failed ``a_bin_held`` at 4 ns in all 24 runs: before the first read after power-up the held copy and
+the SRAM's output hold unrelated power-up values, which nothing uses. A first qualifier (commit 5b74f07) checked
+only once the read mark had loaded a copy since the last reset; it made those runs pass, but it also left
+``bin_reset`` at the partition and ``row_stale`` at the top to the lockstep alone (``make r14-lockstep-faults``: 22
+of 27, in a CI rehearsal on a clean clone). The qualifier now comes from the read as the SRAM sees it (``macro_read``
+and ``port_a_read``), is set once after power-up and is not cleared by a reset, since a reset changes neither the
+SRAM's output nor the copy (commit 7970938). With it the two locksteps are equal in 12 of 12 runs each, the faults
+give 27 of 27 with the counts of the table above, and the top's gate-level runs pass 24 of 24 (``--only gatesim``).
+The qualifier is assertion state alone: the partition's netlist is the same byte for byte.
+
 6 Time
 ------
 

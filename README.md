@@ -199,9 +199,10 @@ third patch `eco/stripe_power.patch` (clock gates on the SRAM output registers a
 registers, and four write data groups in the occlusion window). The partition is laid out anew inside release
 1.2's abstract, which it keeps, and release 1.3's top takes it unchanged. Its configurations are
 `signoff/dre_stripe_r14.toml` and `signoff/dre_top_r14.toml`. The figures below come from their whole sign-off
-runs with `--record` on the layout of commit `7321a58` (RTL of commit `5b74f07`, whose patch changes only
-assertions and gives the same netlist byte for byte), from `make r14-own` and from the locksteps; each run is named
-in the records.
+runs with `--record` on the layout of commit `7321a58` (patch of commit `5b74f07`), from `make r14-own` and from
+the locksteps; each run is named in the records. The patch of commit `7970938` changes only the held-copy
+assertions' qualifier ([runs/lockstep_1.4.rst](runs/lockstep_1.4.rst), section 5.1) and gives the same netlist
+byte for byte; the clean `make signoff` below runs on it.
 
 | Item | Result | Record |
 |---|---|---|
