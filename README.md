@@ -202,7 +202,10 @@ registers, and four write data groups in the occlusion window). The partition is
 runs with `--record` on the layout of commit `7321a58` (patch of commit `5b74f07`), from `make r14-own` and from
 the locksteps; each run is named in the records. The patch of commit `7970938` changes only the held-copy
 assertions' qualifier ([runs/lockstep_1.4.rst](runs/lockstep_1.4.rst), section 5.1) and gives the same netlist
-byte for byte; the clean `make signoff` below runs on it.
+byte for byte. A clean `make signoff` of commit `7970938` from an empty `build/` ran for 3,254 s: both release 1.4
+configurations ended SIGNOFF OPEN with the open items above and the same figures as the `--record` runs, every own
+check of `make r14-own` passed, releases 1.0 to 1.3 rebuilt equal to their four hand-off tables (133 views and 8
+manifests), and release 1.4's views equal [doc/handoff_1.4.rst](doc/handoff_1.4.rst).
 
 | Item | Result | Record |
 |---|---|---|
@@ -245,8 +248,8 @@ release 1.1 with release 1.0, of release 1.3 with release 1.2 and of release 1.4
 both levels, with their mutants, sign-off's function checks of release 1.4's configurations, the unit benches, the top bench in the simulator,
 the design checks of release 1.2's configurations, and release 1.2's levels through placement with the
 placed-design, floorplan, spare and early sign-off checks and the equivalence of the placed partition with its RTL.
-On a clean clone of commit `ee29590` it passed 30 of 30 steps in 1,667 s, beside a clean `make signoff` on the
-same machine.
+On a clean clone of commit `7970938` it passed 36 of 36 steps in 1,860 s, beside a clean `make signoff` on the
+same machine; `function-r14` ends SIGNOFF PARTIAL with exit 0, its mutants item open by the pending row.
 
 `make` builds release 1.0's levels to GDS and writes their hand-off views (GDS, DEF, LEF, Liberty at three corners,
 netlists, SPEF, the four modes' SDC and the chain list) to `build/handoff/`. `make eco` applies release 1.1's
