@@ -157,30 +157,12 @@ reason = "the synchronized pixel reset reaches the hclk side only through its sy
 # Release 1.3's top, unchanged
 # ------------------------------------------------------------------------------
 
-[frozen]
-start  = "build/r13/dre_top/final/dre_top.def"
-keep   = ["base_layers", "ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "release 1.4 re-spins the partition alone, under release 1.3's routed top, whose layout stays exactly as it was; the partition keeps release 1.2's abstract"
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 0
+# No [frozen] table: the frozen check compares a fix or an ECO with its start,
+# and release 1.4 changes no cell, wire or pin of the top, whose DEF is
+# release 1.3's. make r14-frozen-top shows that in every make signoff: the
+# top's DEF, both netlists, the SPEF of each corner and the spare lists equal
+# release 1.3's hand-off table by SHA-256. make r14-frozen-fault sees it fail
+# on a changed DEF.
 
 # The top's own 16.5 mW and four partitions at their goal of 25.0 mW
 [[goal]]
