@@ -1173,10 +1173,12 @@ SIGNOFF_CORES ?= 8
 # over it, which reads the partition's verdict, then the own checks on release
 # 1.4, and releases 1.0 to 1.3 rebuilt and held to their hand-off tables; every
 # step runs whatever failed. Each earlier release signs off with make
-# signoff-1.0, signoff-1.1, signoff-1.2 or signoff-1.3.
+# signoff-1.0, signoff-1.1, signoff-1.2 or signoff-1.3, which also run the
+# function checks and locksteps that CI leaves to them.
 .PHONY: signoff own signoff-1.2 signoff-1.3
 r12_own_run = $(MAKE) -k r12-own
 r13_own_run = $(MAKE) -k r13-own
+r13_lockstep_run = $(MAKE) r13-lockstep
 r14_own_run = $(MAKE) -k r14-own
 
 # Hand-off table and folder of each earlier release
@@ -1196,6 +1198,7 @@ signoff-1.3: r13 r12 handoff eco
 	signoff run signoff/dre_stripe_r12.toml -j $(SIGNOFF_CORES) || status=1; \
 	signoff run signoff/dre_top_r13.toml -j $(SIGNOFF_CORES) || status=1; \
 	$(r13_own_run) || status=1; \
+	$(r13_lockstep_run) || status=1; \
 	exit $$status
 
 signoff-1.2: r12 handoff eco
@@ -1368,6 +1371,29 @@ r14-cts:    $(R14_STRIPE)/9_cts_repair.odb
 r14-route:  $(R14_STRIPE)/11_finish.odb
 r14-views:  $(R14_OWN_VIEWS)
 
+# Checks of release 1.4's placed partition, which CI runs: CI routes release
+# 1.2's partition for the top's placement, and release 1.4's seed, keep-outs
+# and spare wires read that routed layout
+.PHONY: r14-check-dre_stripe r14-placed-dre_stripe r14-early-dre_stripe r14-spares-placed-dre_stripe r14-equiv-dre_stripe
+r14-check-dre_stripe: $(R14_STRIPE)/7_repair.odb
+	$(call check_floorplan,dre_stripe,$(R14_STRIPE)/7_repair.def)
+
+r14-placed-dre_stripe: $(R14_STRIPE)/7_repair.odb
+	@set -e; for mode in $(MODES); do \
+	    SDC=$(R12_CONSTRAINTS_dre_stripe)/$$mode.sdc $(call check_placed,dre_stripe,$(R14_STRIPE)/7_repair.def,$$mode) \
+	        > $(R14_STRIPE)/placed_$$mode.log 2>&1 || { grep -E '^(PASS|FAIL)' $(R14_STRIPE)/placed_$$mode.log; exit 1; }; \
+	    grep -E '^(PASS|FAIL)' $(R14_STRIPE)/placed_$$mode.log; \
+	done
+
+r14-early-dre_stripe: $(R14_STRIPE)/7_repair.odb
+	$(call signoff_early,dre_stripe_r14,$(R14_STRIPE)/7_repair.def,build/signoff_early_dre_stripe_r14)
+
+r14-spares-placed-dre_stripe: $(R14_STRIPE)/7_repair.odb
+	python3 scripts/spare_check.py $(R14_STRIPE)/7_repair.def
+
+r14-equiv-dre_stripe: $(R14_STRIPE)/7_repair.odb $(R14_SOURCE)/applied
+	$(call equivalence,dre_stripe,$(R14_STRIPE)/7_repair.v,build/equiv/r14_dre_stripe,$(addprefix $(R14_SOURCE)/,$(STRIPE_RTL)))
+
 # Release 1.3's routed top, unchanged, with the new partition: its GDS
 # merge, chain list and own views are new, its layout files are release
 # 1.3's
@@ -1430,8 +1456,12 @@ doc/figures/dre_stripe_r14_gates.png: $(R14_STRIPE)/11_finish.odb flow/picture.t
 	    CAPTION='dre_stripe release 1.4, routed: the patch clock gates and banks highlighted' \
 	    $(call picture,dre_stripe,$(R14_STRIPE)/final/dre_stripe.def,$@,1200,Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1) > $(R14_STRIPE)/picture_gates.log 2>&1
 
+doc/figures/dre_top_r14_routed.png: $(R14_TOP_FINAL)/dre_top.gds flow/gds_picture.py
+	klayout -zz -r flow/gds_picture.py -rd gds=$< -rd lyp=$(KIT_DIR)/sg13g2.lyp -rd out=$@ -rd width=480 \
+	    -rd style=routing > $(R14_TOP_FINAL)/picture_routed.log 2>&1
+
 .PHONY: r14-figures
-r14-figures: doc/figures/dre_stripe_r14_routed.png doc/figures/dre_stripe_r14_gates.png
+r14-figures: doc/figures/dre_stripe_r14_routed.png doc/figures/dre_stripe_r14_gates.png doc/figures/dre_top_r14_routed.png
 
 # Committed copies of the chain and spare lists
 doc/chains/r14/dre_stripe.txt: $(R14_STRIPE)/final/dre_stripe_chains.txt

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 #------------------------------------------------------------------------------
 # ci.sh
-# Landing checks: sign-off's function group, flow to placement, own checks
+# Landing checks: release 1.4's function group and locksteps, flow to placement
 #------------------------------------------------------------------------------
 set -uo pipefail
 
@@ -29,28 +29,20 @@ step() {
 # Sources
 #------------------------------------------------------------------------------
 
+# What a landing can change. Releases 1.0 to 1.3 are held by signoff lock
+# (their sources, patches, model, cases and benches) and by the hash
+# comparison in make signoff; their function checks and locksteps run in make
+# signoff-1.0 to signoff-1.3.
 step lock              signoff lock
 step model             make model
 step stripe-cases      make stripe-cases
 step units             make units
-step function-stripe   signoff run signoff/dre_stripe.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_dre_stripe
-step function-top      signoff run signoff/dre_top.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_dre_top
 step simulator         make bench-simulator
 
-# Release 1.1's patched sources, with the model's tests
+# The patched model's tests: release 1.1's patch is the only one that changes
+# the model, which releases 1.3 and 1.4 keep
 step eco-source        make eco-source
 step eco-model         make eco-model
-step eco-lockstep      make eco-lockstep
-step function-eco      signoff run signoff/dre_top_eco.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_dre_top_eco
-
-# Release 1.2's sign-off configurations read the same patched sources
-step design-r12        signoff run signoff/dre_stripe_r12.toml --only lock,design --out build/ci/signoff_dre_stripe_r12
-step design-top-r12    signoff run signoff/dre_top_r12.toml --only lock,design --out build/ci/signoff_dre_top_r12
-
-# Release 1.3's second patch, applied after release 1.1's
-step r13-source        make r13-source
-step r13-lockstep      make r13-lockstep
-step function-r13      signoff run signoff/dre_top_r13.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_dre_top_r13
 
 # Release 1.4's third patch, in lockstep with release 1.3 at both levels
 step r14-source        make r14-source
@@ -81,6 +73,20 @@ step placed-top        make r12-placed-dre_top
 step floorplan-top     make r12-check-dre_top
 step spares-top        make r12-spares-placed-dre_top
 step early-top         make r12-early-dre_top
+
+#------------------------------------------------------------------------------
+# Flow of release 1.4's partition through placement
+#------------------------------------------------------------------------------
+
+# Its seed, keep-outs and spare wires read release 1.2's routed partition,
+# which the top's placement above has routed. Its routing, the finish stage
+# that takes the keep-outs off, and its views run only in make signoff.
+step r14-place         make r14-place
+step r14-placed        make r14-placed-dre_stripe
+step r14-equiv         make r14-equiv-dre_stripe
+step r14-floorplan     make r14-check-dre_stripe
+step r14-spares        make r14-spares-placed-dre_stripe
+step r14-early         make r14-early-dre_stripe
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
