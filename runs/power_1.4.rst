@@ -239,3 +239,39 @@ partitions' new views.
 * Picture: ``doc/figures/dre_stripe_r14_gates.png`` shows the routed partition with the patch's gates and banks
   highlighted (the row buffer output registers along the SRAMs' pin rows, the window's banks in the window's
   column), and ``doc/figures/dre_stripe_r14_routed.png`` its GDS with the routing layers (``make r14-figures``).
+
+7 Sign-off on the Final Sources
+-------------------------------
+
+The runs of sections 1 to 6 used the second form of the held-copy assertions (commit 5b74f07), which the Locksteps
+of Release 1.4 against Release 1.3 (section 5.1) replace by the third. The netlists are the same byte for byte, so
+both configurations were signed off again at commit 293bba9, which holds the third form and a block configuration
+without the ``[frozen]`` table. Each run had its own output folder and 7 cores, two runs side by side:
+
+==========================  ===========  =============================================  ======
+Run                         Verdict      Open or failed                                 Time
+==========================  ===========  =============================================  ======
+partition, ``--record``     OPEN         ``mutants`` (25 of 30, the pending row)         905 s
+partition, ``--release``    FAIL         ``mutants``; 30 passed                          610 s
+block, ``--record``         OPEN         ``levels`` (the partition is OPEN)             1,159 s
+block, ``--release``        FAIL         ``levels``; 31 passed                           977 s
+==========================  ===========  =============================================  ======
+
+The ``--release`` runs were compared figure by figure with the earlier ones (``report.json`` of each). Every
+timing, power, drop, area, wire and mutant figure is unchanged, and ``runs/signoff.csv`` came out unchanged from
+both ``--record`` runs. Coverage moved, since the third form's qualifier has no reset branch:
+
+==========================  ===================  ===================
+Figure                      Commit 5b74f07       Commit 293bba9
+==========================  ===================  ===================
+partition lines             557 of 557           555 of 555
+partition branches          163 of 164 (99.39%)  161 of 162 (99.38%)
+block lines                 1,669 of 1,678       1,667 of 1,676
+block branches              552 of 562 (98.22%)  550 of 560 (98.21%)
+==========================  ===================  ===================
+
+The block's ``--release`` run now passes 31 checks, against 30, and fails ``levels`` alone. The earlier run failed
+``frozen`` and the five ``goals`` items that only ``frozen`` measures, since its start was the final layout. Release
+1.4 changes no cell, wire or pin of the top, so the configuration has no ``[frozen]`` table and ``make
+r14-frozen-top`` holds the top's DEF, netlists, SPEF and spare lists to release 1.3's hand-off table in every ``make
+signoff``.

@@ -57,3 +57,7 @@ release14_top,dre_top,93e4973,release 1.4 block (release 1.3's top over the new 
 release14_release_stripe,dre_stripe,5b74f07,release 1.4 partition: signoff --release (FAIL: mutants 25 of 30),GDS,1.163,0.576,44.158,1.163,0.000,0.091,26,0,407806,power_1.4.rst
 release14_release_top,dre_top,d377a23,release 1.4 block: signoff --release (FAIL: frozen refuses its start and its five goals are unmeasured; levels since the partition is OPEN),GDS,0.016,0.279,1.078,0.016,0.000,0.110,0,0,292645,power_1.4.rst
 release14_clean,both,7970938,clean make signoff of release 1.4 (partition and block OPEN as recorded; own checks PASS; releases 1.0 to 1.3 equal to their tables),GDS,0.016,0.279,1.078,0.016,0.000,0.091,0,0,not run,power_1.4.rst
+release14_final_stripe,dre_stripe,293bba9,release 1.4 partition on the final sources: whole sign-off with --record (OPEN: mutants pending),GDS,1.163,0.576,44.158,1.163,0.000,0.091,26,0,407806,power_1.4.rst
+release14_final_top,dre_top,293bba9,release 1.4 block on the final sources without a frozen table: whole sign-off with --record (OPEN: levels since the partition is OPEN),GDS,0.016,0.279,1.078,0.016,0.000,0.110,0,0,292645,power_1.4.rst
+release14_final_release_stripe,dre_stripe,293bba9,release 1.4 partition on the final sources: signoff --release (FAIL: mutants 25 of 30),GDS,1.163,0.576,44.158,1.163,0.000,0.091,26,0,407806,power_1.4.rst
+release14_final_release_top,dre_top,293bba9,release 1.4 block on the final sources: signoff --release (FAIL: levels alone; 31 passed),GDS,0.016,0.279,1.078,0.016,0.000,0.110,0,0,292645,power_1.4.rst
