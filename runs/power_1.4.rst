@@ -275,3 +275,11 @@ The block's ``--release`` run now passes 31 checks, against 30, and fails ``leve
 1.4 changes no cell, wire or pin of the top, so the configuration has no ``[frozen]`` table and ``make
 r14-frozen-top`` holds the top's DEF, netlists, SPEF and spare lists to release 1.3's hand-off table in every ``make
 signoff``.
+
+A clean ``make signoff`` of commit 0495c26 from an empty build folder (8 cores, 3,298 s) gave both configurations
+SIGNOFF OPEN with the same figures as the ``--record`` runs (only the bench's run time differs), every own check of
+``make r14-own`` passed, and releases 1.0 to 1.3 rebuilt equal to their hand-off tables (133 views and 8
+manifests). ``scripts/release_hashes.py`` on the same build found release 1.4's 35 views and 2 manifests equal to
+Hand-off Views, Release 1.4. Its ``lock`` check was not applicable, since the clone stood outside the project's
+folder. CI on a clean clone of the same commit passed 33 of 33 steps in 1,114 s, with release 1.4's partition now
+placed and checked in CI.

@@ -61,3 +61,4 @@ release14_final_stripe,dre_stripe,293bba9,release 1.4 partition on the final sou
 release14_final_top,dre_top,293bba9,release 1.4 block on the final sources without a frozen table: whole sign-off with --record (OPEN: levels since the partition is OPEN),GDS,0.016,0.279,1.078,0.016,0.000,0.110,0,0,292645,power_1.4.rst
 release14_final_release_stripe,dre_stripe,293bba9,release 1.4 partition on the final sources: signoff --release (FAIL: mutants 25 of 30),GDS,1.163,0.576,44.158,1.163,0.000,0.091,26,0,407806,power_1.4.rst
 release14_final_release_top,dre_top,293bba9,release 1.4 block on the final sources: signoff --release (FAIL: levels alone; 31 passed),GDS,0.016,0.279,1.078,0.016,0.000,0.110,0,0,292645,power_1.4.rst
+release14_clean_final,both,0495c26,clean make signoff of release 1.4 on the final sources (partition OPEN on mutants and block OPEN on levels as recorded; own checks PASS; releases 1.0 to 1.3 equal to their tables; 3298 s),GDS,0.016,0.279,1.078,0.016,0.000,0.091,0,0,not run,power_1.4.rst
