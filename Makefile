@@ -1551,6 +1551,145 @@ r14-flat-timing:
 	    FLAT_PARTITION_VIEWS=$(R14_VIEWS) FLAT_OUT=$(R14_OWN)/flat python3 scripts/flat_timing.py
 
 #------------------------------------------------------------------------------
+# Release 1.5: the 148.5 MHz speed grade of release 1.3
+#------------------------------------------------------------------------------
+
+# Release 1.2's partition and release 1.3's top, byte for byte, timed with the
+# pixel clock at 6.734 ns. The constraints, views and hand-off are new.
+R15                := build/r15
+R15_CONSTRAINTS_dre_stripe := constraints/r15/dre_stripe
+R15_CONSTRAINTS_dre_top    := constraints/r15/dre_top
+R15_STRIPE_VIEWS   := $(R15)/dre_stripe/views
+R15_BLOCK_LEF      := $(R15_STRIPE_VIEWS)/dre_stripe.lef
+R15_BLOCK_LIB      := $(R15_STRIPE_VIEWS)/dre_stripe_slow.lib
+R15_PARTITION_LIBS := $(foreach corner,slow typ fast,$(R15_STRIPE_VIEWS)/dre_stripe_$(corner).lib)
+R15_STRIPE_OWN_VIEWS := $(R15_BLOCK_LEF) $(R15_PARTITION_LIBS)
+R15_TOP_VIEWS      := $(R15)/dre_top/views
+R15_TOP_OWN_VIEWS  := $(R15_TOP_VIEWS)/dre_top.lef $(foreach corner,slow typ fast,$(R15_TOP_VIEWS)/dre_top_$(corner).lib)
+R15_HANDOFF        := build/handoff_1.5
+R15_STRIPE_FINAL   := $(R12)/dre_stripe/final
+
+# Views, one corner a session
+$(R15_STRIPE_VIEWS)/key: $(R12)/dre_stripe/11_finish.odb $(foreach corner,slow typ fast,$(R15_STRIPE_FINAL)/dre_stripe_$(corner).spef) flow/abstract.tcl $(wildcard constraints/dre_stripe/*.sdc $(R12_CONSTRAINTS_dre_stripe)/*.sdc $(R15_CONSTRAINTS_dre_stripe)/*.sdc) FORCE
+	$(call key,CONSTRAINTS=$(R15_CONSTRAINTS_dre_stripe) FREE_PINS='$(R12_FREE_PINS_dre_stripe)' $(call layout,dre_stripe,flow/abstract.tcl))
+
+$(R15_STRIPE_OWN_VIEWS) &: $(R15_STRIPE_VIEWS)/key
+	for corner in slow typ fast; do \
+	    VIEWS=$(R15_STRIPE_VIEWS) SOURCE=$(R12)/dre_stripe/11_finish.odb SPEF=$(R15_STRIPE_FINAL)/dre_stripe_$$corner.spef CORNER=$$corner \
+	        CONSTRAINTS=$(R15_CONSTRAINTS_dre_stripe) FREE_PINS='$(R12_FREE_PINS_dre_stripe)' \
+	        $(call layout,dre_stripe,flow/abstract.tcl) > $(R15_STRIPE_VIEWS)/$$corner.log 2>&1 || exit 1; \
+	done
+
+$(R15_TOP_VIEWS)/key: $(R13_BUILD)/3_finish.odb $(foreach corner,slow typ fast,$(R13_FINAL)/dre_top_$(corner).spef) flow/abstract.tcl $(wildcard constraints/dre_top/*.sdc $(R15_CONSTRAINTS_dre_top)/*.sdc) $(R15_STRIPE_OWN_VIEWS) FORCE
+	$(call key,CONSTRAINTS=$(R15_CONSTRAINTS_dre_top) FREE_PINS='$(R12_FREE_PINS_dre_top)' $(call layout,dre_top,flow/abstract.tcl))
+
+$(R15_TOP_OWN_VIEWS) &: $(R15_TOP_VIEWS)/key
+	@mkdir -p $(R15_TOP_VIEWS)
+	for corner in slow typ fast; do \
+	    VIEWS=$(R15_TOP_VIEWS) SOURCE=$(R13_BUILD)/3_finish.odb SPEF=$(R13_FINAL)/dre_top_$$corner.spef CORNER=$$corner \
+	        CONSTRAINTS=$(R15_CONSTRAINTS_dre_top) FREE_PINS='$(R12_FREE_PINS_dre_top)' BLOCK_LEF=$(R15_BLOCK_LEF) BLOCK_LIB=$(R15_BLOCK_LIB) \
+	        $(call layout,dre_top,flow/abstract.tcl) > $(R15_TOP_VIEWS)/$$corner.log 2>&1 || exit 1; \
+	done
+
+.PHONY: r15-views
+r15-views: $(R15_STRIPE_OWN_VIEWS) $(R15_TOP_OWN_VIEWS)
+
+# Hand-off: the layouts' files of releases 1.2 and 1.3, the new views, and
+# every mode's SDC written from the grade's constraints
+$(R15_HANDOFF)/dre_stripe/manifest.txt: $(R15_STRIPE_FINAL)/dre_stripe.gds $(R15_STRIPE_FINAL)/dre_stripe_chains.txt $(R15_STRIPE_FINAL)/dre_stripe_spares.txt $(foreach corner,slow typ fast,$(R15_STRIPE_FINAL)/dre_stripe_$(corner).spef) scripts/write_sdc.tcl $(wildcard constraints/dre_stripe/*.sdc $(R12_CONSTRAINTS_dre_stripe)/*.sdc $(R15_CONSTRAINTS_dre_stripe)/*.sdc) $(R15_STRIPE_OWN_VIEWS)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp $(foreach kind,.gds .def .v _power.v _slow.spef _typ.spef _fast.spef _chains.txt _spares.txt,$(R15_STRIPE_FINAL)/dre_stripe$(kind)) $(R15_STRIPE_OWN_VIEWS) $(@D)
+	@mkdir -p $(R15)/dre_stripe
+	for mode in $(MODES); do \
+	    CONSTRAINTS=$(R15_CONSTRAINTS_dre_stripe) $(call write_sdc,dre_stripe,$$mode,$(R15_STRIPE_FINAL)/dre_stripe.def,$(@D),,$(R15_BLOCK_LIB)) > $(R15)/dre_stripe/write_sdc_$$mode.log 2>&1 \
+	        || { tail -5 $(R15)/dre_stripe/write_sdc_$$mode.log; exit 1; }; \
+	done
+	cd $(@D) && sha256sum $$(ls | grep -v manifest.txt) > manifest.txt
+
+$(R15_HANDOFF)/dre_top/manifest.txt: $(R13_FINAL)/dre_top.gds $(R13_FINAL)/dre_top_chains.txt $(R13_FINAL)/dre_top_spares.txt $(R13_FINAL)/dre_top_spares_used.txt $(foreach corner,slow typ fast,$(R13_FINAL)/dre_top_$(corner).spef) scripts/write_sdc.tcl $(wildcard constraints/dre_top/*.sdc $(R15_CONSTRAINTS_dre_top)/*.sdc) $(R15_TOP_OWN_VIEWS)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp $(foreach kind,.gds .def .v _power.v _slow.spef _typ.spef _fast.spef _chains.txt _spares.txt _spares_used.txt,$(R13_FINAL)/dre_top$(kind)) $(R15_TOP_OWN_VIEWS) $(@D)
+	for mode in $(MODES); do \
+	    CONSTRAINTS=$(R15_CONSTRAINTS_dre_top) $(call write_sdc,dre_top,$$mode,$(R13_FINAL)/dre_top.def,$(@D),$(R15_BLOCK_LEF),$(R15_BLOCK_LIB)) > $(R15_TOP_VIEWS)/write_sdc_$$mode.log 2>&1 \
+	        || { tail -5 $(R15_TOP_VIEWS)/write_sdc_$$mode.log; exit 1; }; \
+	done
+	cd $(@D) && sha256sum $$(ls | grep -v manifest.txt) > manifest.txt
+
+.PHONY: r15
+r15: $(R15_HANDOFF)/dre_stripe/manifest.txt $(R15_HANDOFF)/dre_top/manifest.txt
+
+#------------------------------------------------------------------------------
+# Own checks on release 1.5
+#------------------------------------------------------------------------------
+
+# The gate-level benches at 148.5 MHz: the locked benches with the pixel
+# clock's half period of 3.367 ns in place of 3.5025 ns, which must change
+# exactly one line
+R15_OWN     := $(R15)/own
+R15_BENCHES := $(R15_OWN)/bench
+
+$(R15_BENCHES)/%.sv: $(R13_SOURCE)/applied
+	@mkdir -p $(@D)
+	sed 's/\b3\.5025\b/3.367/' $(R13_SOURCE)/tb/gate/$*.sv > $@
+	@test "$$(diff $(R13_SOURCE)/tb/gate/$*.sv $@ | grep -c '^>')" = 1 \
+	    || { echo "FAIL  $@: the pixel half period is not on exactly one line"; rm -f $@; exit 1; }
+
+# The layouts of release 1.2's partition and release 1.3's top, each against
+# its release's hand-off table; no build output is a prerequisite, and every
+# check runs whatever failed
+R15_OWN_CHECKS := r15-frozen r15-frozen-fault r15-final-dre_stripe r15-final-dre_top r15-spares r15-shift-sim r15-bist-sim \
+                  r15-reset-xcheck r15-shift-ir r15-flat-timing
+r15_netlists    = TOP_FINAL=$(R13_FINAL) STRIPE_FINAL=$(R15_STRIPE_FINAL) TOP_SOURCE=$(R13_SOURCE)
+
+.PHONY: r15-own $(R15_OWN_CHECKS)
+r15-own:
+	@$(MAKE) -k $(R15_OWN_CHECKS)
+
+r15-frozen:
+	python3 scripts/frozen_top.py doc/handoff_1.2.rst $(R15_HANDOFF)/dre_stripe --level dre_stripe --gds
+	python3 scripts/frozen_top.py doc/handoff_1.3.rst $(R15_HANDOFF)/dre_top --gds
+
+# A partition GDS with one byte more must fail
+r15-frozen-fault:
+	rm -rf $(R15_OWN)/frozen_fault && mkdir -p $(R15_OWN)/frozen_fault
+	cp $(R15_HANDOFF)/dre_stripe/* $(R15_OWN)/frozen_fault/
+	printf '\0' >> $(R15_OWN)/frozen_fault/dre_stripe.gds
+	if python3 scripts/frozen_top.py doc/handoff_1.2.rst $(R15_OWN)/frozen_fault --level dre_stripe --gds > $(R15_OWN)/frozen_fault.log; then \
+	    echo "FAIL  r15-frozen-fault: the frozen layout check passed a changed GDS"; exit 1; \
+	else grep '^FAIL' $(R15_OWN)/frozen_fault.log && echo "PASS  r15-frozen-fault: the check failed, as it must"; fi
+
+r15-final-dre_stripe:
+	$(call check_floorplan,dre_stripe,$(R15_STRIPE_FINAL)/dre_stripe.def)
+
+r15-final-dre_top:
+	SPARES_USED=$(R13_USED) $(call check_floorplan,dre_top,$(R13_FINAL)/dre_top.def,$(R15_BLOCK_LEF),$(R15_BLOCK_LIB))
+
+r15-spares:
+	python3 scripts/spare_check.py $(R15_STRIPE_FINAL)/dre_stripe.def
+	python3 scripts/spare_check.py $(R13_FINAL)/dre_top.def --lef $(R15_BLOCK_LEF) --used $(R13_USED)
+
+r15-shift-sim: $(R15_BENCHES)/dre_gate_shift_tb.sv
+	$(r15_netlists) BENCH=$< CHAIN_DOC=doc/chains/r13 STRIPE_CHAIN_DOC=doc/chains/r12 OUT=$(R15_OWN)/shift scripts/gate_shift.sh
+
+r15-bist-sim: $(R15_BENCHES)/dre_gate_bist_tb.sv
+	$(r15_netlists) BENCH=$< OUT=$(R15_OWN)/bist scripts/gate_bist.sh
+
+r15-reset-xcheck: $(R15_BENCHES)/dre_gate_reset_tb.sv
+	$(r15_netlists) BENCH=$< SPARES_USED=$(R13_USED) OUT=$(R15_OWN)/reset scripts/gate_reset.sh
+
+# The scan groups run on the unchanged test clock; BIST marches at 6.734 ns
+r15-shift-ir:
+	PIX_PERIOD=6.734 TOP_FINAL=$(R13_FINAL) STRIPE_FINAL=$(R15_STRIPE_FINAL) STRIPE_VIEWS=$(R15_STRIPE_VIEWS) SPARES_USED=$(R13_USED) \
+	    OUT=$(R15_OWN)/shift_ir scripts/group_ir.py
+
+r15-flat-timing:
+	FLAT_PARTITION_DIR=$(R15_STRIPE_FINAL) FLAT_TOP_DIR=$(R13_FINAL) FLAT_PARTITION_SDC_DIR=$(R15_CONSTRAINTS_dre_stripe) \
+	    FLAT_TOP_SDC_DIR=$(R15_CONSTRAINTS_dre_top) FLAT_PARTITION_VIEWS=$(R15_STRIPE_VIEWS) FLAT_OUT=$(R15_OWN)/flat \
+	    python3 scripts/flat_timing.py
+
+#------------------------------------------------------------------------------
 # Continuous integration
 #------------------------------------------------------------------------------
 

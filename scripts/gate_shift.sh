@@ -21,7 +21,7 @@ top_netlist=${TOP_NETLIST:-$top_final/dre_top.v}
 stripe_netlist=${STRIPE_NETLIST:-$stripe_final/dre_stripe.v}
 top_chains=${TOP_CHAINS:-$top_final/dre_top_chains.txt}
 stripe_chains=${STRIPE_CHAINS:-$stripe_final/dre_stripe_chains.txt}
-bench=$benches/gate/dre_gate_shift_tb.sv
+bench=${BENCH:-$benches/gate/dre_gate_shift_tb.sv}
 
 fail() {
     echo "shift-sim FAIL $1"

@@ -23,6 +23,7 @@ LIMITS_MV = {"dre_stripe": 3.6, "dre_top": 15.6}
 SHARES = {"dre_stripe": "0.3%", "dre_top": "1.3%"}
 JOBS = 4
 TIMEOUT_S = 1800
+PIX_PERIOD = os.environ.get("PIX_PERIOD") or "7.005"
 
 STRIPE_CASES = ["shift", "capture", "bist", "idle"]
 TOP_CASES = [f"shift{g}" for g in range(5)] + [f"capture{g}" for g in range(5)] + [f"bist{s}" for s in range(4)]
@@ -188,7 +189,7 @@ def main():
     lines.append("Activity: one clock edge pair of the group per 10 ns slot, every register output of the")
     lines.append("group 0.5 transitions per edge, logic propagated. Shift holds the SRAM enables off through")
     lines.append("scan_en. Capture adds each SRAM's costliest access on its functional ports. BIST writes the")
-    lines.append("marched partition's five SRAMs every 7.005 ns cycle, and every clock gate is taken as open.")
+    lines.append(f"marched partition's five SRAMs every {PIX_PERIOD} ns cycle, and every clock gate is taken as open.")
     lines.append("Feed: the partition along its TopMetal1 pin shapes, the top at its TopMetal2 taps. At the")
     lines.append("top each partition draws its current along its pin straps in segments of")
     lines.append("about 40 um, as its own run places the cells' power.")

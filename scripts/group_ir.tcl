@@ -87,13 +87,15 @@ proc unused_spare {name} {
 # Per level and case: clock periods in ns by port, test_mode, scan_en, the
 # registers that toggle (a pattern on instance names), the scan ports that
 # toggle and the SRAM state. Scan cases count one group's energy of one edge
-# within its 10 ns slot, so the group's clock is given a 10 ns period.
-set cases {
-    dre_stripe shift    {clk 10.0}                      1 1 {.*}              {scan_in\[.*}   gated
-    dre_stripe capture  {clk 10.0}                      1 0 {.*}              {}              access
-    dre_stripe bist     {clk 7.005}                     0 0 {bist|collar}     {bist_.*}       march
-    dre_stripe idle     {clk 7.005}                     0 0 {^$}              {}              off
-}
+# within its 10 ns slot, so the group's clock is given a 10 ns period. BIST
+# runs on the pixel clock of the grade (PIX_PERIOD).
+set pix_period [expr {[info exists ::env(PIX_PERIOD)] && $::env(PIX_PERIOD) ne "" ? $::env(PIX_PERIOD) : 7.005}]
+set cases [list \
+    dre_stripe shift    {clk 10.0}                      1 1 {.*}              {scan_in\[.*}   gated \
+    dre_stripe capture  {clk 10.0}                      1 0 {.*}              {}              access \
+    dre_stripe bist     [list clk $pix_period]          0 0 {bist|collar}     {bist_.*}       march \
+    dre_stripe idle     [list clk $pix_period]          0 0 {^$}              {}              off \
+]
 for {set group 0} {$group < 5} {incr group} {
     if {$group < 4} {
         set toggling {u_testclk\.ring}
@@ -107,7 +109,7 @@ for {set group 0} {$group < 5} {incr group} {
     lappend cases dre_top capture$group {test_clk 10.0} 1 0 $toggling {}     none
 }
 for {set stripe 0} {$stripe < 4} {incr stripe} {
-    lappend cases dre_top bist$stripe {pix_clk 7.005 hclk 10.0} 0 0 {u_mbist\.} {} none
+    lappend cases dre_top bist$stripe [list pix_clk $pix_period hclk 10.0] 0 0 {u_mbist\.} {} none
 }
 
 set found 0

@@ -182,9 +182,9 @@ needs   = ["build/r13/dre_top/final/dre_top.v", "build/r12/dre_stripe/final/dre_
 [[fault]]
 name    = "flat_timing"
 build   = "tests/faults/flat_timing.sh build/r12/dre_stripe/final"
-command = "FLAT_PARTITION_DIR=build/r12/dre_stripe/final FLAT_PARTITION_SDC_DIR=constraints/r12/dre_stripe FLAT_TOP_DIR=build/r13/dre_top/final FLAT_PARTITION_VIEWS=build/r12/dre_stripe/views FLAT_MODES=func FLAT_CORNERS=slow python3 scripts/flat_timing.py"
+command = "FLAT_PARTITION_DIR=build/r12/dre_stripe/final FLAT_PARTITION_SDC_DIR=constraints/r15/dre_stripe FLAT_TOP_DIR=build/r13/dre_top/final FLAT_TOP_SDC_DIR=constraints/r15/dre_top FLAT_PARTITION_VIEWS=build/r15/dre_stripe/views FLAT_MODES=func FLAT_CORNERS=slow python3 scripts/flat_timing.py"
 says    = "flat/func_slow: setup slack -"
-needs   = ["build/r13/dre_top/final/dre_top.v", "build/r12/dre_stripe/final/dre_stripe.v", "build/r13/dre_top/final/dre_top.spef", "build/r12/dre_stripe/final/dre_stripe.spef", "build/r12/dre_stripe/views/dre_stripe_slow.lib", "build/r12/dre_stripe/views/dre_stripe_typ.lib", "build/r12/dre_stripe/views/dre_stripe_fast.lib"]
+needs   = ["build/r13/dre_top/final/dre_top.v", "build/r12/dre_stripe/final/dre_stripe.v", "build/r13/dre_top/final/dre_top.spef", "build/r12/dre_stripe/final/dre_stripe.spef", "build/r15/dre_stripe/views/dre_stripe_slow.lib", "build/r15/dre_stripe/views/dre_stripe_typ.lib", "build/r15/dre_stripe/views/dre_stripe_fast.lib"]
 
 [[fault]]
 name    = "spare_distance"
