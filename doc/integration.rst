@@ -41,6 +41,31 @@ the top's own build and are given for reference. The views are listed below.
    * - chain list
      - each chain's ports, length and flops in shift order, from the routed layout (``doc/chains/``)
 
+Each speed grade has views of its own, timed at its pixel clock (the Specification, section 2.5). The grades are
+listed below. Release 1.5's layouts are release 1.2's partition and release 1.3's top, byte for byte, so its GDS,
+DEF, netlists, SPEF, chain and spare lists equal those of release 1.3. Its SDC files carry the 6.734 ns pixel
+clock, and its LEF and Liberty views, written again from those constraints, came out equal to release 1.3's, since
+no arc of the views depends on the clock's period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 20 48
+
+   * - Grade
+     - Releases
+     - Views timed at
+     - Video timing carried
+   * - 142.75 MHz
+     - 1.0 to 1.4
+     - ``pix_clk`` 7.005 ns
+     - 1080p120 with reduced blanking (1,040-cycle lines), and any timing with a pixel clock of at most 142.75 MHz,
+       lines of at least 1,040 cycles and at least 4 lines of vertical blanking
+   * - 148.5 MHz
+     - 1.5
+     - ``pix_clk`` 6.734 ns
+     - 1080p120 to CEA-861 (VIC 63, 1,100-cycle lines, 45 lines of vertical blanking), and every timing of the
+       142.75 MHz grade
+
 
 2 Placement and Pins
 ====================
@@ -158,7 +183,7 @@ relation is needed.
      - Runs in
    * - ``pix_clk``
      - port, the video pipe's clock
-     - 7.005 ns
+     - 7.005 ns, or 6.734 ns at the 148.5 MHz grade
      - ``func``, ``mbist``
    * - ``hclk``
      - port, the AHB fabric clock

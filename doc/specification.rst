@@ -7,8 +7,8 @@ signed disparity, remaps the scene's disparity range into the viewer's comfort z
 eye is cut into two half-width stripes that overlap by 32 pixels, and each of the four stripes is warped by one copy
 of the partition ``dre_stripe``. The top level ``dre_top`` holds the stripe distributor, the histogram merge, the
 curve solver, the knot broadcast, the memory BIST controller, the AHB-Lite register file and the test clock
-generator. The design is built in IHP SG13G2 for a 142.75 MHz pixel clock, with about 81,000 cells and 20 SRAMs as
-placed.
+generator. The design is built in IHP SG13G2 for a 142.75 MHz pixel clock, and in a 148.5 MHz speed grade (section
+2.5), with about 81,000 cells and 20 SRAMs as placed.
 
 What is seen at the ports and registers, including every outcome where requests meet, is given in the Disparity
 Retargeting Engine Interface. This document gives the algorithms, the clocking, the floorplan and the budgets.
@@ -123,7 +123,7 @@ multiplexer.
      - Period
      - Source and relation
    * - ``pix_clk``
-     - 7.005 ns
+     - 7.005 ns (6.734 ns at the 148.5 MHz grade, section 2.5)
      - port ``pix_clk``, the main clock
    * - ``hclk``
      - 10.0 ns
@@ -138,8 +138,9 @@ multiplexer.
 2.3 Modes
 ---------
 
-The four modes are listed below. At the partition level the same mode names apply, and ``clk`` carries 7.005 ns in
-``func`` and ``mbist`` and 50 ns in ``shift`` and ``capture``. Every mode's constraints cover every port.
+The four modes are listed below. At the partition level the same mode names apply, and ``clk`` carries the pixel
+clock's period (7.005 ns, or 6.734 ns at the 148.5 MHz grade) in ``func`` and ``mbist`` and 50 ns in ``shift`` and
+``capture``. Every mode's constraints cover every port.
 
 .. list-table::
    :header-rows: 1
@@ -203,6 +204,60 @@ top AHB branch              ``hclk``                   ``scan_clk4``
 ==========================  =========================  ==============
 
 Both top branches are balanced in the scan modes, so group 4's ``hclk`` flops shift with its ``pix_clk`` flops.
+
+
+2.5 Speed Grades
+----------------
+
+The design is built in two speed grades, which differ only in the period of ``pix_clk`` in ``func`` and ``mbist``.
+Every other clock, port budget in ns and limit is the same in both. The grades are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 20 40
+
+   * - Grade
+     - Releases
+     - ``pix_clk``
+     - Crossing and asynchronous pin bound (section 10.4)
+   * - 142.75 MHz
+     - 1.0 to 1.4
+     - 7.005 ns
+     - 7.0 ns
+   * - 148.5 MHz
+     - 1.5
+     - 6.734 ns
+     - 6.734 ns
+
+A grade carries any video timing whose pixel clock is at most its own, with lines of at least 1,040 cycles (section
+5.2) and a vertical blanking of at least 4 lines (section 5.1). The 148.5 MHz grade therefore also carries the
+timing of the slower grade. The 1080p120 timings are listed below, at two pixels a cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 12 10 16 12 12
+
+   * - Timing
+     - Pixel rate
+     - ``pix_clk``
+     - Line
+     - Vertical blanking
+     - 142.75 MHz grade
+     - 148.5 MHz grade
+   * - reduced blanking, 2,080 by 1,144
+     - 285.5 MHz
+     - 142.75 MHz
+     - 1,040 cycles
+     - 64 lines (66,560 cycles)
+     - yes
+     - yes
+   * - CEA-861 VIC 63, 2,200 by 1,125
+     - 297 MHz
+     - 148.5 MHz
+     - 1,100 cycles
+     - 45 lines (49,500 cycles)
+     - no
+     - yes
 
 
 3 Partition dre_stripe
@@ -1080,16 +1135,19 @@ after the setup uncertainty.
      - 3.795 ns
    * - ``pix_rst_n``, ``mbist_start`` (``func``, ``mbist``)
      - none
-     - asynchronous, each into its synchronizer within a maximum delay of 7.0 ns
+     - asynchronous, each into its synchronizer within a maximum delay of one pixel period (section 2.5)
      -
 
 In ``shift`` and ``capture``, ``pix_rst_n`` and ``hresetn`` are held at 1 and ``mbist_start`` at 0.
+
+The figures left inside are those of the 142.75 MHz grade. At the 148.5 MHz grade every row on ``pix_clk`` leaves
+0.271 ns less (3.724, 3.324 and 3.524 ns), and the rows on the other clocks are unchanged.
 
 The partition's budgets follow from the top's floorplan and clock plan. A boundary bit is registered next to the
 partition's pin and, in the spine, next to the partition's edge, so the hop crosses the 270 um spine and a stretch
 along the edge, up to about 400 um of wire. The top spends up to 3.0 ns of each port path on its register's clock
 to output, that wire with repeaters and the skew between its tree and the partition's, and the partition keeps the
-remaining 3.795 ns for its port register. The partition is therefore constrained with input and output delays of
+remaining 3.795 ns (3.524 ns at the 148.5 MHz grade) for its port register. The partition is therefore constrained with input and output delays of
 3.0 ns (maximum) against ``clk``, measured from the mean clock arrival, in every mode. The minimum input delay is
 0.2 ns, which the top guarantees from its register at the fast corner, and the minimum output delay is 0 ns. Hold
 across the boundary is met on the top's side, where the spine wire adds delay, and is checked by flat timing at the
@@ -1111,8 +1169,9 @@ Crossings between ``hclk``, ``pix_clk`` and the asynchronous pins use two-flop s
 multi-bit value (the configuration snapshot) crosses by a request and acknowledge handshake and is held still
 while the request is up. Single events (solve done, solve skipped or late, framing error, BIST done, BIST start and
 commit) cross as toggles or levels, never as one-cycle pulses. Status levels and the BIST result cross through
-synchronizers as quasi-static values. Every crossing path is bounded by a maximum delay of one period of the
-receiving clock.
+synchronizers as quasi-static values. Every crossing path between ``pix_clk`` and ``hclk`` is bounded in both
+directions by a maximum delay of one pixel period of the grade (section 2.5), which is shorter than an ``hclk``
+period, and ``hresetn`` into its synchronizer by one ``hclk`` period.
 
 
 11 Acceptance Figures
