@@ -1591,8 +1591,18 @@ $(R15_TOP_OWN_VIEWS) &: $(R15_TOP_VIEWS)/key
 	        $(call layout,dre_top,flow/abstract.tcl) > $(R15_TOP_VIEWS)/$$corner.log 2>&1 || exit 1; \
 	done
 
-.PHONY: r15-views
+.PHONY: r15-views r15-stripe-views
 r15-views: $(R15_STRIPE_OWN_VIEWS) $(R15_TOP_OWN_VIEWS)
+r15-stripe-views: $(R15_STRIPE_OWN_VIEWS)
+
+# The grade's constraints and configurations on release 1.2's placed levels,
+# which CI runs; the top reads the grade's partition views
+.PHONY: r15-early-dre_stripe r15-early-dre_top
+r15-early-dre_stripe: $(R12)/dre_stripe/7_repair.odb
+	$(call signoff_early,dre_stripe_r15,$(R12)/dre_stripe/7_repair.def,build/signoff_early_dre_stripe_r15)
+
+r15-early-dre_top: $(R12)/dre_top/7_repair.odb $(R15_STRIPE_OWN_VIEWS)
+	$(call signoff_early,dre_top_r15,$(R12)/dre_top/7_repair.def,build/signoff_early_dre_top_r15)
 
 # Hand-off: the layouts' files of releases 1.2 and 1.3, the new views, and
 # every mode's SDC written from the grade's constraints
@@ -1619,6 +1629,15 @@ $(R15_HANDOFF)/dre_top/manifest.txt: $(R13_FINAL)/dre_top.gds $(R13_FINAL)/dre_t
 
 .PHONY: r15
 r15: $(R15_HANDOFF)/dre_stripe/manifest.txt $(R15_HANDOFF)/dre_top/manifest.txt
+
+# The block's picture, from the grade's hand-off GDS
+doc/figures/dre_top_r15_routed.png: $(R15_HANDOFF)/dre_top/manifest.txt flow/gds_picture.py
+	@mkdir -p $(R15)/dre_top
+	klayout -zz -r flow/gds_picture.py -rd gds=$(R15_HANDOFF)/dre_top/dre_top.gds -rd lyp=$(KIT_DIR)/sg13g2.lyp -rd out=$@ -rd width=480 \
+	    -rd style=routing > $(R15)/dre_top/picture_routed.log 2>&1
+
+.PHONY: r15-figures
+r15-figures: doc/figures/dre_top_r15_routed.png
 
 #------------------------------------------------------------------------------
 # Own checks on release 1.5

@@ -283,3 +283,104 @@ manifests). ``scripts/release_hashes.py`` on the same build found release 1.4's 
 Hand-off Views, Release 1.4. Its ``lock`` check was not applicable, since the clone stood outside the project's
 folder. CI on a clean clone of the same commit passed 33 of 33 steps in 1,114 s, with release 1.4's partition now
 placed and checked in CI.
+
+
+8 Targets of Release 1.4
+========================
+
+A run named "sign-off" is the whole sign-off of ``signoff/dre_stripe_r14.toml`` or ``signoff/dre_top_r14.toml`` with
+``--record`` at commit ``293bba9`` (rows ``dre_stripe_r14`` and ``dre_top_r14`` of ``runs/signoff.csv``). A ``make``
+target is its run in the clean ``make signoff`` of commit ``0495c26``, except the locksteps, which are CI's run of
+the same commit. The clean run gave the sign-off figures again, all equal.
+
+The figures against each target were these, as the README gave them at commit ``52e463d``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 18 20 20 22
+
+   * - Target
+     - Required
+     - Partition
+     - Block
+     - Run
+   * - Setup, slow corner, 5% OCV
+     - slack >= 0 in every mode
+     - +1.163 ns func, +0.576 ns shift, +0.999 ns reset recovery
+     - +0.016 ns func, +0.279 ns shift, +1.078 ns capture
+     - sign-off ``slack``
+   * - Hold, every corner
+     - slack >= 0 in every mode
+     - +0.091 ns
+     - +0.110 ns
+     - sign-off ``slack``
+   * - Flat timing across both levels
+     - slack >= 0
+     - 
+     - setup +0.181 ns (func), +0.367 ns (shift); hold +0.089 ns
+     - ``make r14-flat-timing``
+   * - Power on the workload
+     - at most 25.0 and 116.5 mW
+     - 22.883 mW (release 1.3: 27.855)
+     - 108.036 mW (release 1.3: 127.907)
+     - sign-off ``power``, ``goals``
+   * - Die area
+     - at most 1,652,000 and 7,952,000 um2
+     - 1,612,400 um2
+     - 7,780,640 um2
+     - sign-off ``goals``
+   * - Abstract and top
+     - as releases 1.2 and 1.3
+     - abstract equal
+     - top's files equal
+     - ``make r14-abstract``, ``r14-frozen-top``
+   * - Scan chains
+     - at most 1,100 flops, balanced in group
+     - 4 x 1,092
+     - group 4: 4 x 713
+     - ``make r14-final-dre_stripe``, ``r14-final-dre_top``
+   * - Scan shift, BIST, four-state reset, final netlists
+     - pass
+     - 
+     - 20 chains; 2 good and 20 fault runs; 10 outputs known
+     - ``make r14-own``
+   * - Static IR, workload
+     - 0.3% and 1.3%
+     - 0.066% (0.79 mV)
+     - 0.430% (5.16 mV)
+     - sign-off ``ir``
+   * - Static IR, scan and BIST
+     - 3.6 and 15.6 mV
+     - capture 2.72 mV, BIST 0.75 mV
+     - capture 14.60 mV, BIST 12.80 mV
+     - ``make r14-shift-ir``
+   * - Slew
+     - Liberty limits, 1.0 ns at most
+     - 0.526 ns at an SRAM input (limit 0.595 ns)
+     - 0.939 ns (release 1.3's spare tap)
+     - sign-off ``electrical``
+   * - DRC and LVS
+     - clean, no waiver
+     - clean
+     - clean
+     - sign-off ``drc``, ``lvs``
+   * - Release 1.3 in lockstep
+     - every output in every cycle
+     - 12 of 12 runs equal
+     - 12 of 12 runs equal; 27 of 27 mutants caught
+     - ``make r14-lockstep-stripe``, ``-top``, ``-faults``
+   * - Mutants
+     - 85% of all, 70% of control
+     - 25 of 30 (83.3%, open), 19 of 20
+     - 29 of 30, 17 of 20
+     - sign-off ``mutants``
+   * - Coverage
+     - 90% of lines and branches
+     - 100% and 99.4%
+     - 99.5% and 98.2%
+     - sign-off ``coverage``
+   * - Planted faults
+     - each caught
+     - 4 of 4
+     - 7 of 7, and the release hashes in ``--release``
+     - sign-off ``faults``

@@ -41,6 +41,20 @@ dre_stripe_r14,setup_slack_ns,0.575845
 dre_stripe_r14,synth_cells,11295
 dre_stripe_r14,timed_endpoints,46763
 dre_stripe_r14,wire_length_um,1.24517e+06
+dre_stripe_r15,bench_latency_cycles,545
+dre_stripe_r15,bench_row_cycles,959
+dre_stripe_r15,cell_area_um2,401340
+dre_stripe_r15,core_area_um2,1.58972e+06
+dre_stripe_r15,die_area_um2,1.61243e+06
+dre_stripe_r15,excepted_endpoints,0
+dre_stripe_r15,exceptions,9
+dre_stripe_r15,hold_slack_ns,0.094037
+dre_stripe_r15,period_ns,6.734
+dre_stripe_r15,power_mw,28.9796
+dre_stripe_r15,setup_slack_ns,0.950785
+dre_stripe_r15,synth_cells,11194
+dre_stripe_r15,timed_endpoints,45792
+dre_stripe_r15,wire_length_um,1.18959e+06
 dre_top,bench_latency_cycles,549
 dre_top,bench_row_cycles,959
 dre_top,cell_area_um2,280621
@@ -116,3 +130,18 @@ dre_top_r14,setup_slack_ns,0.015743
 dre_top_r14,synth_cells,8814
 dre_top_r14,timed_endpoints,36048
 dre_top_r14,wire_length_um,1.52649e+06
+dre_top_r15,bench_latency_cycles,549
+dre_top_r15,bench_row_cycles,959
+dre_top_r15,cell_area_um2,292645
+dre_top_r15,core_area_um2,7.65994e+06
+dre_top_r15,die_area_um2,7.78064e+06
+dre_top_r15,excepted_endpoints,570
+dre_top_r15,exceptions,24
+dre_top_r15,hold_slack_ns,0.122226
+dre_top_r15,max_delays_ns,16.734
+dre_top_r15,period_ns,6.734
+dre_top_r15,power_mw,133.041
+dre_top_r15,setup_slack_ns,0.115503
+dre_top_r15,synth_cells,8814
+dre_top_r15,timed_endpoints,36048
+dre_top_r15,wire_length_um,1.52649e+06

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 #------------------------------------------------------------------------------
 # ci.sh
-# Landing checks: release 1.4's function group and locksteps, flow to placement
+# Landing checks: function groups and locksteps, flow to placement
 #------------------------------------------------------------------------------
 set -uo pipefail
 
@@ -87,6 +87,20 @@ step r14-equiv         make r14-equiv-dre_stripe
 step r14-floorplan     make r14-check-dre_stripe
 step r14-spares        make r14-spares-placed-dre_stripe
 step r14-early         make r14-early-dre_stripe
+
+#------------------------------------------------------------------------------
+# Release 1.5: the 148.5 MHz grade
+#------------------------------------------------------------------------------
+
+# Its sources and layouts are release 1.3's, so a landing can change only its
+# constraints and configurations: the locked benches at 6.734 ns at both
+# levels, and the constraint checks on release 1.2's placed levels. Coverage,
+# mutants and the layout checks run in make signoff.
+step function-r15      signoff run signoff/dre_stripe_r15.toml --only lock,design,bench --out build/ci/signoff_dre_stripe_r15
+step function-top-r15  signoff run signoff/dre_top_r15.toml --only lock,design,bench --out build/ci/signoff_dre_top_r15
+step r15-views         make r15-stripe-views
+step r15-early         make r15-early-dre_stripe
+step r15-early-top     make r15-early-dre_top
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
