@@ -1551,6 +1551,60 @@ r14-flat-timing:
 	    FLAT_PARTITION_VIEWS=$(R14_VIEWS) FLAT_OUT=$(R14_OWN)/flat python3 scripts/flat_timing.py
 
 #------------------------------------------------------------------------------
+# Release 1.5: CEA-861 1080p120 run of the top
+#------------------------------------------------------------------------------
+
+# Release 1.3's RTL on CEA-861 1080p120 video (VIC 63) at release 1.5's clock
+# periods, with every output beat of three frames compared with the model
+R15_CEA         := build/r15/cea861
+R15_CEA_CASE    := $(R15_CEA)/case
+R15_CEA_SECONDS := 1200
+R15_CEA_FILES    = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/dre_top_r15.json'))['files']))") \
+                   $(addprefix $(R13_SOURCE)/tb/,dre_ahb_master.sv dre_video_source.sv) tests/cea861/dre_cea861_tb.sv
+r15_cea_clock    = $(shell python3 -c "import json; print(next(c['period_ns'] for c in json.load(open('designs/dre_top_r15.json'))['clocks'] if c['port'] == '$(1)'))")
+
+$(R15_CEA_CASE)/run.hex: tests/cea861/gen_cea861.py $(R13_SOURCE)/applied
+	@rm -rf $(R15_CEA_CASE) && mkdir -p $(R15_CEA)
+	@python3 tests/cea861/gen_cea861.py --source $(R13_SOURCE) --out $(R15_CEA_CASE) > $(R15_CEA)/case.log 2>&1 \
+	    || (tail -3 $(R15_CEA)/case.log; echo "FAIL  r15-cea861: the case generator failed"; rm -rf $(R15_CEA_CASE); exit 1)
+	@tail -1 $(R15_CEA)/case.log
+
+# One run of the bench: run folder, case folder. A timeout, a crash or a log
+# without the bench's verdict is a FAIL.
+define r15_cea_run
+	@rm -rf $(1) && mkdir -p $(1)
+	@start=$$(date +%s); \
+	timeout $(R15_CEA_SECONDS) $(call simulate,$(1)/sim,$(R15_CEA_FILES),dre_cea861_tb,+case=$(2)/ +period_ns=$(call r15_cea_clock,pix_clk) +hclk_ns=$(call r15_cea_clock,hclk)) \
+	    > $(1)/sim.log 2>&1; echo $$? > $(1)/status; echo $$(( $$(date +%s) - start )) > $(1)/seconds
+endef
+
+.PHONY: r15-cea861 r15-cea861-fault
+r15-cea861: $(R15_CEA_CASE)/run.hex
+	$(call r15_cea_run,$(R15_CEA)/run,$(R15_CEA_CASE))
+	@grep -E '^FIGURE|^run cea861' $(R15_CEA)/run/sim.log || true
+	@python3 tests/cea861/verdict.py $(R15_CEA)/run --name r15-cea861
+
+# The run must fail on a case whose last expected beat (frame, output, row,
+# pixel) is inverted, with that beat as its only error, and on a case without
+# its expected rows
+R15_CEA_DAMAGE := 2 3 1079 959
+
+r15-cea861-fault: $(R15_CEA_CASE)/run.hex
+	@python3 tests/cea861/damage_case.py $(R15_CEA_CASE) $(R15_CEA)/fault/case --pixel $(R15_CEA_DAMAGE)
+	$(call r15_cea_run,$(R15_CEA)/fault/run,$(R15_CEA)/fault/case)
+	@rm -rf $(R15_CEA)/missing/case && mkdir -p $(R15_CEA)/missing && cp -r $(R15_CEA_CASE) $(R15_CEA)/missing/case
+	@rm $(R15_CEA)/missing/case/rows.hex
+	$(call r15_cea_run,$(R15_CEA)/missing/run,$(R15_CEA)/missing/case)
+	@grep -E 'MISMATCH|^run cea861' $(R15_CEA)/fault/run/sim.log | head -4 || true
+	@status=0; \
+	python3 tests/cea861/verdict.py $(R15_CEA)/fault/run --name r15-cea861-fault --errors 1 \
+	    --expect-fail '\] vout$(word 2,$(R15_CEA_DAMAGE)) MISMATCH frame $(word 1,$(R15_CEA_DAMAGE)) row $(word 3,$(R15_CEA_DAMAGE)) pixel $(word 4,$(R15_CEA_DAMAGE)): ' \
+	    --expect-fail '^run cea861: [0-9]+ beats compared, 1 mismatches' || status=1; \
+	python3 tests/cea861/verdict.py $(R15_CEA)/missing/run --name r15-cea861-fault \
+	    --expect-fail 'ERROR .*rows\.hex: not [0-9]+ rows' || status=1; \
+	exit $$status
+
+#------------------------------------------------------------------------------
 # Continuous integration
 #------------------------------------------------------------------------------
 
