@@ -135,6 +135,7 @@ def main():
     for f in range(frames):
         low, high = SCENES[f]
         eyes = []
+        stripes = []
         for eye in range(2):
             records = [make_line(cases, generator, low, high) for _ in range(RECORDS)]
             order = eye_schedule(generator)
@@ -142,6 +143,7 @@ def main():
             schedule.extend(order)
             pixels = [item.pixels() for item in records]
             eyes.append([pixels[r] for r in order])
+            stripes.append(([model.split_row(p) for p in pixels], order))
 
         result = engine.frame(eyes[0], eyes[1])
         knots_shown.append(result.knots_used)
@@ -160,9 +162,20 @@ def main():
         print(f"frame {f}: range {solve.d_range}, total {solve.total}, cut {int(solve.cut)}, "
               f"{len(rows)} rows so far")
 
-    # Every frame must show a curve of its own
-    for f in range(1, frames):
-        assert knots_shown[f] != knots_shown[f - 1], f"frame {f} shows the knots of frame {f - 1}"
+        # Beats that the frame's own curve changes against the previous frame's,
+        # which a broadcast not taken in time would show
+        if f > 0:
+            changed = 0
+            table = model.curve_table(knots_shown[f - 1])
+            for s in range(4):
+                split, order = stripes[s // 2]
+                for r in set(order):
+                    before = model.stripe_row(split[r][s % 2], s // 2, s % 2, knots_shown[f - 1], depth, table)
+                    after = result.outputs[s][order.index(r)]
+                    changed += order.count(r) * sum(a != b for a, b in zip(before, after))
+            assert changed > 0, f"frame {f} looks the same on the curve of frame {f - 1}"
+            print(f"frame {f}: {changed} of {4 * FRAME_LINES * BEATS} output beats would differ on the curve "
+                  f"in use for frame {f - 1}")
 
     assert len(rows) <= ROWS_MAX, f"{len(rows)} rows"
 
