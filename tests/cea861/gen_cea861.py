@@ -125,57 +125,58 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
 
     # Frames through the model, one after another, so that each frame's rows
-    # are rendered with the knots of the solve before it
+    # are rendered with the knots of the solve before it. Rows are rendered
+    # as the model's Engine.frame renders them, once for each distinct line.
     schedule = []
     frame_rows = []
     rows = []
     row_index = {}
     solves = []
-    knots_shown = []
+    knots_before = None
     for f in range(frames):
         low, high = SCENES[f]
         eyes = []
-        stripes = []
         for eye in range(2):
             records = [make_line(cases, generator, low, high) for _ in range(RECORDS)]
             order = eye_schedule(generator)
             write_hex(out / f"lines_{f}_{eye}.hex", [w for item in records for w in item.words()], 16)
             schedule.extend(order)
-            pixels = [item.pixels() for item in records]
-            eyes.append([pixels[r] for r in order])
-            stripes.append(([model.split_row(p) for p in pixels], order))
+            eyes.append(([model.split_row(item.pixels()) for item in records], order))
 
-        result = engine.frame(eyes[0], eyes[1])
-        knots_shown.append(result.knots_used)
+        knots = list(engine.knots)
+        table = model.curve_table(knots)
+        histograms = []
+        changed = 0
         for s in range(4):
-            for output in result.outputs[s]:
-                key = tuple(output)
+            eye, stripe = divmod(s, 2)
+            split, order = eyes[eye]
+            rendered = {r: model.stripe_row(split[r][stripe], eye, stripe, knots, depth, table) for r in set(order)}
+            for r in order:
+                key = tuple(rendered[r])
                 if key not in row_index:
                     row_index[key] = len(rows)
                     rows.append(key)
                 frame_rows.append(row_index[key])
+            histograms.append(model.histogram([split[r][stripe] for r in order], stripe))
 
-        solve = result.solve
+            # Beats that a broadcast not taken in time would leave on the previous curve
+            if knots_before is not None:
+                table_before = model.curve_table(knots_before)
+                for r in set(order):
+                    before = model.stripe_row(split[r][stripe], eye, stripe, knots_before, depth, table_before)
+                    changed += order.count(r) * sum(a != b for a, b in zip(before, rendered[r]))
+
+        solve = engine.solve(model.merge(histograms))
         assert solve.outcome == "broadcast", f"frame {f}: solve {solve.outcome} ({solve.reason})"
         assert solve.cut == (f == 1), f"frame {f}: cut {solve.cut}"
         solves.append(1 | (solve.cut << 2))
         print(f"frame {f}: range {solve.d_range}, total {solve.total}, cut {int(solve.cut)}, "
               f"{len(rows)} rows so far")
-
-        # Beats that the frame's own curve changes against the previous frame's,
-        # which a broadcast not taken in time would show
-        if f > 0:
-            changed = 0
-            table = model.curve_table(knots_shown[f - 1])
-            for s in range(4):
-                split, order = stripes[s // 2]
-                for r in set(order):
-                    before = model.stripe_row(split[r][s % 2], s // 2, s % 2, knots_shown[f - 1], depth, table)
-                    after = result.outputs[s][order.index(r)]
-                    changed += order.count(r) * sum(a != b for a, b in zip(before, after))
+        if knots_before is not None:
             assert changed > 0, f"frame {f} looks the same on the curve of frame {f - 1}"
             print(f"frame {f}: {changed} of {4 * FRAME_LINES * BEATS} output beats would differ on the curve "
                   f"in use for frame {f - 1}")
+        knots_before = knots
 
     assert len(rows) <= ROWS_MAX, f"{len(rows)} rows"
 
