@@ -1659,7 +1659,7 @@ $(R15_BENCHES)/%.sv: $(R13_SOURCE)/applied
 # its release's hand-off table; no build output is a prerequisite, and every
 # check runs whatever failed
 R15_OWN_CHECKS := r15-frozen r15-frozen-fault r15-final-dre_stripe r15-final-dre_top r15-spares r15-shift-sim r15-bist-sim \
-                  r15-reset-xcheck r15-shift-ir r15-flat-timing
+                  r15-reset-xcheck r15-shift-ir r15-flat-timing r15-cea861 r15-cea861-fault
 r15_netlists    = TOP_FINAL=$(R13_FINAL) STRIPE_FINAL=$(R15_STRIPE_FINAL) TOP_SOURCE=$(R13_SOURCE)
 
 .PHONY: r15-own $(R15_OWN_CHECKS)
