@@ -1169,10 +1169,9 @@ OWN_CHECKS := final-dre_stripe final-dre_top shift-sim bist-sim reset-xcheck shi
 
 SIGNOFF_CORES ?= 8
 
-# Whole sign-off of release 1.4: the new partition and release 1.3's top
-# over it, which reads the partition's verdict, then the own checks on release
-# 1.4, and releases 1.0 to 1.3 rebuilt and held to their hand-off tables; every
-# step runs whatever failed. Each earlier release signs off with make
+# Whole sign-off of releases 1.5 and 1.4, each partition ahead of the top
+# that reads its verdict, with each release's own checks, then releases 1.0 to
+# 1.5 held to their hand-off tables; every step runs whatever failed. Each earlier release signs off with make
 # signoff-1.0, signoff-1.1, signoff-1.2 or signoff-1.3, which also run the
 # function checks and locksteps that CI leaves to them.
 .PHONY: signoff own signoff-1.2 signoff-1.3
@@ -1180,17 +1179,22 @@ r12_own_run = $(MAKE) -k r12-own
 r13_own_run = $(MAKE) -k r13-own
 r13_lockstep_run = $(MAKE) r13-lockstep
 r14_own_run = $(MAKE) -k r14-own
+r15_own_run = $(MAKE) -k r15-own
 
 # Hand-off table and folder of each earlier release
 RELEASE_TABLES := doc/handoff.rst=build/handoff doc/handoff_1.1.rst=build/handoff_1.1 doc/handoff_1.2.rst=build/handoff_1.2 \
                   doc/handoff_1.3.rst=build/handoff_1.3
+LATER_TABLES   := doc/handoff_1.4.rst=build/handoff_1.4 doc/handoff_1.5.rst=build/handoff_1.5
 
-signoff: r14 r13 r12 handoff eco
+signoff: r15 r14 r13 r12 handoff eco
 	@status=0; \
+	signoff run signoff/dre_stripe_r15.toml -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/dre_top_r15.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(r15_own_run) || status=1; \
 	signoff run signoff/dre_stripe_r14.toml -j $(SIGNOFF_CORES) || status=1; \
 	signoff run signoff/dre_top_r14.toml -j $(SIGNOFF_CORES) || status=1; \
 	$(r14_own_run) || status=1; \
-	python3 scripts/release_hashes.py $(RELEASE_TABLES) || status=1; \
+	python3 scripts/release_hashes.py $(RELEASE_TABLES) $(LATER_TABLES) || status=1; \
 	exit $$status
 
 signoff-1.3: r13 r12 handoff eco

@@ -10,6 +10,7 @@ count of the endpoints by change. A missing table, an unparsed row or an
 endpoint in only one run fails the script."""
 
 import argparse
+import re
 import sys
 from pathlib import Path
 
@@ -53,6 +54,7 @@ def main():
     parser.add_argument("--corner", default="slow_1p08V_125C")
     parser.add_argument("--kind", default="setup", choices=sorted(CHECKS))
     parser.add_argument("--count", type=int, default=10)
+    parser.add_argument("--skip", help="leave out of the list the endpoints whose startpoint matches this pattern")
     arguments = parser.parse_args()
 
     old = read(arguments.old, arguments.mode, arguments.corner, arguments.kind)
@@ -66,7 +68,8 @@ def main():
     print("")
     for cell in ("Endpoint", "Startpoint", "Earlier (ns)", "Later (ns)", "Change (ns)"):
         print(f"   {'* -' if cell == 'Endpoint' else '  -'} {cell}")
-    worst = sorted(new, key=lambda endpoint: new[endpoint][0])[:arguments.count]
+    listed = [endpoint for endpoint in new if not (arguments.skip and re.search(arguments.skip, new[endpoint][1]))]
+    worst = sorted(listed, key=lambda endpoint: new[endpoint][0])[:arguments.count]
     for endpoint in worst:
         slack, startpoint = new[endpoint]
         print(f"   * - ``{endpoint}``")
