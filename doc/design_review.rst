@@ -848,3 +848,201 @@ sound.
        enables' duties as independent and would credit 2.03 mW that the workload does not save; the patch keeps
        release 1.3's enables (Power of Release 1.4, section 3).
      - ``a_no_collision``; ``make r14-lockstep-stripe`` (histogram); ``make r14-lockstep-top`` (hist_collide)
+
+7 Findings of the Release 1.5 Review
+====================================
+
+Release 1.5 is the 148.5 MHz speed grade of release 1.3 for CEA-861 1080p120 (VIC 63), with release 1.2's partition
+and release 1.3's top unchanged and the pixel clock at 6.734 ns in ``func`` and ``mbist`` at both levels. The review
+worked from the release 1.5 constraints, design files and sign-off configurations, release 1.3's sources, the
+Specification, the Interface, the integration notes and both routed layouts with the partition's views. Sign-off's
+timing group of both release 1.5 configurations had been run before the review. Its other groups (``bench``,
+``gatesim``, ``crossings``, ``power``, ``ir``) were not run at 6.734 ns.
+
+The review ran flat timing across both levels with the release 1.5 constraints in ``func`` and ``mbist`` at the slow
+and fast corners, OpenSTA probes of the partitions' port paths, the crossings and the reset paths on the flat and
+the top's netlists, the BIST cases of the group IR script with the pixel period set to 6.734 ns, an ngspice run of
+the synchronizer flop's metastable settling at the slow corner, and both benches in the simulator at
+``+period_ns=6.734``. Every run of both benches ended BENCH PASS (12 of 12 at the top on release 1.3's sources, 12 of
+12 at the partition on its own). The timing figures of the review's own runs come from OpenSTA on the flow's
+parasitics at sign-off's capacitance scale, so they are estimates and no sign-off figure. Sign-off figures are named
+as such. Faults and weaknesses come first, then the cases found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 8 31 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix in the design
+     - Covering test or run
+   * - DR-98
+     - The flat timing run of the release 1.5 top configuration times release 1.3's grade. The ``flat_timing``
+       fault's command in ``signoff/dre_top_r15.toml`` sets ``FLAT_PARTITION_SDC_DIR=constraints/r12/dre_stripe``
+       and no ``FLAT_TOP_SDC_DIR``, so the script reads ``constraints/dre_top``. Run as written on the release 1.5
+       layouts, its effective constraints hold ``pix_clk`` and ``clk`` at 7.005 ns, and it reproduces release 1.3's
+       figures (+1.210, +0.575 and +0.453 ns in ``func`` at the slow corner). No make target times release 1.5 flat.
+     - medium
+     - The command gets ``FLAT_TOP_SDC_DIR=constraints/r15/dre_top FLAT_PARTITION_SDC_DIR=constraints/r15/dre_stripe
+       FLAT_PARTITION_VIEWS=build/r15/dre_stripe/views``, and the Makefile gets ``r15-flat-timing`` with the same
+       variables, every mode and both corners.
+     - the review's flat run with the release 1.5 constraints (PASS, figures in DR-107), the command as written
+       (7.005 ns in its ``effective.sdc``)
+   * - DR-99
+     - Nothing in the Makefile builds or checks release 1.5. ``signoff/dre_top_r15.toml`` reads
+       ``build/r15/dre_stripe/views``, which no rule writes, so a clean checkout cannot run it, and ``make signoff``
+       runs neither release 1.5 configuration nor any own check at 6.734 ns. The hand-off constraints of release 1.5
+       are not written either.
+     - medium
+     - The Makefile needs release 1.5 rules: the partition's views from ``constraints/r15/dre_stripe/func.sdc``,
+       compared with release 1.2's byte for byte, the own checks of release 1.3 with the flat timing of DR-98 and
+       the BIST IR of DR-100, the hand-off constraints at 6.734 ns, and both release 1.5 configurations in
+       ``make signoff``.
+     - comparison of the existing release 1.5 views with release 1.2's (four files equal)
+   * - DR-100
+     - The BIST IR cases take the pixel period from ``scripts/group_ir.tcl``, which fixes it at 7.005 ns (lines
+       94, 95 and 110), and ``scripts/group_ir.py`` (line 191) prints the same period in its report. At 6.734 ns
+       the block's BIST current rises from 92.91 to 96.63 mA and the worst drop (``bist0`` and ``bist2``) from
+       13.72 to 14.30 mV of the 15.6 mV allowed, so a release 1.5 run of the script as it stands reports 4% too
+       little. ``scripts/power_counts.py`` (line 18) fixes 7.005 ns for the power record in the same way.
+     - medium
+     - The three lines of ``group_ir.tcl`` take the period from an environment variable (``PIX_PERIOD_NS``,
+       7.005 ns unless set), the report prints it, ``make r15-shift-ir`` sets 6.734, and ``power_counts.py`` takes
+       the period as an argument.
+     - the review's copy of the script at 6.734 ns (PASS: block 14.30 mV of 15.6, partition 1.31 mV of 3.6)
+   * - DR-101
+     - The documents still give release 1.3's grade. The Specification gives 142.75 MHz (introduction, section
+       1.3), the 285.5 MHz reduced-blanking timing with 80 cycles of horizontal blanking and 64 lines (66,560
+       cycles) of vertical blanking (section 1.3), 7.005 ns (sections 2.2 and 2.3), a BIST run of about 143.5 us
+       (section 4.8, 138.0 us at 6.734 ns for the bench's 20,499 cycles), 6.795 ns for a ``pix_clk`` path (section
+       10.1), 1.4 ns left after an SRAM read of the 7.30 ns available (section 10.2), 3.995, 3.595 and 3.795 ns left
+       inside the ports, 3.795 ns for the partition's port register and a maximum delay of 7.0 ns for ``pix_rst_n``
+       and ``mbist_start`` (section 10.3). The Interface (``pix_clk`` row) and the integration notes' clock table
+       give 142.75 MHz and 7.005 ns.
+     - medium
+     - A release 1.5 section of the Specification gives 148.5 MHz (6.734 ns), lines of 1,100 cycles with 140
+       cycles of horizontal blanking and 45 lines (49,500 cycles) of vertical blanking, and the figures that
+       follow: 6.524 ns for a ``pix_clk`` path, 7.02 ns available for an SRAM read with 1.17 ns left as planned,
+       3.724, 3.324 and 3.524 ns left inside, 3.524 ns for the partition's port register, a maximum delay of
+       6.734 ns, and a BIST run of about 138 us. The cycle figures of sections 4 and 5 stay. The largest eye skew
+       stays 1,040 cycles, which is 0.95 of a CEA-861 line, so the text must give it in cycles and not as one
+       line. The Interface and the integration notes name both grades.
+     - none (documents)
+   * - DR-102
+     - Section 10.4 bounds every crossing by one period of the receiving clock, but the constraints bound
+       ``pix_clk`` to ``hclk`` by one pixel period (6.734 ns, where ``hclk``'s is 10.0 ns). The constraints are the
+       ones the design needs. STATUS[8] is launched one pixel cycle before its solve-done toggle (DR-71), and only a
+       bound of at most one pixel period keeps the level from arriving after the toggle. A bound of 10 ns, as the
+       text reads, would let the level arrive up to 3.3 ns after it and leave only the toggle's extra stage.
+     - low
+     - Section 10.4 states a maximum delay of one pixel period in both directions and one ``hclk`` period for
+       ``hresetn`` into its synchronizer, with this reason.
+     - sign-off ``slack`` (release 1.5), the review's crossing probe (request 5.723 ns, acknowledge 5.795 ns,
+       start toggle 5.822 ns and snapshot 5.895 ns of slack at the slow corner)
+   * - DR-103
+     - The top's sign-off ``func`` setup of +0.116 ns (+0.387 ns at 7.005 ns) is a held test input:
+       ``scan_in[6]`` to ``u_stripe1/scan_in[2]``, with the 3.0 ns input delay that ``func`` gives the scan inputs.
+       The top spends 5.53 ns of that path (the port's 3.0 ns and about 2.5 ns of wire to the partition), where the
+       partition's own constraints allow it 3.0 ns. It closes only because the partition's scan input paths are
+       short. Release 1.4's partition, whose view gives +0.016 ns on such a path at 7.005 ns, would miss by about
+       0.26 ns at this grade. The top's worst real path is the merge's percentile product
+       (``u_hist_merge.product_bit[0]`` to ``upper_count[8]``, +0.182 ns flat, +0.453 ns at 7.005 ns).
+     - low
+     - None for release 1.5, whose layouts are fixed. A partition laid out for this grade must constrain
+       ``scan_in*`` in ``func`` and ``mbist`` with an input delay of at least 5.6 ns, the top's measured share.
+     - sign-off ``slack`` (release 1.5), the review's flat run (edge +0.304 ns, the top with the views +0.127 ns)
+       and port share probe
+   * - DR-104
+     - One AHB reset of the bench's reset_ahb case is shorter than the minimum of section 6.3 (4 ``hclk`` cycles,
+       40 ns). ``hresetn`` falls at a pixel edge and rises on the fourth falling ``hclk`` edge after it, which held
+       it for 34.9 ns at 6.734 ns and 30.0 ns at 7.005 ns. Every pixel reset lasts 40 ns or more. The length
+       follows the phase of the two clocks, so no run plays the minimum exactly.
+     - low
+     - The bench is locked. Its next revision lowers ``hresetn`` on a falling ``hclk`` edge in that case, so that
+       the pulse lasts exactly 4 cycles, unless section 6.3 is changed to 3 cycles after a run at that length.
+     - the review's reset-length probe (bound into the top bench) in reset_both_ahb at both periods
+   * - DR-105
+     - No bench plays release 1.5's video timing. The top bench plays lines of 1,040 cycles and blankings of at
+       most 4,460 cycles, and never a line of 1,100 cycles or a blanking of 45 lines.
+     - low
+     - None in the design, since every figure of the video path counts pixel cycles and the longer line and
+       blanking only add margin (DR-111). The workload at 1,040-cycle lines carries 5.8% more pixels a second
+       than CEA-861 1080p120 at 148.5 MHz, so it stays a conservative load for power, as the power record must say.
+     - simulator at 6.734 ns, framing and workload (BENCH PASS)
+   * - DR-106
+     - SRAM read and BIST compare at 6.734 ns, slow corner.
+     - high
+     - Sound as built. The histogram macro's read into ``bin_word`` keeps +0.951 ns in sign-off (+0.939 ns flat)
+       and the ``bist_fail`` ports +2.206 ns. In the review's partition run the row macros' reads into
+       ``row_word`` keep +1.006 ns and the collar's compare (``odd_stage[1]`` to ``bist_fail[1]``) +1.002 ns.
+       The macro's clock arrives 0.30 ns ahead of the capture register, not the 0.5 ns planned, and its derated
+       clock to output is 5.571 ns. The SRAM clock pins keep +2.91 ns of pulse width, and the kit's Liberty gives
+       no minimum cycle.
+     - sign-off ``slack`` of ``signoff/dre_stripe_r15.toml`` in ``func`` and ``mbist``, the review's flat run
+   * - DR-107
+     - Port budgets at 6.734 ns: the video, BIST status and AHB ports, and the partition's 3.0 ns each way against
+       the top's real paths into and out of the partitions.
+     - high
+     - Sound as built. Measured from each partition's mean clock arrival at the slow corner, the top spends at most
+       2.647 ns on an input (``in_data`` of ``u_stripe1``), 2.617 ns on the knots, 2.273 ns on ``rst_n``, 1.991 ns
+       on the BIST inputs and 1.617 ns on the histogram inputs, and at most 2.204 ns after an output
+       (``out_valid``), so 3.0 ns is still the top's share but for the scan inputs of DR-103. The partition closes
+       its ports in 3.524 ns with +1.202 ns (``rst_n`` to a curve clock gate), and the worst functional boundary
+       path flat keeps +1.921 ns. The video inputs keep +2.620 ns, the stripe outputs +2.254 ns, ``mbist_done``
+       +0.557 ns (+0.663 ns in sign-off, the thinnest output) and AHB +1.218 ns. Hold is release 1.3's (flat
+       +0.087 ns at the top, +0.090 ns in the partitions).
+     - the review's flat run (PASS in ``func`` and ``mbist`` at both corners), port share probe, sign-off
+       ``slack`` of both release 1.5 configurations
+   * - DR-108
+     - Exceptions and comments that follow the pixel period.
+     - medium
+     - Sound as built. The only bounds tied to the pixel period are the maximum delays of ``pix_rst_n`` and
+       ``mbist_start`` and of both clock crossings, all 6.734 ns in ``func`` and ``mbist``, with comments that say
+       one pixel period. The ``hresetn`` bound stays one ``hclk`` period. Neither level has a multicycle path, and
+       ``shift`` and ``capture`` are release 1.2's and 1.3's. The real crossing paths take 0.5 to 1.0 ns (5.72 ns
+       of slack and more), ``hresetn`` keeps +1.161 ns of its 10.0 ns bound and ``mbist_start`` +2.892 ns. The
+       partition's views written at 6.734 ns are byte-equal to release 1.2's, since their arcs do not depend on
+       the period.
+     - sign-off ``exceptions`` and ``slack`` (release 1.5), the review's crossing probe
+   * - DR-109
+     - Synchronizer settling at 148.5 MHz.
+     - high
+     - Sound as built. The six synchronizers on the pixel side (``hresetn``, acknowledge, pending, BIST toggle,
+       BIST pin, pixel reset release) settle with at least 5.616 ns beyond clock to output (pending, slow corner),
+       0.271 ns less than at 7.005 ns. The 34 on the ``hclk`` side keep at least 8.937 ns, as before. The
+       ``sg13g2_sdfrbpq_1`` flop settles with a time constant of about 105 ps at the slow corner (240 ps a decade
+       of the input's offset), so the pixel side's MTBF is about 14 times shorter than at 7.005 ns and stays above
+       10^10 years a synchronizer, even with the input changing in every ``hclk`` cycle.
+     - the review's flat run (slack of each synchronizer's second stage), ngspice at ``mos_ss``, 1.08 V and
+       125 C (estimate)
+   * - DR-110
+     - The handshake and the reset orderings at the new clock ratio (``hclk`` 1.485 pixel cycles).
+     - high
+     - Sound as built. The copy's check of 4 pixel cycles (26.9 ns) covers ``hresetn``'s way to its synchronizer
+       (1.975 ns from the pin, at most 5.0 ns by its bound) and two pixel edges. The BIST start toggle that
+       ``hresetn`` clears reaches its synchronizer 2.418 ns after the pin, later than ``hresetn`` itself, so
+       ``hclk_up`` falls first whatever the period. Event toggles flip at most once in 8 pixel cycles (53.9 ns,
+       over 5 ``hclk`` cycles). The minimum reset of 40 ns is 5.9 pixel cycles, and every pixel reset of the bench
+       lasts 40 ns or more. A copy at a start of frame takes about 3 ``hclk`` and 9 pixel cycles.
+     - simulator at 6.734 ns: reset_pix, reset_both_ahb, registers, bist_reg, bist_pin and scene_cut_irq (BENCH
+       PASS), the review's reset path probe at the slow corner
+   * - DR-111
+     - The solver and the knot broadcast in 45 lines of blanking and in the 4-line minimum.
+     - high
+     - Sound as built. The merge, the solver, the broadcast and the distributor's counters all run on
+       ``pix_clk``, so the 2,304-cycle budget of section 5.1 holds in cycles. Forty-five lines of 1,100 cycles give
+       49,500 cycles, and the 4,160-cycle minimum is unchanged. Arming's 1,100 idle cycles exceed the 140-cycle
+       horizontal blanking. Only wall time shrinks, to 28.0 us at the minimum (29.1 us before) and 333 us nominal
+       (466 us at 64 lines), which software must meet for a commit to apply at the next start of frame.
+     - framing at 6.734 ns (BENCH PASS: a 3,201-cycle blanking broadcasts with 2,013 cycles to spare, a
+       1,121-cycle blanking gives a late solve, and a skew of 1,200 cycles no solve)
+   * - DR-112
+     - RTL, models and benches that assume 7.005 ns.
+     - medium
+     - Sound as built. The RTL and the models hold no time in ns. Both benches take the period from
+       ``+period_ns`` and sign-off gives them the design file's 6.734 ns. Their video timeline counts cycles, and
+       their own times in ns (the 40 ns reset) do not follow the period. The BIST run of the bench ended at
+       289.45 us at 6.734 ns against 300.90 us at 7.005 ns, so the period was applied. The defaults of 7.005 ns in
+       the benches and in ``make bench-simulator`` belong to releases 1.0 to 1.4.
+     - simulator at 6.734 ns, 12 of 12 top runs and 12 of 12 partition runs (BENCH PASS)
