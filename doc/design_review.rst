@@ -854,7 +854,8 @@ sound.
 
 Release 1.5 is the 148.5 MHz speed grade of release 1.3 for CEA-861 1080p120 (VIC 63), with release 1.2's partition
 and release 1.3's top unchanged and the pixel clock at 6.734 ns in ``func`` and ``mbist`` at both levels. The review
-worked from the release 1.5 constraints, design files and sign-off configurations, release 1.3's sources, the
+worked from the commit that added the release 1.5 constraints, design files and sign-off configurations
+(``47d71c2``), before any make rule of the grade existed, and from release 1.3's sources, the
 Specification, the Interface, the integration notes and both routed layouts with the partition's views. Sign-off's
 timing group of both release 1.5 configurations had been run before the review. Its other groups (``bench``,
 ``gatesim``, ``crossings``, ``power``, ``ir``) were not run at 6.734 ns.
@@ -884,22 +885,22 @@ as such. Faults and weaknesses come first, then the cases found sound.
        layouts, its effective constraints hold ``pix_clk`` and ``clk`` at 7.005 ns, and it reproduces release 1.3's
        figures (+1.210, +0.575 and +0.453 ns in ``func`` at the slow corner). No make target times release 1.5 flat.
      - medium
-     - The command gets ``FLAT_TOP_SDC_DIR=constraints/r15/dre_top FLAT_PARTITION_SDC_DIR=constraints/r15/dre_stripe
-       FLAT_PARTITION_VIEWS=build/r15/dre_stripe/views``, and the Makefile gets ``r15-flat-timing`` with the same
-       variables, every mode and both corners.
-     - the review's flat run with the release 1.5 constraints (PASS, figures in DR-107), the command as written
-       (7.005 ns in its ``effective.sdc``)
+     - Fixed in ``c63a0c4``: the command sets ``FLAT_TOP_SDC_DIR=constraints/r15/dre_top``,
+       ``FLAT_PARTITION_SDC_DIR=constraints/r15/dre_stripe`` and ``FLAT_PARTITION_VIEWS=build/r15/dre_stripe/views``,
+       and ``make r15-flat-timing`` times every mode at both corners with them.
+     - sign-off ``faults`` (``flat_timing`` caught), ``make r15-flat-timing`` (PASS), the review's flat run
    * - DR-99
      - Nothing in the Makefile builds or checks release 1.5. ``signoff/dre_top_r15.toml`` reads
        ``build/r15/dre_stripe/views``, which no rule writes, so a clean checkout cannot run it, and ``make signoff``
        runs neither release 1.5 configuration nor any own check at 6.734 ns. The hand-off constraints of release 1.5
        are not written either.
      - medium
-     - The Makefile needs release 1.5 rules: the partition's views from ``constraints/r15/dre_stripe/func.sdc``,
-       compared with release 1.2's byte for byte, the own checks of release 1.3 with the flat timing of DR-98 and
-       the BIST IR of DR-100, the hand-off constraints at 6.734 ns, and both release 1.5 configurations in
-       ``make signoff``.
-     - comparison of the existing release 1.5 views with release 1.2's (four files equal)
+     - Fixed in ``c63a0c4`` and ``ff6f410``: ``make r15`` writes both levels' views from the grade's constraints
+       and the hand-off with its SDC files at 6.734 ns, ``make r15-own`` runs the own checks with DR-98 and DR-100,
+       and ``make signoff`` signs off both release 1.5 configurations and compares the views with Hand-off Views,
+       Release 1.5.
+     - ``make r15``, ``make r15-own`` and ``make signoff`` from an empty build (PASS); views equal to releases
+       1.2's and 1.3's
    * - DR-100
      - The BIST IR cases take the pixel period from ``scripts/group_ir.tcl``, which fixes it at 7.005 ns (lines
        94, 95 and 110), and ``scripts/group_ir.py`` (line 191) prints the same period in its report. At 6.734 ns
@@ -907,10 +908,10 @@ as such. Faults and weaknesses come first, then the cases found sound.
        13.72 to 14.30 mV of the 15.6 mV allowed, so a release 1.5 run of the script as it stands reports 4% too
        little. ``scripts/power_counts.py`` (line 18) fixes 7.005 ns for the power record in the same way.
      - medium
-     - The three lines of ``group_ir.tcl`` take the period from an environment variable (``PIX_PERIOD_NS``,
-       7.005 ns unless set), the report prints it, ``make r15-shift-ir`` sets 6.734, and ``power_counts.py`` takes
-       the period as an argument.
-     - the review's copy of the script at 6.734 ns (PASS: block 14.30 mV of 15.6, partition 1.31 mV of 3.6)
+     - Fixed in ``c63a0c4`` for the IR script: ``group_ir.tcl`` takes the BIST period from ``PIX_PERIOD``
+       (7.005 ns unless set), the report prints it, and ``make r15-shift-ir`` sets 6.734 ns.
+       ``power_counts.py`` serves only release 1.4's power record and keeps 7.005 ns.
+     - ``make r15-shift-ir`` (PASS: block 14.30 mV of 15.6, partition 1.31 mV of 3.6, as the review's copy)
    * - DR-101
      - The documents still give release 1.3's grade. The Specification gives 142.75 MHz (introduction, section
        1.3), the 285.5 MHz reduced-blanking timing with 80 cycles of horizontal blanking and 64 lines (66,560
@@ -921,14 +922,16 @@ as such. Faults and weaknesses come first, then the cases found sound.
        and ``mbist_start`` (section 10.3). The Interface (``pix_clk`` row) and the integration notes' clock table
        give 142.75 MHz and 7.005 ns.
      - medium
-     - A release 1.5 section of the Specification gives 148.5 MHz (6.734 ns), lines of 1,100 cycles with 140
+     - Fixed: the Specification's section 2.5 gives both grades and their 1080p120 timings, sections 1.3, 2.2,
+       2.3, 4.8, 10.1 to 10.4 give the 148.5 MHz figures beside the others, and the Interface and the integration
+       notes name both grades. The review asked for: 148.5 MHz (6.734 ns), lines of 1,100 cycles with 140
        cycles of horizontal blanking and 45 lines (49,500 cycles) of vertical blanking, and the figures that
        follow: 6.524 ns for a ``pix_clk`` path, 7.02 ns available for an SRAM read with 1.17 ns left as planned,
        3.724, 3.324 and 3.524 ns left inside, 3.524 ns for the partition's port register, a maximum delay of
        6.734 ns, and a BIST run of about 138 us. The cycle figures of sections 4 and 5 stay. The largest eye skew
        stays 1,040 cycles, which is 0.95 of a CEA-861 line, so the text must give it in cycles and not as one
        line. The Interface and the integration notes name both grades.
-     - none (documents)
+     - none (documents, read after the change)
    * - DR-102
      - Section 10.4 bounds every crossing by one period of the receiving clock, but the constraints bound
        ``pix_clk`` to ``hclk`` by one pixel period (6.734 ns, where ``hclk``'s is 10.0 ns). The constraints are the
@@ -936,8 +939,8 @@ as such. Faults and weaknesses come first, then the cases found sound.
        bound of at most one pixel period keeps the level from arriving after the toggle. A bound of 10 ns, as the
        text reads, would let the level arrive up to 3.3 ns after it and leave only the toggle's extra stage.
      - low
-     - Section 10.4 states a maximum delay of one pixel period in both directions and one ``hclk`` period for
-       ``hresetn`` into its synchronizer, with this reason.
+     - Fixed: section 10.4 states a maximum delay of one pixel period in both directions and one ``hclk`` period
+       for ``hresetn`` into its synchronizer.
      - sign-off ``slack`` (release 1.5), the review's crossing probe (request 5.723 ns, acknowledge 5.795 ns,
        start toggle 5.822 ns and snapshot 5.895 ns of slack at the slow corner)
    * - DR-103
@@ -949,8 +952,10 @@ as such. Faults and weaknesses come first, then the cases found sound.
        0.26 ns at this grade. The top's worst real path is the merge's percentile product
        (``u_hist_merge.product_bit[0]`` to ``upper_count[8]``, +0.182 ns flat, +0.453 ns at 7.005 ns).
      - low
-     - None for release 1.5, whose layouts are fixed. A partition laid out for this grade must constrain
-       ``scan_in*`` in ``func`` and ``mbist`` with an input delay of at least 5.6 ns, the top's measured share.
+     - None for release 1.5, whose layouts are fixed, and listed as open. The partition's budget stays 3.0 ns,
+       since at 5.6 ns its own check against the mean clock reads about -0.3 ns (+2.297 ns at 3.0 ns, sign-off),
+       where the top through the views and flat timing find the whole path met. A partition laid out for this
+       grade must constrain ``scan_in*`` in ``func`` and ``mbist`` with an input delay of at least 5.6 ns.
      - sign-off ``slack`` (release 1.5), the review's flat run (edge +0.304 ns, the top with the views +0.127 ns)
        and port share probe
    * - DR-104
@@ -967,9 +972,10 @@ as such. Faults and weaknesses come first, then the cases found sound.
        most 4,460 cycles, and never a line of 1,100 cycles or a blanking of 45 lines.
      - low
      - None in the design, since every figure of the video path counts pixel cycles and the longer line and
-       blanking only add margin (DR-111). The workload at 1,040-cycle lines carries 5.8% more pixels a second
-       than CEA-861 1080p120 at 148.5 MHz, so it stays a conservative load for power, as the power record must say.
-     - simulator at 6.734 ns, framing and workload (BENCH PASS)
+       blanking only add margin (DR-111). Added: ``make r15-cea861`` plays three 1,080-line frames at CEA-861
+       timing and compares every output beat with the model. The workload at 1,040-cycle lines carries 5.8% more
+       pixels a second than CEA-861 1080p120 at 148.5 MHz, so it stays a conservative load for power.
+     - ``make r15-cea861`` (PASS, 12,441,600 beats) and ``make r15-cea861-fault`` (PASS)
    * - DR-106
      - SRAM read and BIST compare at 6.734 ns, slow corner.
      - high

@@ -143,7 +143,7 @@ for ``hclk``. ``<k>`` stands for 0 to 3, one port for each stripe output.
      - in
      - 1
      -
-     - pixel clock, 142.75 MHz
+     - pixel clock, 142.75 MHz, or 148.5 MHz at the faster speed grade
    * - ``hclk``
      - in
      - 1

@@ -56,9 +56,10 @@ full-width engine (section 3.7).
 1.3 Line and Frame Figures
 --------------------------
 
-The line and frame figures that the design is built for are listed below. The pixel clock is half the
-reduced-blanking pixel rate of 1080p120 (2,080 by 1,144 pixel times at 120 Hz, 285.5 MHz), so each input stream
-carries two pixels a cycle and each partition warps one.
+The line and frame figures that the design is built for are listed below for the 142.75 MHz grade. The pixel clock
+is half the reduced-blanking pixel rate of 1080p120 (2,080 by 1,144 pixel times at 120 Hz, 285.5 MHz), so each
+input stream carries two pixels a cycle and each partition warps one. The 148.5 MHz grade keeps every minimum and
+maximum in cycles, and its CEA-861 timing is given in section 2.5.
 
 .. list-table::
    :header-rows: 1
@@ -684,7 +685,7 @@ at the registers are given in the Interface, section 4.3.
 
 Here 0 and 1 are the background and its inverse (``bist_inv``). Each element touches 256 addresses with one
 operation a cycle, so a background takes 10 x 256 = 2,560 cycles and a run about 4 x 2 x 2,560 = 20,480 cycles plus
-the guard and compare cycles (about 143.5 us). Marching one partition at a time keeps the SRAM current below the
+the guard and compare cycles (about 143.5 us, or 138 us at the 148.5 MHz grade). Marching one partition at a time keeps the SRAM current below the
 functional peak. After the run the histograms are cleared, F and the knots return to the identity and the
 distributor arms by the rule of section 4.1. The start rules, pins and result registers are given in the
 Interface, section 5.
@@ -1055,7 +1056,7 @@ SRAM current stays below the functional peak.
 
 Setup is checked at the slow corner (1.08 V, 125 C) and hold at the slow and fast (1.32 V, -40 C for the cells, the
 SRAM models at -55 C) corners, in every mode, with extracted parasitics and 5% OCV. Setup uncertainty is 210 ps and
-hold uncertainty 50 ps, so a ``pix_clk`` path has 6.795 ns. Hold buffers must stay under 10% of the cell area.
+hold uncertainty 50 ps, so a ``pix_clk`` path has 6.795 ns (6.524 ns at the 148.5 MHz grade). Hold buffers must stay under 10% of the cell area.
 
 10.2 Tight Paths
 ----------------
@@ -1072,7 +1073,8 @@ The tight paths and their plan are listed below. The SRAM figures are from the k
      - clock to output 5.15 to 5.46 ns (single-port) and 5.25 to 5.57 ns (two-port) at the slow corner. A register
        sits at the macro pins with no logic before it, and the SRAMs' clock arrives about 0.5 ns before that of the
        registers around them. With 5% OCV the read takes about 5.85 ns of the 7.30 ns available, which leaves about
-       1.4 ns for the wire, the register's setup and the derate of the clock paths (estimate).
+       1.4 ns for the wire, the register's setup and the derate of the clock paths (estimate). At the 148.5 MHz
+       grade 7.02 ns are available and about 1.17 ns are left.
    * - SRAM input hold
      - up to 1.38 ns (slow) and 0.64 ns (fast). The early SRAM clock gives a credit that about halves at the fast
        corner. The bit-mask pins are tied high and the BIST data comes from a few pattern nets, so about 430 inputs

@@ -62,3 +62,9 @@ release14_final_top,dre_top,293bba9,release 1.4 block on the final sources witho
 release14_final_release_stripe,dre_stripe,293bba9,release 1.4 partition on the final sources: signoff --release (FAIL: mutants 25 of 30),GDS,1.163,0.576,44.158,1.163,0.000,0.091,26,0,407806,power_1.4.rst
 release14_final_release_top,dre_top,293bba9,release 1.4 block on the final sources: signoff --release (FAIL: levels alone; 31 passed),GDS,0.016,0.279,1.078,0.016,0.000,0.110,0,0,292645,power_1.4.rst
 release14_clean_final,both,0495c26,clean make signoff of release 1.4 on the final sources (partition OPEN on mutants and block OPEN on levels as recorded; own checks PASS; releases 1.0 to 1.3 equal to their tables; 3298 s),GDS,0.016,0.279,1.078,0.016,0.000,0.091,0,0,not run,power_1.4.rst
+release15_timing_stripe,dre_stripe,47d71c2,release 1.2's routed partition at 6.734 ns before any change: sign-off's timing group alone (PASS),GDS,0.951,1.580,44.217,0.951,0.000,0.094,not run,not run,401340,release_1.5.rst
+release15_timing_top,dre_top,47d71c2,release 1.3's routed top at 6.734 ns before any change: sign-off's timing group alone (PASS),GDS,0.116,1.201,1.496,0.116,0.000,0.122,not run,not run,292645,release_1.5.rst
+release15_record_stripe,dre_stripe,47d71c2,release 1.5 partition (release 1.2's layout at 6.734 ns): whole sign-off with --record (PASS; mutants 26 of 30),GDS,0.951,1.580,44.217,0.951,0.000,0.094,not run,0,401340,release_1.5.rst
+release15_record_top,dre_top,01ca3be,release 1.5 block (release 1.3's layout at 6.734 ns): whole sign-off with --record (PASS; 31 passed),GDS,0.116,1.201,1.496,0.116,0.000,0.122,not run,0,292645,release_1.5.rst
+release15_release_stripe,dre_stripe,e7b362a,release 1.5 partition: signoff --release (PASS; 31 passed),GDS,0.951,1.580,44.217,0.951,0.000,0.094,not run,0,401340,release_1.5.rst
+release15_release_top,dre_top,e7b362a,release 1.5 block: signoff --release (PASS; 32 passed with the release hashes),GDS,0.116,1.201,1.496,0.116,0.000,0.122,not run,0,292645,release_1.5.rst
