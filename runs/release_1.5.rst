@@ -404,7 +404,12 @@ The lines below are from the block's ``--release`` run.
    PASS  faults       9 of 9 items passed, 190 s
    SIGNOFF PASS dre_top_r15: 32 passed; not applicable: frozen, rebuilt
 
-CLEAN_RUN
+A clean ``make signoff`` of commit ``ff6f410`` from an empty ``build/`` ran for 6,015 s on 8 cores. Both release 1.5
+configurations gave SIGNOFF PASS with every figure of the runs above (only the simulator's time differed),
+``make r15-own`` passed in full, release 1.4 came out OPEN as recorded, and ``scripts/release_hashes.py`` found
+releases 1.0 to 1.5 equal to their hand-off tables (203 views and 12 manifests). Its ``lock`` check was not
+applicable, since the clone stood outside the project's folder. No file that the build reads changed after that
+commit.
 
 
 9 Not Done and Weaknesses

@@ -2,14 +2,15 @@
 
 The disparity retargeting engine (DRE) takes both eyes of 1080p120 stereo video with a signed disparity per pixel,
 remaps the scene's disparity range into the viewer's comfort zone and re-renders both views. It is built in IHP
-SG13G2 for a 142.75 MHz pixel clock as four copies of one hardened partition (`dre_stripe`, five SRAMs each) under a
-top level (`dre_top`) that holds the stripe distributor, the histogram merge and curve solver, the knot broadcast,
-memory BIST, the AHB-Lite registers and the scan clock generator. Scan is full, on five staggered group clocks.
+SG13G2 as four copies of one hardened partition (`dre_stripe`, five SRAMs each) under a top level (`dre_top`) that
+holds the stripe distributor, the histogram merge and curve solver, the knot broadcast, memory BIST, the AHB-Lite
+registers and the scan clock generator. Scan is full, on five staggered group clocks. It comes in two speed grades:
+142.75 MHz for 1080p120 with reduced blanking, and 148.5 MHz for CEA-861 1080p120 as well.
 
-<img src="doc/figures/dre_top_r14_routed.png" width="240" alt="Release 1.4 block GDS: four partitions and the spine">
+<img src="doc/figures/dre_top_r15_routed.png" width="240" alt="Release 1.5 block GDS: four partitions and the spine">
 
 The [Specification](doc/specification.rst), [Interface](doc/interface.rst) and [Integration Notes](doc/integration.rst)
-describe the design, its ports and registers, and its hand-off.
+describe the design, its ports and registers, its speed grades and its hand-off.
 
 ## Releases
 
@@ -20,56 +21,60 @@ describe the design, its ports and registers, and its hand-off.
 | 1.2 | `35b654a` | both levels laid out anew with spare cells | SIGNOFF PASS at both levels, `--release` PASS | [Release 1.2](runs/release_1.2.rst) |
 | 1.3 | `ee29590` | the scene-cut interrupt in metal alone on release 1.2's spares | SIGNOFF PASS, `--release` PASS | [Scene-Cut Interrupt, Metal-Only](runs/eco_scene_cut_irq.rst) |
 | 1.4 | `293bba9` (layout of `7321a58`) | the partition re-spun for lower power inside release 1.2's abstract, under release 1.3's top unchanged | not signed off: SIGNOFF OPEN at both levels, `--release` FAIL | [Power of Release 1.4](runs/power_1.4.rst), [Layout](runs/layout_1.4.rst), [Locksteps](runs/lockstep_1.4.rst) |
+| 1.5 | `ff6f410` | the 148.5 MHz grade of release 1.3: its sources and layouts byte for byte, timed at 6.734 ns | SIGNOFF PASS at both levels, `--release` PASS | [Release 1.5](runs/release_1.5.rst), [CEA-861 Run](runs/cea861_1.5.rst) |
 
-Releases 1.0 to 1.3 still build equal to their hand-off tables, and their figures are kept in
-[Figures of Releases 1.0 to 1.3](runs/releases_1.0_to_1.3.rst).
+Releases 1.0 to 1.4 still build equal to their hand-off tables. The figures of releases 1.0 to 1.3 are kept in
+[Figures of Releases 1.0 to 1.3](runs/releases_1.0_to_1.3.rst), and release 1.4's in its power record, section 8.
+Release 1.5 does not carry release 1.4's power change, whose partition stays open on its mutant score.
 
-## Release 1.4 against its targets
+## Release 1.5 against its targets
 
-A run named "sign-off" is the whole sign-off of `signoff/dre_stripe_r14.toml` or `signoff/dre_top_r14.toml` with
-`--record` at commit `293bba9` (rows `dre_stripe_r14` and `dre_top_r14` of [runs/signoff.csv](runs/signoff.csv)).
-A `make` target is its run in the clean `make signoff` of commit `0495c26`, except the locksteps, which are CI's
-run of the same commit. The clean run gave the sign-off figures again, all equal.
+A run named "sign-off" is the whole sign-off of `signoff/dre_stripe_r15.toml` (at commit `47d71c2`) or
+`signoff/dre_top_r15.toml` (at commit `01ca3be`) with `--record` (rows `dre_stripe_r15` and `dre_top_r15` of
+[runs/signoff.csv](runs/signoff.csv)). A `make` target is its run in the clean `make signoff` of commit `ff6f410`, which gave the sign-off figures again,
+all equal.
 
 | Target | Required | Partition | Block | Run |
 |---|---|---|---|---|
-| Setup, slow corner, 5% OCV | slack >= 0 in every mode | +1.163 ns func, +0.576 ns shift, +0.999 ns reset recovery | +0.016 ns func, +0.279 ns shift, +1.078 ns capture | sign-off `slack` |
-| Hold, every corner | slack >= 0 in every mode | +0.091 ns | +0.110 ns | sign-off `slack` |
-| Flat timing across both levels | slack >= 0 | | setup +0.181 ns (func), +0.367 ns (shift); hold +0.089 ns | `make r14-flat-timing` |
-| Power on the workload | at most 25.0 and 116.5 mW | 22.883 mW (release 1.3: 27.855) | 108.036 mW (release 1.3: 127.907) | sign-off `power`, `goals` |
-| Die area | at most 1,652,000 and 7,952,000 um2 | 1,612,400 um2 | 7,780,640 um2 | sign-off `goals` |
-| Abstract and top | as releases 1.2 and 1.3 | abstract equal | top's files equal | `make r14-abstract`, `r14-frozen-top` |
-| Scan chains | at most 1,100 flops, balanced in group | 4 x 1,092 | group 4: 4 x 713 | `make r14-final-dre_stripe`, `r14-final-dre_top` |
-| Scan shift, BIST, four-state reset, final netlists | pass | | 20 chains; 2 good and 20 fault runs; 10 outputs known | `make r14-own` |
-| Static IR, workload | 0.3% and 1.3% | 0.066% (0.79 mV) | 0.430% (5.16 mV) | sign-off `ir` |
-| Static IR, scan and BIST | 3.6 and 15.6 mV | capture 2.72 mV, BIST 0.75 mV | capture 14.60 mV, BIST 12.80 mV | `make r14-shift-ir` |
-| Slew | Liberty limits, 1.0 ns at most | 0.526 ns at an SRAM input (limit 0.595 ns) | 0.939 ns (release 1.3's spare tap) | sign-off `electrical` |
+| Setup, slow corner, 5% OCV | slack >= 0 in every mode | +0.951 ns func, +1.580 ns shift | +0.116 ns func (+0.263 ns on a path that can toggle), +1.201 ns shift, +1.496 ns capture | sign-off `slack` |
+| Hold, every corner | slack >= 0 in every mode | +0.094 ns | +0.122 ns | sign-off `slack` |
+| Flat timing across both levels | slack >= 0 | | setup +0.182 ns (func), +1.289 ns (shift); hold +0.087 ns | `make r15-flat-timing` |
+| Layouts | release 1.2's and 1.3's | equal to Hand-off Views, Release 1.2 | equal to Hand-off Views, Release 1.3 | `make r15-frozen`, `r15-frozen-fault` |
+| Row and latency | at most 1,040 and 1,120 cycles | 959 and 545 | 959 and 549 | sign-off `goals` |
+| CEA-861 1080p120 | every output beat | | 12,441,600 beats of three 1,080-line frames equal to the model | `make r15-cea861` |
+| Power on the workload | no goal | 28.980 mW (release 1.3: 27.855) | 133.041 mW (release 1.3: 127.907) | sign-off `power` |
+| Die area | at most 1,652,000 and 7,952,000 um2 | 1,612,428 um2 | 7,780,640 um2 | sign-off `goals` |
+| Scan chains | at most 1,100 flops, balanced in group | 4 x 1,064 to 1,065 | group 4: 4 x 713 | `make r15-final-dre_stripe`, `-dre_top` |
+| Scan shift, BIST, four-state reset, final netlists | pass | | 20 chains; 2 good and 20 fault runs; 10 outputs known | `make r15-own` |
+| Static IR, workload | 0.3% and 1.3% | 0.106% (1.27 mV) | 0.461% (5.53 mV) | sign-off `ir` |
+| Static IR, scan and BIST | 3.6 and 15.6 mV | capture 2.02 mV, BIST 1.31 mV | capture 14.51 mV, BIST 14.30 mV | `make r15-shift-ir` |
+| Slew | Liberty limits, 1.0 ns at most | 0.408 ns at an SRAM input (limit 0.595 ns) | 0.939 ns (release 1.3's spare tap) | sign-off `electrical` |
 | DRC and LVS | clean, no waiver | clean | clean | sign-off `drc`, `lvs` |
-| Release 1.3 in lockstep | every output in every cycle | 12 of 12 runs equal | 12 of 12 runs equal; 27 of 27 mutants caught | `make r14-lockstep-stripe`, `-top`, `-faults` |
-| Mutants | 85% of all, 70% of control | 25 of 30 (83.3%, open), 19 of 20 | 29 of 30, 17 of 20 | sign-off `mutants` |
+| Mutants | 85% of all, 70% of control | 26 of 30 (86.7%), 19 of 20 | 29 of 30, 17 of 20 | sign-off `mutants` |
 | Coverage | 90% of lines and branches | 100% and 99.4% | 99.5% and 98.2% | sign-off `coverage` |
-| Planted faults | each caught | 4 of 4 | 7 of 7, and the release hashes in `--release` | sign-off `faults` |
+| Planted faults | each caught | 3 of 3 | 8 of 8, and the release hashes in `--release` | sign-off `faults` |
 
 ## What is closed
 
-Release 1.4's partition layout is closed inside release 1.2's abstract with no router or DRC violation, and both
-power goals are met. Every sign-off check of both configurations passes except the partition's mutants and, at the
-block, `levels`. Every own check of `make r14-own` passes. Release 1.3's top is used byte for byte, so the block's
-configuration has no `[frozen]` table and `make r14-frozen-top` shows the top unchanged. The clean `make signoff`
-of commit `0495c26` (3,298 s from an empty `build/`) gave both configurations SIGNOFF OPEN with the figures above and
-rebuilt releases 1.0 to 1.3 equal to their hand-off tables (133 views and 8 manifests); the same hash script on its
-build found release 1.4's views equal to their table. Its `lock` check was not applicable, since the clone stood outside the project's folder.
+Release 1.5 is signed off. Both configurations gave SIGNOFF PASS with `--record` and with `--release` (commit
+`e7b362a`), and the clean `make signoff` of commit `ff6f410` (6,015 s from an empty `build/`) gave both PASS again
+and found releases 1.0 to 1.5 equal to their hand-off tables (203 views). Its `lock` was not applicable, as the
+clone stood outside the project's folder. Release 1.2's routed partition and release 1.3's routed top met timing at
+6.734 ns in every mode and corner as they were, so no ECO was run and both layouts are used byte for byte. Their
+views, written again from the grade's constraints, came out equal to the earlier ones, and only the SDC files of the
+hand-off are new. Every own check of `make r15-own` passes, including the CEA-861 1080p120 run at 148.5 MHz and its
+fault.
 
 ## What is open
 
-Release 1.4 is not signed off, because the partition's mutant score on the locked bench is 25 of 30 against the bar
-of 85%. The survivor in the new lines makes a copy load more often than needed, which takes the same data and is
-equal at every port, and four survivors lie in release 1.3's lines. The block's `levels` check is open for the
-same reason, and `--release` fails on the same two items. The block's func setup of +0.016 ns is the
-worst slew arc of the partition view at `scan_in[1]`, and flat timing gives +0.181 ns on that pair. A next partition
-layout would move the SRAM enables' scan hold-off gate from y = 1,005 um, some 1,100 um of wire from the lowest
-macro's pins, which limits shift setup to +0.576 ns (*Power of Release 1.4*, section 4.1). The window banks saved
-2.34 mW against the 2.8 mW planned. A change to a script that only releases 1.0 to 1.3 read is seen outside CI.
+Release 1.4 stays not signed off on its partition's mutant score (section 8 of its power record). In release 1.5,
+the top's func margin is +0.116 ns on held scan inputs and +0.263 ns on the histogram merge's carry chain, and flat
+timing gives +0.182 ns on the merge. A next layout would shorten the scan inputs' repeater chain into the partitions
+([Release 1.5](runs/release_1.5.rst), section 4). The CEA-861 run uses synthetic lines repeated four to seven times
+a frame, with no eye skew and no gaps, and does not change FRAME_LINES from its reset value. The partition's shift
+setup of +1.580 ns and every other margin are release 1.3's. The grade's review (Design Review, section 7) leaves
+two low items open: the partition's 3.0 ns budget on scan inputs in func, where the top spends about 5.5 ns
+(DR-103), and one AHB reset of the locked bench that is 5 ns short of the minimum (DR-104).
 
 ## Required tools
 
@@ -84,37 +89,24 @@ The test command is
     make ci
 
 CI runs what a landing can change: the lock, the model's tests (also the patched model's), the unit benches, the
-top bench in the simulator, release 1.4's locksteps with their mutants, sign-off's function checks of both release
-1.4 configurations, and the flow through placement of release 1.2's levels and release 1.4's partition with the
-placed-design, floorplan, spare, early and equivalence checks. Releases 1.0 to 1.3 are held by `signoff lock` and
-the hash comparison in `make signoff`, and their function checks and locksteps run in `make signoff-1.0` to
-`make signoff-1.3`. On a clean clone of commit `0495c26`, alone on the machine, CI passed 33 of 33 steps in
-1,114 s:
-
-| Step | Time | Step | Time | Step | Time |
-|---|---|---|---|---|---|
-| `lock` | 1 s | `function-r14` | 110 s | `place-top` | 74 s |
-| `model` | 2 s | `function-top-r14` | 303 s | `placed-top` | 73 s |
-| `stripe-cases` | 2 s | `place-stripe` | 13 s | `floorplan-top` | 3 s |
-| `units` | 114 s | `placed-stripe` | 61 s | `spares-top` | 2 s |
-| `simulator` | 30 s | `placed-cases` | 28 s | `early-top` | 20 s |
-| `eco-source` | 6 s | `placed-cases-r12` | 31 s | `r14-place` | 14 s |
-| `eco-model` | 3 s | `equiv-stripe` | 7 s | `r14-placed` | 63 s |
-| `r14-source` | 1 s | `floorplan-stripe` | 3 s | `r14-equiv` | 8 s |
-| `r14-lockstep` | 8 s | `floorplan-cases` | 1 s | `r14-floorplan` | 3 s |
-| `r14-lockstep-top` | 43 s | `spares-stripe` | 2 s | `r14-spares` | 2 s |
-| `r14-faults` | 50 s | `early-stripe` | 15 s | `r14-early` | 16 s |
-
-`function-r14` ends SIGNOFF PARTIAL with exit 0, its mutants item open by the pending row. The `make signoff-1.N`
-targets were not run for this landing, and `make r13-lockstep` passed on its own.
+top bench in the simulator, release 1.4's locksteps with their mutants and the function checks of its
+configurations, the flow through placement of release 1.2's levels and release 1.4's partition with their checks,
+and for release 1.5 the locked benches at 6.734 ns at both levels, its partition views and sign-off's constraint
+checks of both configurations on release 1.2's placed levels. Release 1.5's coverage, mutants, layout checks and
+the CEA-861 run are left to `make signoff`, since its sources are locked. Releases 1.0 to 1.3 are held by
+`signoff lock` and the hash comparison in `make signoff`, and their function checks run in `make signoff-1.0` to
+`make signoff-1.3`. On a clean clone of commit `d974a36`, alone on the machine, CI passed 38 of 38 steps in
+1,117 s. The slowest were `function-top-r14` (273 s), `function-r14` (105 s) and `units` (97 s), and release 1.5's
+five steps took 133 s.
 
 ## Build targets
 
 | Target | What it does |
 |---|---|
 | `make` | release 1.0's levels to GDS, views in `build/handoff/` |
-| `make eco`, `make r12`, `make r13`, `make r14` | releases 1.1 to 1.4, views in `build/handoff_1.1/` to `build/handoff_1.4/` |
-| `make signoff` | all five releases from a clean checkout, whole sign-off of release 1.4 at both levels, `make r14-own`, and releases 1.0 to 1.3 against their hand-off tables |
+| `make eco`, `make r12` to `make r15` | releases 1.1 to 1.5, views in `build/handoff_1.1/` to `build/handoff_1.5/` |
+| `make signoff` | all six releases from a clean checkout, whole sign-off of releases 1.5 and 1.4 at both levels, `make r15-own` and `r14-own`, and every release's views against its hand-off table |
 | `make signoff-1.0` to `make signoff-1.3` | an earlier release's whole sign-off, own checks and locksteps |
-| `make r14-own` | release 1.4's own checks |
-| `make r14-figures` | release 1.4's pictures |
+| `make r15-own`, `make r14-own` | a release's own checks |
+| `make r15-cea861` | release 1.5 on CEA-861 1080p120 timing, with `r15-cea861-fault` |
+| `make r15-figures`, `make r14-figures` | the pictures |
