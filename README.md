@@ -88,16 +88,12 @@ The test command is
 
     make ci
 
-CI runs what a landing can change: the lock, the model's tests (also the patched model's), the unit benches, the
-top bench in the simulator, release 1.4's locksteps with their mutants and the function checks of its
-configurations, the flow through placement of release 1.2's levels and release 1.4's partition with their checks,
-and for release 1.5 the locked benches at 6.734 ns at both levels, its partition views and sign-off's constraint
-checks of both configurations on release 1.2's placed levels. Release 1.5's coverage, mutants, layout checks and
-the CEA-861 run are left to `make signoff`, since its sources are locked. Releases 1.0 to 1.3 are held by
-`signoff lock` and the hash comparison in `make signoff`, and their function checks run in `make signoff-1.0` to
-`make signoff-1.3`. On a clean clone of commit `d974a36`, alone on the machine, CI passed 38 of 38 steps in
-1,117 s. The slowest were `function-top-r14` (273 s), `function-r14` (105 s) and `units` (97 s), and release 1.5's
-five steps took 133 s.
+CI runs what a landing can change: the lock, the models' tests, the unit and top benches, release 1.4's locksteps
+and function checks, the flow through placement of release 1.2's levels and release 1.4's partition with their
+checks, and release 1.5's benches at 6.734 ns and constraint checks on the placed levels. Release 1.5's coverage,
+mutants, layout checks and CEA-861 run, and the function checks of releases 1.0 to 1.3, run in `make signoff` and
+`make signoff-1.0` to `signoff-1.3`. On a clean clone of commit `d974a36`, alone on the machine, CI passed 38 of
+38 steps in 1,117 s, the slowest being `function-top-r14` (273 s).
 
 ## Build targets
 
