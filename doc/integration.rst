@@ -58,8 +58,8 @@ no arc of the views depends on the clock's period.
    * - 142.75 MHz
      - 1.0 to 1.4
      - ``pix_clk`` 7.005 ns
-     - 1080p120 with reduced blanking (1,040-cycle lines), and any timing with a pixel clock of at most 142.75 MHz,
-       lines of at least 1,040 cycles and at least 4 lines of vertical blanking
+     - 1080p120 with reduced blanking (1,040-cycle lines), and any timing whose pixel clock is at least 110 MHz and
+       at most 142.75 MHz, with lines of at least 1,040 cycles and at least 4 lines of vertical blanking
    * - 148.5 MHz
      - 1.5
      - ``pix_clk`` 6.734 ns

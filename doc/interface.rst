@@ -221,9 +221,10 @@ Specification, section 5. Beats are taken only while the distributor is armed (s
 ----------
 
 Each output carries its stripe's pixels in position order, 960 a row, one row for each input line, with ``tlast``
-on the 960th pixel and ``tuser`` on the first pixel of the frame's first row. ``tdata``, ``tuser`` and ``tlast`` are
-meaningful only while ``tvalid`` is 1. With gap-free input, each row's 960 pixels leave on consecutive cycles and
-begin a fixed number of cycles after beat 0 of the eye's line, at most 1,120 cycles (the Specification, section 11).
+on the 960th pixel and ``tuser`` on the first pixel that the output carries in the frame. ``tdata``, ``tuser`` and
+``tlast`` are meaningful only while ``tvalid`` is 1. With gap-free input, each row's 960 pixels leave on consecutive
+cycles and begin a fixed number of cycles after beat 0 of the eye's line, at most 1,120 cycles (the Specification,
+section 11).
 The pixel values are those of the Specification, sections 3 and 4, for the curve in the partition's working bank.
 A partition takes a new curve only at its start of frame, so every row of one output frame uses one curve.
 
@@ -237,9 +238,9 @@ which carries ``tuser``.
 After a pixel reset and after a BIST run the distributor forwards nothing until it is armed. It arms once both eyes
 have had ``tvalid`` at 0 together for 1,100 consecutive ``pix_clk`` cycles, counted from the cycle in which every
 partition has left reset and no BIST run is in progress. It then takes each eye from that eye's next ``tuser`` beat.
-The 1,100-cycle window can only fall in a vertical blanking that both eyes share (or while no video arrives), so
-both eyes start in the same frame, and it also covers the 256-cycle histogram clear. A reset or a BIST start disarms
-it again.
+Beats before it are dropped and not flagged. The 1,100-cycle window can only fall in a vertical blanking that both
+eyes share (or while no video arrives), so both eyes start in the same frame, and it also covers the 256-cycle
+histogram clear. A reset or a BIST start disarms it again.
 
 2.4 Framing Errors
 ------------------
@@ -256,7 +257,8 @@ kept over the frames without a solve, and the lines after the recovery point are
      - Outcome
    * - ``tlast`` on a beat other than 959 (short line)
      - error. The next beat is beat 0 of the next line. The line's rows are cut on the stripes it reached, and the
-       line still counts, so the frame stays in step and is solved from the beats received.
+       line still counts, so the frame stays in step and is solved from the beats received. A short last line
+       leaves that frame and the next unsolved, as a missing ``tlast`` does.
    * - ``tlast`` missing on beat 959
      - beats past 959 are dropped and flagged until the next ``tlast``, so the following line is lost. The line
        count falls one behind, the frame never reaches ``in_eof``, and neither it nor the next frame is solved.
@@ -553,18 +555,19 @@ pixel domain uses only its own copy, which is loaded from a snapshot in the foll
    the snapshot at the end of its data phase. If a copy is in progress at that time, the commit is pending instead,
    and the snapshot is taken when that copy ends, with the register values of that moment. Several commits during
    one copy give one snapshot.
-2. Request. The pixel domain requests a copy at the first ``tuser`` of either eye after it has seen a commit, at
-   once after its own reset, and at the first ``tuser`` after it has seen ``hresetn`` released. The ``hclk`` side
-   holds the snapshot still while the request is up.
+2. Request. The pixel domain requests a copy at the first ``tuser`` beat of either eye, taken or not, after it has
+   seen a commit, at once after its own reset, and at the first ``tuser`` after it has seen ``hresetn`` asserted,
+   the copy then waiting for the release. The ``hclk`` side holds the snapshot still while the request is up.
 3. Capture and apply. The pixel side captures the snapshot into a staging register. It applies it only if the
    synchronized ``hresetn`` stays high for 4 ``pix_clk`` cycles after the capture. Otherwise it discards it, keeps
    its previous configuration and requests again at the first ``tuser`` after ``hresetn`` is released.
 
 A configuration applies from a frame when that frame's ``in_eof`` uses its FRAME_LINES and the solve after the
 frame uses its solver fields. A commit whose write completes 5 or more ``pix_clk`` cycles before a ``tuser``
-applies from the frame that this ``tuser`` starts, for both eyes. A commit whose write completes after the ``tuser``
-applies from the next frame. Between the two, the frame is free. COMMIT and STATUS[0] read 1 from the commit until
-the ``hclk`` side sees the request of the copy that carries its snapshot fall.
+applies from the frame that this ``tuser`` starts, for both eyes. A commit whose write completes more than 3
+``pix_clk`` cycles plus 3 ``hclk`` cycles after the ``tuser`` applies from the next frame. Between the two, the
+frame is free. With skewed eyes, the ``tuser`` of this rule is the later eye's. COMMIT and STATUS[0] read 1 from the
+commit until the ``hclk`` side sees the request of the copy that carries its snapshot fall.
 
 4.4 Interrupts
 --------------
@@ -637,7 +640,8 @@ While ``hresetn`` is 0 and ``pix_rst_n`` is 1:
 - A configuration copy that the reset overlaps is discarded by the rule of section 4.3, so the pixel domain never
   applies a mixed configuration.
 
-After the release the pixel domain copies the reset configuration at the first ``tuser`` of either eye.
+After the release the pixel domain copies the reset configuration by the rule of section 4.3, step 2. A
+BIST_START write that completes within 2 ``hclk`` cycles before ``hresetn`` falls may start a run or not.
 
 6.3 Both Resets
 ---------------
@@ -682,14 +686,15 @@ The outcomes where two requests meet on one address or resource are listed below
      - a write in an earlier transfer is in the snapshot, a write in a later transfer is not (it waits for the
        next commit), unless that commit is pending, when the snapshot takes the values at the end of the copy
    * - commit, and a copy in progress
-     - the commit is pending, and its snapshot is taken when the copy ends
+     - the commit is pending, and its snapshot is taken when the copy ends. The copy is in progress from 3
+       ``pix_clk`` cycles plus 3 ``hclk`` cycles after the ``tuser`` that requests it.
    * - commit, and a start of frame
      - the frame it applies from is given in section 4.3
    * - commit, and a pixel reset
      - the copy after the pixel reset carries the snapshot and completes the commit
    * - AHB reset, and a configuration copy
-     - the captured copy is discarded, the old configuration is kept, and the reset configuration is copied at
-       the first ``tuser`` after the release
+     - the captured copy is discarded, the old configuration is kept, and the reset configuration is copied by
+       the rule of section 4.3, step 2
    * - pixel reset, and a configuration copy
      - the handshake is abandoned, and a new copy follows the release at once
    * - event setting an IRQ_STATUS bit, and a write of 1 clearing it, in one cycle

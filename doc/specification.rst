@@ -88,10 +88,8 @@ maximum in cycles, and its CEA-861 timing is given in section 2.5.
    * - Latency
      - at most 1,120 cycles from beat 0 of an eye's line to the first output pixel of each of its stripes
 
-D is the parameter ``WINDOW_DEPTH``, a multiple of 8, set once in the RTL package and used by both levels. It is 64
-for now. The first synthesis sets it within 48 to 64 from the first placed cell count, so that a placed partition
-comes nearest 17,000 cells, because the window's entries are the largest group of cells in the partition. The
-largest disparity change the engine applies is D/2 pixels in either direction, 32 pixels at D = 64.
+D is the parameter ``WINDOW_DEPTH``, a multiple of 8, set once in the RTL package and used by both levels. D is 64.
+The largest disparity change the engine applies is D/2 pixels in either direction, 32 pixels at D = 64.
 
 
 2 Levels, Clocks and Modes
@@ -230,9 +228,11 @@ Every other clock, port budget in ns and limit is the same in both. The grades a
      - 6.734 ns
      - 6.734 ns
 
-A grade carries any video timing whose pixel clock is at most its own, with lines of at least 1,040 cycles (section
-5.2) and a vertical blanking of at least 4 lines (section 5.1). The 148.5 MHz grade therefore also carries the
-timing of the slower grade. The 1080p120 timings are listed below, at two pixels a cycle.
+A grade carries any video timing whose pixel clock is at least 110 MHz and at most its own, with lines of at least
+1,040 cycles (section 5.2) and a vertical blanking of at least 4 lines (section 5.1). The 148.5 MHz grade therefore
+also carries the timing of the slower grade. A slower pixel clock can miss a BIST_START toggle that two writes in
+consecutive ``hclk`` cycles hold for one ``hclk`` period only. The 1080p120 timings are listed below, at two pixels
+a cycle.
 
 .. list-table::
    :header-rows: 1
@@ -662,10 +662,11 @@ solved.
 
 The solver, the distributor and the histogram read only the pixel domain's copy of the configuration. The
 configuration is written over AHB in the ``hclk`` domain, fixed by a commit into a snapshot, and copied into the
-pixel domain by a request and acknowledge handshake at the first start of frame after the commit, after an AHB
-reset and after the pixel domain's own reset. The pixel side captures the snapshot into a staging register and
-applies it only if the synchronized ``hresetn`` stays high for 4 ``pix_clk`` cycles after the capture. The rules
-at the registers are given in the Interface, section 4.3.
+pixel domain by a request and acknowledge handshake. The copy is requested at the first ``tuser`` beat of either eye,
+taken or not, after a commit or after ``hresetn`` is asserted (the copy then waiting for the release), and at once
+after the pixel domain's own reset. The pixel side captures the snapshot into a staging register and applies it
+only if the synchronized ``hresetn`` stays high for 4 ``pix_clk`` cycles after the capture. The rules at the
+registers are given in the Interface, section 4.3.
 
 4.8 Memory BIST
 ---------------
