@@ -78,7 +78,7 @@ for ``hclk``. ``<k>`` stands for 0 to 3, one port for each stripe output.
      - out
      - 1
      - ``pix_clk``
-     - first pixel of the frame's first row
+     - first pixel that the output carries in the frame
    * - ``vout<k>_tlast``
      - out
      - 1
@@ -229,8 +229,8 @@ The pixel values are those of the Specification, sections 3 and 4, for the curve
 A partition takes a new curve only at its start of frame, so every row of one output frame uses one curve.
 
 While the distributor is disarmed by a reset or a BIST run, every ``tvalid`` is 0. A row in progress when a BIST
-run starts is cut without ``tlast``. Output resumes with the first row of the frame at which the distributor arms,
-which carries ``tuser``.
+run starts is cut without ``tlast``. Output resumes with the frame at which the distributor arms, on the pixel that
+carries its ``tuser``.
 
 2.3 Arming
 ----------
@@ -247,7 +247,8 @@ histogram clear. A reset or a BIST start disarms it again.
 
 While armed, the distributor checks each eye's framing. Every framing error sets that eye's STATUS bit (6 left,
 7 right) and IRQ_STATUS bit 2. The cases and their outcomes are listed below. In every case the knots in use are
-kept over the frames without a solve, and the lines after the recovery point are output correctly.
+kept over the frames without a solve, and the lines after the recovery point are output correctly. No case leaves
+more than its own frame and the next one unsolved, and every later frame without a framing error is solved.
 
 .. list-table::
    :header-rows: 1
@@ -257,8 +258,9 @@ kept over the frames without a solve, and the lines after the recovery point are
      - Outcome
    * - ``tlast`` on a beat other than 959 (short line)
      - error. The next beat is beat 0 of the next line. The line's rows are cut on the stripes it reached, and the
-       line still counts, so the frame stays in step and is solved from the beats received. A short last line
-       leaves that frame and the next unsolved, as a missing ``tlast`` does.
+       line still counts, so the frame stays in step and is solved from the beats received. When line 0 ends
+       before beat 464, stripe 1 starts the frame with its row of line 1. A short last line leaves that frame and
+       the next unsolved, as a missing ``tlast`` does.
    * - ``tlast`` missing on beat 959
      - beats past 959 are dropped and flagged until the next ``tlast``, so the following line is lost. The line
        count falls one behind, the frame never reaches ``in_eof``, and neither it nor the next frame is solved.
@@ -807,7 +809,7 @@ but ``rst_n`` and the static ``cfg_`` inputs is on ``clk``.
    * - ``out_sof``
      - out
      - 1
-     - first output pixel of the frame's first row
+     - first output pixel of the frame, on a later row when the row with ``in_sof`` gives none
    * - ``out_eol``
      - out
      - 1
@@ -823,7 +825,7 @@ but ``rst_n`` and the static ``cfg_`` inputs is on ``clk``.
    * - ``hist_clr``
      - in
      - 1
-     - with ``hist_rd``, clear the bin after reading it
+     - with ``hist_rd``, clear the bin after reading it. Without ``hist_rd``, discard the histogram.
    * - ``hist_addr``
      - in
      - 8
@@ -911,6 +913,9 @@ of cycles after ``in_sol`` and leave on consecutive cycles when the row's beats 
 ``hist_rd`` acts only while ``hist_done`` is 1. It returns ``hist_data`` with ``hist_valid`` 4 cycles later, and
 with ``hist_clr`` it writes 0 to the bin after reading it. Reading bin 255 with ``hist_clr`` ends the read-out and
 drops ``hist_done``. In any other state ``hist_rd`` is ignored, with no ``hist_valid`` and no write.
+
+``hist_clr`` at 1 with ``hist_rd`` at 0 discards the histogram in any state. The histogram drops what it has counted,
+spends 256 cycles in CLEAR and counts from the first ``in_sof`` after that.
 
 A knot write lands in the shadow bank. The write of knot 31 commits, and the whole shadow bank is copied into the
 working bank at the next ``in_sof``. Both banks reset to the identity.

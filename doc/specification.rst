@@ -313,6 +313,13 @@ holds its copy of the unchanged output otherwise. The register has no reset, so 
 read still lets it take that read's data. The pixel data register and the macros' write data register load only in
 the cycles that bring or take a beat. The ports' behaviour is release 1.3's in every cycle.
 
+In release 1.6 and later, the flush steps of a row run on past the next ``in_sol``, since they need no macro data.
+The step of the ``in_sol``'s cycle is delivered, the rest follow one a cycle while the reader starts on the new bank,
+and the new row's first pixel step waits until they are done. That first step comes 4 cycles after the ``in_sol``,
+because the first read issues in the cycle after it and its word takes three more cycles to reach the reader, so up
+to four flush steps cost the new row nothing. An ``in_sol`` that comes before the row's pixel steps are done still
+cuts the row there.
+
 3.2 Histogram
 -------------
 
@@ -357,6 +364,10 @@ The histogram's states are listed below.
      - bin 255 read with ``hist_clr``, to ARMED. An ``in_sof``, to CLEAR (unread frame, not counted).
 
 ``hist_done`` is 0 in every state but DONE, so it also falls at every ``in_sof``.
+
+In release 1.6 and later, ``hist_clr`` at 1 with ``hist_rd`` at 0 is a discard. The histogram leaves any state for
+CLEAR and drops what it has counted, which lets the merge bring the four partitions back into one frame (section
+4.2).
 
 3.3 Curve
 ---------
@@ -489,8 +500,11 @@ Each eye has a beat counter and a line counter. The beat counter counts valid be
 on the ``tuser`` beat and advances at each beat with ``tlast``.
 
 Stripe 0 receives beats 0 to 495 with ``in_sol`` on beat 0 and ``in_eol`` on beat 495. Stripe 1 receives beats 464
-to 959 with ``in_sol`` on beat 464 and ``in_eol`` on beat 959. ``in_sof`` comes with the ``in_sol`` of line 0 and
-``in_eof`` with the ``in_eol`` of line FRAME_LINES - 1.
+to 959 with ``in_sol`` on beat 464 and ``in_eol`` on beat 959. ``in_eof`` comes with the ``in_eol`` of line
+FRAME_LINES - 1. Stripe 0's ``in_sof`` comes with the ``in_sol`` of line 0, the ``tuser`` beat. Stripe 1's ``in_sof``
+comes with its first ``in_sol`` after that, which is beat 464 of line 0, or of line 1 when line 0 ends before beat
+464, so stripe 1 takes the frame's start and curve from its first row of the frame. A flag for each eye, set at
+stripe 0's start of frame and cleared at stripe 1's next ``in_sol``, carries the start over.
 
 The framing checks and their outcomes at the ports are listed in the Interface, section 2.4. They are applied only
 while the distributor is armed. The distributor forwards nothing until it is armed. It is disarmed by a reset and by
@@ -517,6 +531,15 @@ The merge starts once all four ``hist_done`` flags are 1 and reads the four hist
     d_lo   = b_lo - 128,  d_hi = b_hi - 128
 
 The last read of pass 2 (bin 255 with ``hist_clr``) returns each partition to ARMED.
+
+A start of frame of either eye (a ``tuser`` beat at the distributor's input register, taken or not) that finds the
+four ``hist_done`` flags neither all 0 nor all 1 shows that the histograms hold different frames. The merge then
+discards all four histograms 2,048 cycles later, by one cycle of ``hist_clr`` without ``hist_rd`` (section 3.2), and
+starts no merge while the discard is pending. A BIST run or a pixel reset cancels a pending discard. The delay puts
+the discard after every partition's start of that frame, which comes within about 1,520 cycles of the first
+``tuser`` when line 0 reaches beat 464 (the largest eye skew of 1,040 cycles, then beats 0 to 464 and their gaps).
+The 256-cycle clear that follows ends well before the next frame's first ``tuser``, which comes at least
+two lines and the minimum vertical blanking after this one (about 6,100 cycles).
 
 4.3 Curve Solver
 ----------------
@@ -739,12 +762,18 @@ histograms of a frame whose next start of frame arrives before the read-out ends
 5.2 Minimum Line Period
 -----------------------
 
-A stripe row takes 992 + D/2 steps (1,024 at D = 64), and the next ``in_sol`` restarts the reader. The minimum line
-period is therefore 1,040 cycles, measured between beat 0 of consecutive lines of one eye, and leaves a margin of
-1,040 - 992 - D/2 cycles (16 at D = 64, 24 at D = 48). A gap in ``tvalid`` inside a line delays the row by its
-length, and a gap among the first beats of a line by up to three cycles more, so the gaps of one line may total at
-most that margin less three cycles (13 at D = 64, 21 at D = 48). With a shorter period or longer gaps the last
-positions of a row are cut when the next row starts, and the row after that is complete.
+A stripe row takes 992 + D/2 steps (1,024 at D = 64), one a cycle from the fourth cycle after its ``in_sol``
+(section 3.1), so without gaps its last step comes 3 + 992 + D/2 cycles after the ``in_sol`` (1,027 at D = 64).
+The next ``in_sol`` restarts the reader, and up to four flush steps that it interrupts run on in its cycle and the
+three after it, so a row is complete if its last step comes at most 3 cycles after the next ``in_sol``. The minimum
+line period is 1,040 cycles, measured between beat 0 of consecutive lines of one eye, and leaves a margin of
+1,040 + 3 - (3 + 992 + D/2) cycles, 16 at D = 64.
+
+A gap in ``tvalid`` takes its length from that margin wherever it lies in the line. A gap before a stripe's first
+beat delays the row's ``in_sol`` but not the next row's, and a gap after it stalls the reader. Gaps among a row's
+first beats stall the reader by up to three cycles more than their length, so the gaps of one line may total at
+most 16 - 3 = 13 cycles at D = 64. With a shorter period or longer gaps, the flush steps left beyond four delay the
+next row's first step, and a row whose pixel steps are not done when the next ``in_sol`` comes is cut there.
 
 5.3 Largest Eye Skew
 --------------------
