@@ -562,7 +562,7 @@ pixel domain uses only its own copy, which is loaded from a snapshot in the foll
    the copy then waiting for the release. The ``hclk`` side holds the snapshot still while the request is up.
 3. Capture and apply. The pixel side captures the snapshot into a staging register. It applies it only if the
    synchronized ``hresetn`` stays high for 4 ``pix_clk`` cycles after the capture. Otherwise it discards it, keeps
-   its previous configuration and requests again at the first ``tuser`` after ``hresetn`` is released.
+   its previous configuration and requests again by the AHB-reset rule of step 2.
 
 A configuration applies from a frame when that frame's ``in_eof`` uses its FRAME_LINES and the solve after the
 frame uses its solver fields. A commit whose write completes 5 or more ``pix_clk`` cycles before a ``tuser``

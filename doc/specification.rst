@@ -311,7 +311,7 @@ In release 1.4 and later, a macro's output changes only on the edge that samples
 each macro's output word loads only on the edge after a read, in function or BIST, by a clock gate of its own, and
 holds its copy of the unchanged output otherwise. The register has no reset, so that a reset in the cycle after a
 read still lets it take that read's data. The pixel data register and the macros' write data register load only in
-the cycles that bring or take a beat. The ports' behaviour is release 1.3's in every cycle.
+the cycles that bring or take a beat. These gates leave the ports' behaviour unchanged in every cycle.
 
 In release 1.6 and later, the flush steps of a row run on past the next ``in_sol``, since they need no macro data.
 The step of the ``in_sol``'s cycle is delivered, the rest follow one a cycle while the reader starts on the new bank,
@@ -640,8 +640,8 @@ a cut. The cases are listed below.
      - applies from the solve that uses the new configuration (section 4.7). The previous range is kept, so a
        threshold set after a run of solves with CUT_THR = 0 compares with the last of them.
    * - AHB reset alone
-     - CUT_THR returns to 0 in the registers, and the pixel domain takes 0 with the reset configuration at the first
-       start of frame after the release. The previous range and STATUS[8] are in the pixel domain and are kept,
+     - CUT_THR returns to 0 in the registers, and the pixel domain takes 0 with the reset configuration by the
+       copy of section 4.7. The previous range and STATUS[8] are in the pixel domain and are kept,
        though STATUS[8], like STATUS[5:1], reads 0 for the first two ``hclk`` cycles after the release while its
        synchronizer refills.
    * - range that already fits (identity target)
@@ -805,7 +805,8 @@ configuration handshake in progress.
 to ``hclk``. It is timed as an ``hclk`` input, so a transfer in the first cycle after the release is taken. An AHB
 reset alone leaves the video path running on the configuration that the pixel domain holds. The pixel domain sees
 ``hresetn`` through a synchronizer. It discards a captured configuration that the reset overlapped (section 4.7)
-and requests a copy of the reset configuration at the first start of frame after the release.
+and requests a copy of the reset configuration at the first ``tuser`` beat after it has seen ``hresetn`` asserted,
+the copy then waiting for the release.
 
 6.3 Minimum Lengths
 -------------------
