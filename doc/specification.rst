@@ -88,10 +88,8 @@ maximum in cycles, and its CEA-861 timing is given in section 2.5.
    * - Latency
      - at most 1,120 cycles from beat 0 of an eye's line to the first output pixel of each of its stripes
 
-D is the parameter ``WINDOW_DEPTH``, a multiple of 8, set once in the RTL package and used by both levels. It is 64
-for now. The first synthesis sets it within 48 to 64 from the first placed cell count, so that a placed partition
-comes nearest 17,000 cells, because the window's entries are the largest group of cells in the partition. The
-largest disparity change the engine applies is D/2 pixels in either direction, 32 pixels at D = 64.
+D is the parameter ``WINDOW_DEPTH``, a multiple of 8, set once in the RTL package and used by both levels. D is 64.
+The largest disparity change the engine applies is D/2 pixels in either direction, 32 pixels at D = 64.
 
 
 2 Levels, Clocks and Modes
@@ -230,9 +228,11 @@ Every other clock, port budget in ns and limit is the same in both. The grades a
      - 6.734 ns
      - 6.734 ns
 
-A grade carries any video timing whose pixel clock is at most its own, with lines of at least 1,040 cycles (section
-5.2) and a vertical blanking of at least 4 lines (section 5.1). The 148.5 MHz grade therefore also carries the
-timing of the slower grade. The 1080p120 timings are listed below, at two pixels a cycle.
+A grade carries any video timing whose pixel clock is at least 110 MHz and at most its own, with lines of at least
+1,040 cycles (section 5.2) and a vertical blanking of at least 4 lines (section 5.1). The 148.5 MHz grade therefore
+also carries the timing of the slower grade. A slower pixel clock can miss a BIST_START toggle that two writes in
+consecutive ``hclk`` cycles hold for one ``hclk`` period only. The 1080p120 timings are listed below, at two pixels
+a cycle.
 
 .. list-table::
    :header-rows: 1
@@ -311,7 +311,14 @@ In release 1.4 and later, a macro's output changes only on the edge that samples
 each macro's output word loads only on the edge after a read, in function or BIST, by a clock gate of its own, and
 holds its copy of the unchanged output otherwise. The register has no reset, so that a reset in the cycle after a
 read still lets it take that read's data. The pixel data register and the macros' write data register load only in
-the cycles that bring or take a beat. The ports' behaviour is release 1.3's in every cycle.
+the cycles that bring or take a beat. These gates leave the ports' behaviour unchanged in every cycle.
+
+In release 1.6 and later, the flush steps of a row run on past the next ``in_sol``, since they need no macro data.
+The step of the ``in_sol``'s cycle is delivered, the rest follow one a cycle while the reader starts on the new bank,
+and the new row's first pixel step waits until they are done. That first step comes 4 cycles after the ``in_sol``,
+because the first read issues in the cycle after it and its word takes three more cycles to reach the reader, so up
+to four flush steps cost the new row nothing. An ``in_sol`` that comes before the row's pixel steps are done still
+cuts the row there.
 
 3.2 Histogram
 -------------
@@ -357,6 +364,10 @@ The histogram's states are listed below.
      - bin 255 read with ``hist_clr``, to ARMED. An ``in_sof``, to CLEAR (unread frame, not counted).
 
 ``hist_done`` is 0 in every state but DONE, so it also falls at every ``in_sof``.
+
+In release 1.6 and later, ``hist_clr`` at 1 with ``hist_rd`` at 0 is a discard. The histogram leaves any state for
+CLEAR and drops what it has counted, which lets the merge bring the four partitions back into one frame (section
+4.2).
 
 3.3 Curve
 ---------
@@ -489,8 +500,11 @@ Each eye has a beat counter and a line counter. The beat counter counts valid be
 on the ``tuser`` beat and advances at each beat with ``tlast``.
 
 Stripe 0 receives beats 0 to 495 with ``in_sol`` on beat 0 and ``in_eol`` on beat 495. Stripe 1 receives beats 464
-to 959 with ``in_sol`` on beat 464 and ``in_eol`` on beat 959. ``in_sof`` comes with the ``in_sol`` of line 0 and
-``in_eof`` with the ``in_eol`` of line FRAME_LINES - 1.
+to 959 with ``in_sol`` on beat 464 and ``in_eol`` on beat 959. ``in_eof`` comes with the ``in_eol`` of line
+FRAME_LINES - 1. Stripe 0's ``in_sof`` comes with the ``in_sol`` of line 0, the ``tuser`` beat. Stripe 1's ``in_sof``
+comes with its first ``in_sol`` after that, which is beat 464 of line 0, or of line 1 when line 0 ends before beat
+464, so stripe 1 takes the frame's start and curve from its first row of the frame. A flag for each eye, set at
+stripe 0's start of frame and cleared at stripe 1's next ``in_sol``, carries the start over.
 
 The framing checks and their outcomes at the ports are listed in the Interface, section 2.4. They are applied only
 while the distributor is armed. The distributor forwards nothing until it is armed. It is disarmed by a reset and by
@@ -517,6 +531,15 @@ The merge starts once all four ``hist_done`` flags are 1 and reads the four hist
     d_lo   = b_lo - 128,  d_hi = b_hi - 128
 
 The last read of pass 2 (bin 255 with ``hist_clr``) returns each partition to ARMED.
+
+A start of frame of either eye (a ``tuser`` beat at the distributor's input register, taken or not) that finds the
+four ``hist_done`` flags neither all 0 nor all 1 shows that the histograms hold different frames. The merge then
+discards all four histograms 2,048 cycles later, by one cycle of ``hist_clr`` without ``hist_rd`` (section 3.2), and
+starts no merge while the discard is pending. A BIST run or a pixel reset cancels a pending discard. The delay puts
+the discard after every partition's start of that frame, which comes within about 1,520 cycles of the first
+``tuser`` when line 0 reaches beat 464 (the largest eye skew of 1,040 cycles, then beats 0 to 464 and their gaps).
+The 256-cycle clear that follows ends well before the next frame's first ``tuser``, which comes at least
+two lines and the minimum vertical blanking after this one (about 6,100 cycles).
 
 4.3 Curve Solver
 ----------------
@@ -617,8 +640,8 @@ a cut. The cases are listed below.
      - applies from the solve that uses the new configuration (section 4.7). The previous range is kept, so a
        threshold set after a run of solves with CUT_THR = 0 compares with the last of them.
    * - AHB reset alone
-     - CUT_THR returns to 0 in the registers, and the pixel domain takes 0 with the reset configuration at the first
-       start of frame after the release. The previous range and STATUS[8] are in the pixel domain and are kept,
+     - CUT_THR returns to 0 in the registers, and the pixel domain takes 0 with the reset configuration by the
+       copy of section 4.7. The previous range and STATUS[8] are in the pixel domain and are kept,
        though STATUS[8], like STATUS[5:1], reads 0 for the first two ``hclk`` cycles after the release while its
        synchronizer refills.
    * - range that already fits (identity target)
@@ -662,10 +685,11 @@ solved.
 
 The solver, the distributor and the histogram read only the pixel domain's copy of the configuration. The
 configuration is written over AHB in the ``hclk`` domain, fixed by a commit into a snapshot, and copied into the
-pixel domain by a request and acknowledge handshake at the first start of frame after the commit, after an AHB
-reset and after the pixel domain's own reset. The pixel side captures the snapshot into a staging register and
-applies it only if the synchronized ``hresetn`` stays high for 4 ``pix_clk`` cycles after the capture. The rules
-at the registers are given in the Interface, section 4.3.
+pixel domain by a request and acknowledge handshake. The copy is requested at the first ``tuser`` beat of either eye,
+taken or not, after a commit or after ``hresetn`` is asserted (the copy then waiting for the release), and at once
+after the pixel domain's own reset. The pixel side captures the snapshot into a staging register and applies it
+only if the synchronized ``hresetn`` stays high for 4 ``pix_clk`` cycles after the capture. The rules at the
+registers are given in the Interface, section 4.3.
 
 4.8 Memory BIST
 ---------------
@@ -738,12 +762,18 @@ histograms of a frame whose next start of frame arrives before the read-out ends
 5.2 Minimum Line Period
 -----------------------
 
-A stripe row takes 992 + D/2 steps (1,024 at D = 64), and the next ``in_sol`` restarts the reader. The minimum line
-period is therefore 1,040 cycles, measured between beat 0 of consecutive lines of one eye, and leaves a margin of
-1,040 - 992 - D/2 cycles (16 at D = 64, 24 at D = 48). A gap in ``tvalid`` inside a line delays the row by its
-length, and a gap among the first beats of a line by up to three cycles more, so the gaps of one line may total at
-most that margin less three cycles (13 at D = 64, 21 at D = 48). With a shorter period or longer gaps the last
-positions of a row are cut when the next row starts, and the row after that is complete.
+A stripe row takes 992 + D/2 steps (1,024 at D = 64), one a cycle from the fourth cycle after its ``in_sol``
+(section 3.1), so without gaps its last step comes 3 + 992 + D/2 cycles after the ``in_sol`` (1,027 at D = 64).
+The next ``in_sol`` restarts the reader, and up to four flush steps that it interrupts run on in its cycle and the
+three after it, so a row is complete if its last step comes at most 3 cycles after the next ``in_sol``. The minimum
+line period is 1,040 cycles, measured between beat 0 of consecutive lines of one eye, and leaves a margin of
+1,040 + 3 - (3 + 992 + D/2) cycles, 16 at D = 64.
+
+A gap in ``tvalid`` takes its length from that margin wherever it lies in the line. A gap before a stripe's first
+beat delays the row's ``in_sol`` but not the next row's, and a gap after it stalls the reader. Gaps among a row's
+first beats stall the reader by up to three cycles more than their length, so the gaps of one line may total at
+most 16 - 3 = 13 cycles at D = 64. With a shorter period or longer gaps, the flush steps left beyond four delay the
+next row's first step, and a row whose pixel steps are not done when the next ``in_sol`` comes is cut there.
 
 5.3 Largest Eye Skew
 --------------------
@@ -775,7 +805,8 @@ configuration handshake in progress.
 to ``hclk``. It is timed as an ``hclk`` input, so a transfer in the first cycle after the release is taken. An AHB
 reset alone leaves the video path running on the configuration that the pixel domain holds. The pixel domain sees
 ``hresetn`` through a synchronizer. It discards a captured configuration that the reset overlapped (section 4.7)
-and requests a copy of the reset configuration at the first start of frame after the release.
+and requests a copy of the reset configuration at the first ``tuser`` beat after it has seen ``hresetn`` asserted,
+the copy then waiting for the release.
 
 6.3 Minimum Lengths
 -------------------
