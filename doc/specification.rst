@@ -314,11 +314,11 @@ read still lets it take that read's data. The pixel data register and the macros
 the cycles that bring or take a beat. These gates leave the ports' behaviour unchanged in every cycle.
 
 In release 1.6 and later, the flush steps of a row run on past the next ``in_sol``, since they need no macro data.
-The step of the ``in_sol``'s cycle is delivered, the rest follow one a cycle while the reader starts on the new bank,
-and the new row's first pixel step waits until they are done. That first step comes 4 cycles after the ``in_sol``,
-because the first read issues in the cycle after it and its word takes three more cycles to reach the reader, so up
-to four flush steps cost the new row nothing. An ``in_sol`` that comes before the row's pixel steps are done still
-cuts the row there.
+The step of the ``in_sol``'s cycle is delivered, and the rest follow one a cycle while the reader starts on the new
+bank, until the new row's first pixel step. That step comes 4 cycles after the ``in_sol`` at the earliest, because
+the first read issues in the cycle after it and its word takes three more cycles to reach the reader, so at least
+four flush steps run on and the new row is never delayed. Flush steps still left at the new row's first step, and
+the rest of a row whose pixel steps are not done when the ``in_sol`` comes, are cut.
 
 3.2 Histogram
 -------------
@@ -772,8 +772,8 @@ line period is 1,040 cycles, measured between beat 0 of consecutive lines of one
 A gap in ``tvalid`` takes its length from that margin wherever it lies in the line. A gap before a stripe's first
 beat delays the row's ``in_sol`` but not the next row's, and a gap after it stalls the reader. Gaps among a row's
 first beats stall the reader by up to three cycles more than their length, so the gaps of one line may total at
-most 16 - 3 = 13 cycles at D = 64. With a shorter period or longer gaps, the flush steps left beyond four delay the
-next row's first step, and a row whose pixel steps are not done when the next ``in_sol`` comes is cut there.
+most 16 - 3 = 13 cycles at D = 64. With a shorter period or longer gaps, the last positions of a row are cut when
+the next row starts its pixel steps, and the row after that is complete.
 
 5.3 Largest Eye Skew
 --------------------
