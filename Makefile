@@ -1169,25 +1169,31 @@ OWN_CHECKS := final-dre_stripe final-dre_top shift-sim bist-sim reset-xcheck shi
 
 SIGNOFF_CORES ?= 8
 
-# Whole sign-off of releases 1.5 and 1.4, each partition ahead of the top
-# that reads its verdict, with each release's own checks, then releases 1.0 to
-# 1.5 held to their hand-off tables; every step runs whatever failed. Each earlier release signs off with make
-# signoff-1.0, signoff-1.1, signoff-1.2 or signoff-1.3, which also run the
-# function checks and locksteps that CI leaves to them.
+# Whole sign-off of releases 1.6, 1.5 and 1.4, each partition ahead of the
+# top that reads its verdict, with each release's own checks, then releases
+# 1.0 to 1.6 held to their hand-off tables; every step runs whatever failed.
+# Each earlier release signs off with make signoff-1.0, signoff-1.1,
+# signoff-1.2 or signoff-1.3, which also run the function checks and locksteps
+# that CI leaves to them.
 .PHONY: signoff own signoff-1.2 signoff-1.3
 r12_own_run = $(MAKE) -k r12-own
 r13_own_run = $(MAKE) -k r13-own
 r13_lockstep_run = $(MAKE) r13-lockstep
 r14_own_run = $(MAKE) -k r14-own
 r15_own_run = $(MAKE) -k r15-own
+r16_own_run = $(MAKE) -k r16-own
 
 # Hand-off table and folder of each earlier release
 RELEASE_TABLES := doc/handoff.rst=build/handoff doc/handoff_1.1.rst=build/handoff_1.1 doc/handoff_1.2.rst=build/handoff_1.2 \
                   doc/handoff_1.3.rst=build/handoff_1.3
-LATER_TABLES   := doc/handoff_1.4.rst=build/handoff_1.4 doc/handoff_1.5.rst=build/handoff_1.5
+LATER_TABLES   := doc/handoff_1.4.rst=build/handoff_1.4 doc/handoff_1.5.rst=build/handoff_1.5 \
+                  doc/handoff_1.6.rst=build/handoff_1.6
 
-signoff: r15 r14 r13 r12 handoff eco
+signoff: r16 r15 r14 r13 r12 handoff eco
 	@status=0; \
+	signoff run signoff/dre_stripe_r16.toml -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/dre_top_r16.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(r16_own_run) || status=1; \
 	signoff run signoff/dre_stripe_r15.toml -j $(SIGNOFF_CORES) || status=1; \
 	signoff run signoff/dre_top_r15.toml -j $(SIGNOFF_CORES) || status=1; \
 	$(r15_own_run) || status=1; \
@@ -1765,6 +1771,197 @@ r15-cea861-fault: $(R15_CEA_CASE)/run.hex
 	python3 tests/cea861/verdict.py $(R15_CEA)/missing/run --name r15-cea861-fault \
 	    --expect-fail 'ERROR .*rows\.hex: not [0-9]+ rows' || status=1; \
 	exit $$status
+
+#------------------------------------------------------------------------------
+# Release 1.6: the framing repair, both levels laid out anew
+#------------------------------------------------------------------------------
+
+# Release 1.5's sources with the repair patch, in a copy of their own, with
+# the top bench's cases generated again
+R16            := build/r16
+R16_SOURCE     := $(R16)/source
+R16_PATCH      := eco/framing_repair.patch
+R16_RTL        := $(addprefix $(R16_SOURCE)/,$(RTL))
+
+$(R16_SOURCE)/applied: $(R16_PATCH) $(R13_SOURCE)/applied
+	rm -rf $(R16_SOURCE)
+	mkdir -p $(R16_SOURCE)
+	cd $(R13_SOURCE) && cp -r rtl tb tests model $(CURDIR)/$(R16_SOURCE)
+	patch -s -p1 -d $(R16_SOURCE) < $(R16_PATCH)
+	python3 $(R16_SOURCE)/tests/gen_cases.py --out $(R16_SOURCE)/tests/cases > $(R16_SOURCE)/cases.log
+	cd $(R16_SOURCE) && find rtl tb tests model -type f -not -name '*.pyc' | sort | xargs sha256sum > applied.new && mv applied.new applied
+
+$(R16_RTL): $(R16_SOURCE)/applied ;
+
+.PHONY: r16-source
+r16-source: $(R16_SOURCE)/applied
+
+# Both levels laid out on release 1.2's floorplans, pins, grids and spare
+# clusters, with the 148.5 MHz grade's constraints
+R16_VIEWS          := $(R16)/dre_stripe/views
+R16_BLOCK_LEF      := $(R16_VIEWS)/dre_stripe.lef
+R16_BLOCK_LIB      := $(R16_VIEWS)/dre_stripe_slow.lib
+R16_PARTITION_LIBS := $(foreach corner,slow typ fast,$(R16_VIEWS)/dre_stripe_$(corner).lib)
+R16_TOP_VIEWS      := $(R16)/dre_top/views
+R16_HANDOFF        := build/handoff_1.6
+R16_LAYOUT          = BUILD=$(R16)/$(1) CONSTRAINTS=$(R16_CONSTRAINTS_$(1)) SPARES=1 BLOCK_LEF=$(R16_BLOCK_LEF) BLOCK_LIB=$(R16_BLOCK_LIB)
+
+R16_CONSTRAINTS_dre_stripe := $(R15_CONSTRAINTS_dre_stripe)
+R16_CONSTRAINTS_dre_top    := $(R15_CONSTRAINTS_dre_top)
+R16_SDC_dre_stripe         := $(wildcard constraints/dre_stripe/*.sdc $(R12_CONSTRAINTS_dre_stripe)/*.sdc $(R16_CONSTRAINTS_dre_stripe)/*.sdc)
+R16_SDC_dre_top            := $(wildcard constraints/dre_top/*.sdc $(R16_CONSTRAINTS_dre_top)/*.sdc)
+
+R16_BLOCK_dre_stripe     :=
+R16_BLOCK_dre_top        := $(R16_BLOCK_LEF) $(R16_BLOCK_LIB)
+R16_GDS_LEF_dre_stripe   :=
+R16_GDS_LEF_dre_top      := $(R16_BLOCK_LEF)
+R16_GDS_CELLS_dre_stripe :=
+R16_GDS_CELLS_dre_top    := $(R16)/dre_stripe/final/dre_stripe.gds
+R16_CHAINS_dre_stripe    :=
+R16_CHAINS_dre_top       := $(R16)/dre_stripe/final/dre_stripe_chains.txt
+R16_OWN_VIEWS_dre_stripe := $(R16_BLOCK_LEF) $(R16_PARTITION_LIBS)
+R16_OWN_VIEWS_dre_top    := $(R16_TOP_VIEWS)/dre_top.lef $(foreach corner,slow typ fast,$(R16_TOP_VIEWS)/dre_top_$(corner).lib)
+
+define r16_level
+$(R16)/$(1)/synth/key: $(R16_RTL) tools/synth.tcl tools/tools.mk $(R16_SDC_$(1)) $(filter %.lib,$(R16_BLOCK_$(1))) FORCE
+	$$(call key,$$(call synthesize,$(1),$(R16_CONSTRAINTS_$(1))/func.sdc,$(R16)/$(1)/synth/$(1).v,$(R16)/$(1)/synth,$(R16_RTL) $(filter %.lib,$(R16_BLOCK_$(1)))))
+
+$(R16)/$(1)/synth/$(1).v: $(R16)/$(1)/synth/key build/dre_stripe/lint/cells.sv
+	$$(call lint,$(1),build/dre_stripe/lint/cells.sv,$(R16_RTL)) > $(R16)/$(1)/synth/lint.log 2>&1 || (grep ERROR $(R16)/$(1)/synth/lint.log; exit 1)
+	$$(call synthesize,$(1),$(R16_CONSTRAINTS_$(1))/func.sdc,$$@,$(R16)/$(1)/synth,$(R16_RTL) $(filter %.lib,$(R16_BLOCK_$(1)))) > $(R16)/$(1)/synth/synth.log 2>&1
+
+$(foreach name,$(STAGES),$(eval $(call stage,$(1),$(name),$(R16)/$(1),$(call R16_LAYOUT,$(1)),$(R16_BLOCK_$(1)),$(R16_SDC_$(1)))))
+$(call finals,$(1),$(R16)/$(1),$(R16_GDS_LEF_$(1)),$(R16_GDS_CELLS_$(1)),$(R16_CHAINS_$(1)))
+
+# Each level's own views, one corner a session
+$(R16)/$(1)/views/key: $(R16)/$(1)/11_finish.odb $(foreach corner,slow typ fast,$(R16)/$(1)/final/$(1)_$(corner).spef) flow/abstract.tcl $(R16_SDC_$(1)) $(filter %.lib,$(R16_BLOCK_$(1))) FORCE
+	$$(call key,CONSTRAINTS=$(R16_CONSTRAINTS_$(1)) FREE_PINS='$(R12_FREE_PINS_$(1))' $$(call layout,$(1),flow/abstract.tcl))
+
+$(R16_OWN_VIEWS_$(1)) &: $(R16)/$(1)/views/key
+	for corner in slow typ fast; do \
+	    VIEWS=$(R16)/$(1)/views SOURCE=$(R16)/$(1)/11_finish.odb SPEF=$(R16)/$(1)/final/$(1)_$$$$corner.spef CORNER=$$$$corner \
+	        CONSTRAINTS=$(R16_CONSTRAINTS_$(1)) FREE_PINS='$(R12_FREE_PINS_$(1))' \
+	        $(if $(R16_BLOCK_$(1)),BLOCK_LEF=$(R16_BLOCK_LEF) BLOCK_LIB=$(R16_BLOCK_LIB)) $$(call layout,$(1),flow/abstract.tcl) > $(R16)/$(1)/views/$$$$corner.log 2>&1 || exit 1; \
+	done
+
+# Spare list
+$(R16)/$(1)/final/$(1)_spares.txt: $(R16)/$(1)/11_finish.odb scripts/spare_list.py
+	python3 scripts/spare_list.py $(R16)/$(1)/final/$(1).def $$@
+
+# Hand-off views
+$(R16_HANDOFF)/$(1)/manifest.txt: $(R16)/$(1)/final/$(1).gds $(R16)/$(1)/final/$(1)_chains.txt $(R16)/$(1)/final/$(1)_spares.txt $(foreach corner,slow typ fast,$(R16)/$(1)/final/$(1)_$(corner).spef) scripts/write_sdc.tcl $(R16_SDC_$(1)) $(R16_OWN_VIEWS_$(1))
+	rm -rf $$(@D)
+	mkdir -p $$(@D)
+	cp $(foreach kind,.gds .def .v _power.v _slow.spef _typ.spef _fast.spef _chains.txt _spares.txt,$(R16)/$(1)/final/$(1)$(kind)) $(R16_OWN_VIEWS_$(1)) $$(@D)
+	for mode in $(MODES); do \
+	    CONSTRAINTS=$(R16_CONSTRAINTS_$(1)) $(call write_sdc,$(1),$$$$mode,$(R16)/$(1)/final/$(1).def,$$(@D),$(R16_GDS_LEF_$(1)),$(R16_BLOCK_LIB)) > $(R16)/$(1)/final/write_sdc_$$$$mode.log 2>&1 \
+	        || { tail -5 $(R16)/$(1)/final/write_sdc_$$$$mode.log; exit 1; }; \
+	done
+	cd $$(@D) && sha256sum $$$$(ls | grep -v manifest.txt) > manifest.txt
+
+# Committed copies of the chain and spare lists
+doc/chains/r16/$(1).txt: $(R16)/$(1)/final/$(1)_chains.txt
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+doc/spares/r16/$(1).txt: $(R16)/$(1)/final/$(1)_spares.txt
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+r16-synth-$(1): $(R16)/$(1)/synth/$(1).v
+r16-place-$(1): $(R16)/$(1)/7_repair.odb
+r16-cts-$(1):   $(R16)/$(1)/9_cts_repair.odb
+r16-route-$(1): $(R16)/$(1)/11_finish.odb
+r16-handoff-$(1): $(R16_HANDOFF)/$(1)/manifest.txt
+endef
+$(foreach level,$(LEVELS),$(eval $(call r16_level,$(level))))
+
+# The block's picture
+doc/figures/dre_top_r16_routed.png: $(R16_HANDOFF)/dre_top/manifest.txt flow/gds_picture.py
+	klayout -zz -r flow/gds_picture.py -rd gds=$(R16_HANDOFF)/dre_top/dre_top.gds -rd lyp=$(KIT_DIR)/sg13g2.lyp -rd out=$@ -rd width=480 \
+	    -rd style=routing > $(R16)/dre_top/picture_routed.log 2>&1
+
+.PHONY: r16 r16-lists r16-figures $(foreach level,$(LEVELS),r16-synth-$(level) r16-place-$(level) r16-cts-$(level) r16-route-$(level) r16-handoff-$(level))
+r16: $(foreach level,$(LEVELS),r16-handoff-$(level))
+r16-lists: $(foreach level,$(LEVELS),doc/chains/r16/$(level).txt doc/spares/r16/$(level).txt)
+r16-figures: doc/figures/dre_top_r16_routed.png
+
+# Checks of the placed levels, which CI runs: floorplan and scan rules, the
+# placed-design check of every mode, and early sign-off
+define r16_placed
+r16-check-$(1): $(R16)/$(1)/7_repair.odb
+	$$(call check_floorplan,$(1),$(R16)/$(1)/7_repair.def,$(R16_GDS_LEF_$(1)),$(R16_BLOCK_LIB))
+
+r16-placed-$(1): $(R16)/$(1)/7_repair.odb
+	@set -e; for mode in $(MODES); do \
+	    SDC=$(R16_CONSTRAINTS_$(1))/$$$$mode.sdc $$(call check_placed,$(1),$(R16)/$(1)/7_repair.def,$$$$mode,$(R16_GDS_LEF_$(1)),$(R16_BLOCK_LIB)) \
+	        > $(R16)/$(1)/placed_$$$$mode.log 2>&1 || { grep -E '^(PASS|FAIL)' $(R16)/$(1)/placed_$$$$mode.log; exit 1; }; \
+	    grep -E '^(PASS|FAIL)' $(R16)/$(1)/placed_$$$$mode.log; \
+	done
+
+r16-early-$(1): $(R16)/$(1)/7_repair.odb
+	$$(call signoff_early,$(1)_r16,$(R16)/$(1)/7_repair.def,build/signoff_early_$(1)_r16)
+
+r16-spares-placed-$(1): $(R16)/$(1)/7_repair.odb
+	python3 scripts/spare_check.py $(R16)/$(1)/7_repair.def $(if $(R16_GDS_LEF_$(1)),--lef $(R16_GDS_LEF_$(1)))
+endef
+$(foreach level,$(LEVELS),$(eval $(call r16_placed,$(level))))
+
+r16-equiv-dre_stripe: $(R16)/dre_stripe/7_repair.odb $(R16_SOURCE)/applied
+	$(call equivalence,dre_stripe,$(R16)/dre_stripe/7_repair.v,build/equiv/r16_dre_stripe,$(addprefix $(R16_SOURCE)/,$(STRIPE_RTL)))
+
+.PHONY: r16-equiv-dre_stripe $(foreach level,$(LEVELS),r16-check-$(level) r16-placed-$(level) r16-early-$(level) r16-spares-placed-$(level))
+
+#------------------------------------------------------------------------------
+# Own checks on release 1.6
+#------------------------------------------------------------------------------
+
+# Both routed levels, each check into a folder of its own. The gate-level
+# benches run at 148.5 MHz as for release 1.5. No build output is a
+# prerequisite, and every check runs whatever failed.
+R16_OWN        := $(R16)/own
+R16_BENCHES    := $(R16_OWN)/bench
+R16_OWN_CHECKS := r16-final-dre_stripe r16-final-dre_top r16-spares r16-shift-sim r16-bist-sim r16-reset-xcheck r16-shift-ir \
+                  r16-flat-timing
+r16_netlists    = TOP_FINAL=$(R16)/dre_top/final STRIPE_FINAL=$(R16)/dre_stripe/final TOP_SOURCE=$(R16_SOURCE)
+
+$(R16_BENCHES)/%.sv: $(R16_SOURCE)/applied
+	@mkdir -p $(@D)
+	sed 's/\b3\.5025\b/3.367/' $(R16_SOURCE)/tb/gate/$*.sv > $@
+	@test "$$(diff $(R16_SOURCE)/tb/gate/$*.sv $@ | grep -c '^>')" = 1 \
+	    || { echo "FAIL  $@: the pixel half period is not on exactly one line"; rm -f $@; exit 1; }
+
+.PHONY: r16-own $(R16_OWN_CHECKS)
+r16-own:
+	@$(MAKE) -k $(R16_OWN_CHECKS)
+
+r16-final-dre_stripe:
+	$(call check_floorplan,dre_stripe,$(R16)/dre_stripe/final/dre_stripe.def)
+
+r16-final-dre_top:
+	$(call check_floorplan,dre_top,$(R16)/dre_top/final/dre_top.def,$(R16_BLOCK_LEF),$(R16_BLOCK_LIB))
+
+r16-spares:
+	python3 scripts/spare_check.py $(R16)/dre_stripe/final/dre_stripe.def
+	python3 scripts/spare_check.py $(R16)/dre_top/final/dre_top.def --lef $(R16_BLOCK_LEF)
+
+r16-shift-sim: $(R16_BENCHES)/dre_gate_shift_tb.sv
+	$(r16_netlists) BENCH=$< CHAIN_DOC=doc/chains/r16 OUT=$(R16_OWN)/shift scripts/gate_shift.sh
+
+r16-bist-sim: $(R16_BENCHES)/dre_gate_bist_tb.sv
+	$(r16_netlists) BENCH=$< OUT=$(R16_OWN)/bist scripts/gate_bist.sh
+
+r16-reset-xcheck: $(R16_BENCHES)/dre_gate_reset_tb.sv
+	$(r16_netlists) BENCH=$< OUT=$(R16_OWN)/reset scripts/gate_reset.sh
+
+r16-shift-ir:
+	PIX_PERIOD=6.734 TOP_FINAL=$(R16)/dre_top/final STRIPE_FINAL=$(R16)/dre_stripe/final STRIPE_VIEWS=$(R16_VIEWS) \
+	    OUT=$(R16_OWN)/shift_ir scripts/group_ir.py
+
+r16-flat-timing:
+	FLAT_PARTITION_DIR=$(R16)/dre_stripe/final FLAT_TOP_DIR=$(R16)/dre_top/final FLAT_PARTITION_SDC_DIR=$(R16_CONSTRAINTS_dre_stripe) \
+	    FLAT_TOP_SDC_DIR=$(R16_CONSTRAINTS_dre_top) FLAT_PARTITION_VIEWS=$(R16_VIEWS) FLAT_OUT=$(R16_OWN)/flat \
+	    python3 scripts/flat_timing.py
 
 #------------------------------------------------------------------------------
 # Continuous integration

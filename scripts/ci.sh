@@ -102,5 +102,26 @@ step r15-views         make r15-stripe-views
 step r15-early         make r15-early-dre_stripe
 step r15-early-top     make r15-early-dre_top
 
+#------------------------------------------------------------------------------
+# Release 1.6: the framing repair, both levels laid out anew
+#------------------------------------------------------------------------------
+
+# The patched sources' function groups at both levels, then the flow through
+# placement of the partition and, on the routed partition's views, of the top
+step r16-source        make r16-source
+step function-r16      signoff run signoff/dre_stripe_r16.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_dre_stripe_r16
+step function-top-r16  signoff run signoff/dre_top_r16.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_dre_top_r16
+step r16-place         make r16-place-dre_stripe
+step r16-placed        make r16-placed-dre_stripe
+step r16-equiv         make r16-equiv-dre_stripe
+step r16-floorplan     make r16-check-dre_stripe
+step r16-spares        make r16-spares-placed-dre_stripe
+step r16-early         make r16-early-dre_stripe
+step r16-place-top     make r16-place-dre_top
+step r16-placed-top    make r16-placed-dre_top
+step r16-floorplan-top make r16-check-dre_top
+step r16-spares-top    make r16-spares-placed-dre_top
+step r16-early-top     make r16-early-dre_top
+
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
