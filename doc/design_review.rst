@@ -1052,3 +1052,194 @@ as such. Faults and weaknesses come first, then the cases found sound.
        289.45 us at 6.734 ns against 300.90 us at 7.005 ns, so the period was applied. The defaults of 7.005 ns in
        the benches and in ``make bench-simulator`` belong to releases 1.0 to 1.4.
      - simulator at 6.734 ns, 12 of 12 top runs and 12 of 12 partition runs (BENCH PASS)
+
+8 Findings of the Release 1.6 Review
+====================================
+
+Release 1.6 is release 1.5 with one RTL repair of four framing faults, the patch ``eco/framing_repair.patch`` on
+release 1.5's sources. The row buffer lets the flush steps of a row run on past the next ``in_sol`` (Specification,
+sections 3.1 and 5.2). The merge discards all four histograms when their ``hist_done`` flags disagree at a start of
+frame (section 4.2), and the partition takes ``hist_clr`` without ``hist_rd`` as that discard (section 3.2). The
+distributor owes stripe 1 its start of frame until its first row of the frame (section 4.1), and the window owes
+``out_sof`` to the first own position of a later row when the row with ``in_sof`` gives none (Interface, sections
+2.2 and 8.1). The review worked from the patch as applied in ``build/r16/source`` at commit ``0c2e2bc``, from release
+1.5's RTL, the Specification, the Interface, both testbenches and the chain lists of the release 1.6 layouts. No
+release 1.6 timing or sign-off record existed, so the timing of the new paths was not reviewed.
+
+The review ran its own benches in the simulator at 6.734 ns. A row buffer bench plays about 1,100 pairs of rows
+with gap patterns and row spacings and checks each row's steps. A partition bench compares rows that meet a flush
+tail with the same rows 1,040 cycles apart and plays rows with ``in_sof`` that give no own pixel. A second partition
+bench discards the histogram in each state and compares the next frame's bins with a reference frame's. A top bench
+runs FRAME_LINES 2, WEIGHT_MIN 0, lines 1,040 cycles apart and 4,300 cycles of blanking plus the eye skew, and counts
+the solves, the discards and each output's rows and ``tuser`` by frame. Where a case shows a fault of release 1.5,
+the bench ran on release 1.5's RTL as well. The review also ran the top bench's 12 runs, and the partition bench's 12
+runs from a copy that holds ``hist_clr`` at 0 while ``hist_rd`` is 0 and counts discards and flush tails. A copy of
+the top bench with the same probe ran framing, frame_edges and workload. These benches are not kept in the
+repository. Faults and weaknesses come first, then the cases found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 8 31 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix in the design
+     - Covering test or run
+   * - DR-113
+     - The discard comes 2,048 cycles after the last start of frame that finds the flags mixed, and the later eye's
+       start of frame need not find them mixed. If that eye's line 0 then ends before beat 464, its stripe 1 takes the
+       start of frame at beat 464 of line 1, up to about 2,560 cycles after the earlier eye's ``tuser`` and so after the
+       discard and its clear. That partition counts the frame alone, and the next start of frame finds the flags mixed
+       again. With the right eye 1,000 cycles late, a frame without the right ``tuser`` followed by one whose right line
+       0 ends on beat 300 left three frames unsolved, where two are expected. The discard came at cycle 19,810,
+       partition 3 began counting at 20,269 and was DONE alone at 21,268, and a second discard followed. A skew of 850
+       cycles does the same. Skews of 0 and 750 cycles, or the second frame whole, leave two. The Interface's rule (its
+       own frame and the next) still holds, because the second frame is itself a framing error, but section 4.2's
+       statement that the discard follows every partition's start of that frame does not.
+     - low
+     - Restart the delay at every start of frame while a discard is pending (load the count on
+       ``discard_seen | (frame_seen & discard_pending)``), so that it counts from the later eye's ``tuser``. Every
+       partition then starts within about 1,525 cycles of that ``tuser``, and the clear ends about 2,310 cycles after
+       it, some 3,850 cycles before the next frame at FRAME_LINES 2. Section 4.2 then says so. A copy of the merge
+       with that change solved from the third frame at a skew of 1,000 cycles and left the other cases it ran as they
+       were.
+     - the review's top bench (skews 0, 750, 850 and 1,000 cycles, with and without the short line 0); on the changed
+       copy also the top bench's framing, hist_collide and reset_pix (BENCH PASS); to be added as a top bench run
+   * - DR-114
+     - No run of either project bench fails on release 1.5's RTL and passes on the repair. The patch changes only RTL.
+       The top bench's 12 runs, which pass on release 1.5's RTL (DR-112), pass on the repair too, and its framing run
+       plays two discards without telling the repair from release 1.5. The partition bench drives random ``hist_clr``
+       while ``hist_rd`` is 0, which is now a discard, so its runs with that noise fail on ``hist_done`` (6 of 6 run by
+       the review). With the noise held at 0 all 12 pass, but none plays a discard, and only gaps and margin meet a
+       flush tail (four ``in_sol`` in a flush, six steps after them).
+     - medium
+     - The partition bench holds ``hist_clr`` at 0 while ``hist_rd`` is 0 and keeps the noise on ``hist_addr``. Runs to
+       add, each of which fails on release 1.5: at the top, a frame without one eye's ``tuser`` followed by clean
+       frames, line 0 ending on beat 300, line 0 ending on beat 483 after arming and in a later frame, and the case of
+       DR-113. At the partition, stripe 1 rows 1,024 cycles apart, stripe 0 rows 996 apart compared with the same rows
+       1,040 apart, rows with ``in_sof`` that give no own pixel, and a discard in each state followed by a compared
+       frame.
+     - the review's benches, whose cases fail on release 1.5's RTL (DR-117, DR-120 to DR-122)
+   * - DR-115
+     - Specification 5.2 says that gaps among a row's first beats stall the reader by up to three cycles more than their
+       length, and derives the 13-cycle limit from that. The reader stalls by less than the gaps. In 600 patterns of 1
+       to 16 cycles of gaps inside a stripe 1 row, spread over its first 4 to 120 beats, the last step came at most the
+       gaps' total less one cycle late, and a single gap of 17 cycles before the row's second beat still left the row
+       complete (18 cut it). The limit of 13 cycles holds with 3 cycles in hand, but its derivation does not describe
+       the design. The partition bench's margin comment makes the same claim.
+     - low
+     - Section 5.2 states that a gap stalls the reader by less than its length, so that gaps of up to 16 cycles keep
+       every row complete, and that the limit stays 13 cycles to keep 3 in hand.
+     - the review's row buffer bench (600 patterns, single gaps of 14 to 18 cycles)
+   * - DR-116
+     - Three passages do not match the RTL. Specification 3.1 says that the new row's first pixel step comes 4 cycles
+       after the ``in_sol`` at the earliest and that at least four flush steps run on. Word 0 is written with the
+       ``in_sol``'s beat and read in the next cycle, so that step comes exactly 4 cycles after it unless another
+       ``in_sol`` or the BIST guard comes first, and at most four run on (rows 1,020 cycles apart gave 1,020 steps, the
+       last 3 cycles after the ``in_sol``). Specification 4.1 and the Interface, section 2.4, give stripe 1's start of
+       frame with line 1 when line 0 ends before beat 464, where the flag waits for the first later line that reaches
+       beat 464. The state table of Specification 3.2 lists neither the discard nor an ``in_sof`` in COUNTING among the
+       ways into CLEAR, and no state's exits list the discard, so a reader of the table alone misses it.
+     - low
+     - Section 3.1: the first pixel step comes 4 cycles after the ``in_sol``, so up to four flush steps run on. Section
+       4.1 and the Interface's short-line row: the first later line that reaches beat 464. Section 3.2: a discard, to
+       CLEAR, in every state's exits and among the entries of CLEAR.
+     - the review's row buffer bench (spacings 1,020 to 1,027 cycles); ``dre_dist`` and ``dre_hist`` read
+   * - DR-117
+     - Row completeness with 13 cycles of gaps anywhere in the line, the tail's boundary, rows closer than a line
+       period, short rows, the BIST guard and D other than 64.
+     - high
+     - Sound as built. Within the limit every row was complete, its last step at most in the next ``in_sol``'s own
+       cycle. Rows 1,024 cycles apart are complete with the last step 3 cycles after the ``in_sol``, rows 1,023 to 1,020
+       apart lose exactly their last steps, and the row after each is complete. Release 1.5's partition cut every stripe
+       1 row 1,024 cycles apart at 956 pixels. A short row stops in its pixel steps, so it starts no tail, and the BIST
+       guard closes the tail. The tail's position is 992 plus its 5-bit count, which holds for every D of 48 to 64, and
+       at D = 48 the boundary moved with the 1,016 steps (complete at 1,016 cycles apart).
+     - the review's row buffer bench (488 pairs: one gap of 1 to 13 cycles before beats 1 to 24 with the rest of 13
+       before the ``in_sol``, 13-cycle gaps later in the row, 150 random splits of 13 cycles, spacings 1,020 to 1,027,
+       and D = 48 in a run of its own), the review's partition bench on both RTLs, the partition bench copy's gaps and
+       margin (BENCH PASS)
+   * - DR-118
+     - A flush tail followed at once by the new row's first step, in the window's entry ring, valid bits and fill, and
+       the step flags of tail steps.
+     - high
+     - Sound as built. The window's entry counter runs on across rows, so the new row's first writes miss the entries
+       that the last emissions still search, and the valid bits clear on the edge after the last emission has taken
+       them. Stripe 0 rows 996 cycles apart and stripe 1 rows 1,024 apart, where no idle step separates two rows, gave
+       every row equal to the same rows 1,040 apart, and rows 1,000 apart were cut at 936 pixels (932 in release 1.5)
+       with the next row whole. Tail steps carry the new row's ``step_sof`` and ``step_eof``, which no unit reads on a
+       flush step. The histogram takes the frame's end only on a pixel step, the window takes the start of frame only
+       with a row's first step and at the first own position, and ``step_last`` ends at the resampler.
+     - the review's partition bench (12 rows compared pixel by pixel); ``dre_hist``, ``dre_resample`` and ``dre_window``
+       read
+   * - DR-119
+     - The partition's discard in each state, with updates and clearing writes in flight, in the cycle of an ``in_sof``,
+       and the macro's rule against a read and a write of one address.
+     - high
+     - Sound as built. A discard squashes the update pipeline in its own cycle, and from the next the state is CLEAR and
+       port A reads nothing, so the last update and any clearing write land before the fill passes their bins. Discards
+       300 cycles into a counted row, in DONE just after 100 clearing reads, in the ``in_sof``'s cycle, and in ARMED and
+       then in CLEAR each left the next frame's 256 bins equal to a reference frame's. The frame of the ``in_sof`` was
+       not counted, and the discard in CLEAR restarted the 256-cycle clear. The partition bench's noise on ``hist_clr``
+       gave 156,262 discards, 52 of them in ARMED, 19 in DONE and 18 with an update or a clearing write in flight, and
+       none raised a collision.
+     - the review's discard bench (PASS); the partition bench copy with the noise kept (``a_no_collision`` silent in 6
+       runs)
+   * - DR-120
+     - The merge's discard against the faults it must recover from, the 2,048-cycle delay against the eye skew and the
+       next frame, a BIST run while it is pending, the merge's start and abort, and a short last line.
+     - high
+     - Sound as built, but for DR-113. A frame without the left ``tuser`` left that frame and the next unsolved, with
+       one discard in the next, and every later frame was solved, where release 1.5 solved none. A frame without the
+       right ``tuser`` at a skew of 1,000 cycles gave the same. A discard is pending only after a start of frame, which
+       also aborts a running merge, and it bars a start, so it never meets a read-out. A BIST start 500 cycles into the
+       delay cleared it, no discard followed, and the first frame after arming was solved. The clear ends about 2,310
+       cycles after the last start of frame, and at FRAME_LINES 2 the next frame's first ``tuser`` comes at least 6,159
+       cycles after the later eye's. The merge sees the flags one or two registers behind the partitions, so a start of
+       frame sees them before its own ``in_sof`` arrives. A merge aborted below the minimum blanking can leave the flags
+       mixed at the later eye's ``tuser``, and the discard then falls on histograms that the frame has already lost.
+       Line 1 ending on beat 700 left that frame and the next unsolved, as the Interface's short-line row says.
+     - the review's top bench; the top bench's framing run (two discards, BENCH PASS)
+   * - DR-121
+     - Stripe 1's owed start of frame after a short line 0, a disarm, a BIST run or a reset with the flag set, a
+       ``tuser`` in mid-line, FRAME_LINES 1 and 2, and frames without ``tuser``.
+     - high
+     - Sound as built. With the left line 0 ending on beat 300, ``vout1`` carried line 1 with ``tuser`` on its first
+       pixel and the frame was solved, where release 1.5 gave ``vout1`` no ``tuser`` and solved no later frame. The flag
+       is set only by a forwarded beat 0 of line 0, which is a ``tuser`` beat, and after a reset, a BIST run or a disarm
+       forwarding starts again only at a ``tuser``, so a flag left set is set again before stripe 1's next row. A
+       ``tuser`` in mid-line restarts line 0 and sets the flag. FRAME_LINES below 2 is taken as 2, and with line 0 short
+       the row of line 1 carries both ``in_sof`` and ``in_eof`` and is counted as the frame. A frame without ``tuser``
+       forwards nothing.
+     - the review's top bench (line 0 ending on beat 300); the top bench's framing run; ``dre_dist`` read
+   * - DR-122
+     - The owed ``out_sof`` after a row without own pixels, after arming, and across a reset, a BIST run and a frame
+       that ends before it is delivered.
+     - high
+     - Sound as built. A stripe 1 row of 20 beats and a stripe 0 row of 15 beats, each with ``in_sof``, gave ``out_sof``
+       on the first pixel of the next row and on no other, and two such rows in turn gave one. At the top, line 0 ending
+       on beat 483 in the first frame after arming and in a later frame gave ``vout1`` line 1 with ``tuser`` on its
+       first pixel, where release 1.5 gave nothing in the first frame and no ``tuser`` in the later one. The flag is
+       reset with the partition. A flag left by a frame that ends before delivery, or by a BIST run, meets only a row
+       that carries ``in_sof`` itself, because every forwarded frame starts with such a row on both stripes, so it never
+       adds a ``tuser``.
+     - the review's partition bench and top bench, on both RTLs
+   * - DR-123
+     - Reset values, four-state behaviour, scan, clock gating and power of the new flops.
+     - medium
+     - Sound as built. ``tail_open``, ``tail_step``, ``sof_owed``, both ``north_owed``, ``discard_pending`` and
+       ``discard_count`` reset asynchronously, and none of those checked, nor the video outputs or ``irq``, was unknown
+       after the reset. All of them are in the chain lists of the release 1.6 layouts, whose chains hold at most 1,067
+       flops and are balanced within their groups. The merge's new gate takes ``scan_en`` as test enable and opens in
+       reset, like its other gates. It also stays open through a whole BIST run, because ``clear`` is held then, and
+       clocks 12 flops for about 20,500 cycles to no effect. An enable of ``clear`` with ``discard_pending`` would close
+       it, for a negligible saving.
+     - the review's top bench; the chain lists of release 1.6 (``doc/chains/r16``)
+   * - DR-124
+     - Regression of the functions that the repair does not touch.
+     - medium
+     - Sound as built. The top bench's 12 runs ended BENCH PASS on the release 1.6 sources with their case folder, and
+       the partition bench's 12 runs ended BENCH PASS from the copy that holds ``hist_clr`` at 0 while ``hist_rd`` is 0
+       (DR-114). No SRAM assertion failed in any run.
+     - simulator at 6.734 ns, 12 of 12 top runs and 12 of 12 partition runs (BENCH PASS)
