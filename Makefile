@@ -1169,13 +1169,16 @@ OWN_CHECKS := final-dre_stripe final-dre_top shift-sim bist-sim reset-xcheck shi
 
 SIGNOFF_CORES ?= 8
 
-# Whole sign-off of releases 1.6, 1.5 and 1.4, each partition ahead of the
-# top that reads its verdict, with each release's own checks, then releases
-# 1.0 to 1.6 held to their hand-off tables; every step runs whatever failed.
-# Each earlier release signs off with make signoff-1.0, signoff-1.1,
-# signoff-1.2 or signoff-1.3, which also run the function checks and locksteps
-# that CI leaves to them.
-.PHONY: signoff own signoff-1.2 signoff-1.3
+# Whole sign-off of release 1.6, the partition ahead of the top that reads its
+# verdict, with its own checks, then releases 1.0, 1.2 and 1.6, whose layouts
+# are whole flows, held to their hand-off tables; every step runs whatever
+# failed. Releases 1.1 and 1.3 are metal changes on routed tops that release
+# 1.6's layout no longer needs, and releases 1.4 and 1.5 stand on release
+# 1.3's top. Their builds stay in the tree, outside make signoff and CI, and
+# run with make signoff-1.1, signoff-1.3, signoff-1.4 and signoff-1.5. Each
+# earlier release signs off with its own target, which also runs the function
+# checks and locksteps that CI leaves to it.
+.PHONY: signoff own signoff-1.2 signoff-1.3 signoff-1.4 signoff-1.5
 r12_own_run = $(MAKE) -k r12-own
 r13_own_run = $(MAKE) -k r13-own
 r13_lockstep_run = $(MAKE) r13-lockstep
@@ -1183,24 +1186,35 @@ r14_own_run = $(MAKE) -k r14-own
 r15_own_run = $(MAKE) -k r15-own
 r16_own_run = $(MAKE) -k r16-own
 
-# Hand-off table and folder of each earlier release
+# Hand-off table and folder of each release
 RELEASE_TABLES := doc/handoff.rst=build/handoff doc/handoff_1.1.rst=build/handoff_1.1 doc/handoff_1.2.rst=build/handoff_1.2 \
                   doc/handoff_1.3.rst=build/handoff_1.3
-LATER_TABLES   := doc/handoff_1.4.rst=build/handoff_1.4 doc/handoff_1.5.rst=build/handoff_1.5 \
-                  doc/handoff_1.6.rst=build/handoff_1.6
+METAL_TABLES   := doc/handoff_1.1.rst=build/handoff_1.1 doc/handoff_1.3.rst=build/handoff_1.3 \
+                  doc/handoff_1.4.rst=build/handoff_1.4 doc/handoff_1.5.rst=build/handoff_1.5
+FLOW_TABLES    := doc/handoff.rst=build/handoff doc/handoff_1.2.rst=build/handoff_1.2 doc/handoff_1.6.rst=build/handoff_1.6
 
-signoff: r16 r15 r14 r13 r12 handoff eco
+signoff: r16 r12 handoff
 	@status=0; \
 	signoff run signoff/dre_stripe_r16.toml -j $(SIGNOFF_CORES) || status=1; \
 	signoff run signoff/dre_top_r16.toml -j $(SIGNOFF_CORES) || status=1; \
 	$(r16_own_run) || status=1; \
+	python3 scripts/release_hashes.py $(FLOW_TABLES) || status=1; \
+	exit $$status
+
+# Release 1.5 and release 1.4, each with the metal changes under it
+signoff-1.5: r15 r13 r12 handoff eco
+	@status=0; \
 	signoff run signoff/dre_stripe_r15.toml -j $(SIGNOFF_CORES) || status=1; \
 	signoff run signoff/dre_top_r15.toml -j $(SIGNOFF_CORES) || status=1; \
 	$(r15_own_run) || status=1; \
+	python3 scripts/release_hashes.py $(METAL_TABLES) || status=1; \
+	exit $$status
+
+signoff-1.4: r14 r13 r12 handoff eco
+	@status=0; \
 	signoff run signoff/dre_stripe_r14.toml -j $(SIGNOFF_CORES) || status=1; \
 	signoff run signoff/dre_top_r14.toml -j $(SIGNOFF_CORES) || status=1; \
 	$(r14_own_run) || status=1; \
-	python3 scripts/release_hashes.py $(RELEASE_TABLES) $(LATER_TABLES) || status=1; \
 	exit $$status
 
 signoff-1.3: r13 r12 handoff eco
@@ -1804,7 +1818,19 @@ R16_BLOCK_LIB      := $(R16_VIEWS)/dre_stripe_slow.lib
 R16_PARTITION_LIBS := $(foreach corner,slow typ fast,$(R16_VIEWS)/dre_stripe_$(corner).lib)
 R16_TOP_VIEWS      := $(R16)/dre_top/views
 R16_HANDOFF        := build/handoff_1.6
-R16_LAYOUT          = BUILD=$(R16)/$(1) CONSTRAINTS=$(R16_CONSTRAINTS_$(1)) SPARES=1 BLOCK_LEF=$(R16_BLOCK_LEF) BLOCK_LIB=$(R16_BLOCK_LIB)
+R16_LAYOUT          = BUILD=$(R16)/$(1) CONSTRAINTS=$(R16_CONSTRAINTS_$(1)) SPARES=1 BLOCK_LEF=$(R16_BLOCK_LEF) BLOCK_LIB=$(R16_BLOCK_LIB) \
+                      $(if $(R16_SEED_$(1)),SEED_SCRIPT=$(R16_SEED_$(1)))
+
+# The partition's registers and clock gates start global placement at release
+# 1.2's places. Placed freely, the histogram's luma registers landed 300 um
+# from their adder, and the buffers on its outputs made a 4.7 mV hot spot in
+# the scan groups' drop.
+R16_SEED_dre_stripe := $(R16)/dre_stripe/seed.tcl
+R16_SEED_dre_top    :=
+
+$(R16_SEED_dre_stripe): $(R12)/dre_stripe/11_finish.odb scripts/placement_seed.tcl
+	@mkdir -p $(@D)
+	DB=$< SEED=$@ SPARE_BOXES=$(R16)/dre_stripe/spare_boxes.txt $(call layout,dre_stripe,scripts/placement_seed.tcl) > $(R16)/dre_stripe/seed.log 2>&1 || (tail -5 $(R16)/dre_stripe/seed.log; exit 1)
 
 R16_CONSTRAINTS_dre_stripe := $(R15_CONSTRAINTS_dre_stripe)
 R16_CONSTRAINTS_dre_top    := $(R15_CONSTRAINTS_dre_top)
@@ -1830,7 +1856,7 @@ $(R16)/$(1)/synth/$(1).v: $(R16)/$(1)/synth/key build/dre_stripe/lint/cells.sv
 	$$(call lint,$(1),build/dre_stripe/lint/cells.sv,$(R16_RTL)) > $(R16)/$(1)/synth/lint.log 2>&1 || (grep ERROR $(R16)/$(1)/synth/lint.log; exit 1)
 	$$(call synthesize,$(1),$(R16_CONSTRAINTS_$(1))/func.sdc,$$@,$(R16)/$(1)/synth,$(R16_RTL) $(filter %.lib,$(R16_BLOCK_$(1)))) > $(R16)/$(1)/synth/synth.log 2>&1
 
-$(foreach name,$(STAGES),$(eval $(call stage,$(1),$(name),$(R16)/$(1),$(call R16_LAYOUT,$(1)),$(R16_BLOCK_$(1)),$(R16_SDC_$(1)))))
+$(foreach name,$(STAGES),$(eval $(call stage,$(1),$(name),$(R16)/$(1),$(call R16_LAYOUT,$(1)),$(R16_BLOCK_$(1)) $(R16_SEED_$(1)),$(R16_SDC_$(1)))))
 $(call finals,$(1),$(R16)/$(1),$(R16_GDS_LEF_$(1)),$(R16_GDS_CELLS_$(1)),$(R16_CHAINS_$(1)))
 
 # Each level's own views, one corner a session

@@ -77,22 +77,23 @@ index d201e07..d50a959 100644
        fill_bin <= 8'd0;
      end else begin
 diff --git a/rtl/dre_hist_merge.sv b/rtl/dre_hist_merge.sv
-index b265ff2..26d00fd 100644
+index b265ff2..6f4f359 100644
 --- a/rtl/dre_hist_merge.sv
 +++ b/rtl/dre_hist_merge.sv
-@@ -55,6 +55,11 @@ module dre_hist_merge (
+@@ -55,6 +55,12 @@ module dre_hist_merge (
      // one, so that a histogram that is being cleared is never read.
      localparam logic [4:0] FRAME_GUARD = 5'd31;
  
 +    // Histograms that disagree at a start of frame hold different frames. All
-+    // four are dropped this many cycles after it, once every partition has
-+    // started that frame and early enough to be armed for the next.
++    // four are dropped this many cycles after the last start of frame of
++    // either eye, once every partition has started that frame and early
++    // enough to be armed for the next.
 +    localparam logic [10:0] DISCARD_DELAY = 11'd2047;
 +
      typedef enum logic [2:0] {
          IDLE,
          PROBE,
-@@ -79,6 +84,11 @@ module dre_hist_merge (
+@@ -79,6 +85,11 @@ module dre_hist_merge (
      logic        in_pass;
      logic        misaligned;
      logic        abort;
@@ -104,7 +105,7 @@ index b265ff2..26d00fd 100644
  
      logic [3:0]  answered;
      logic [3:0]  answered_now;
-@@ -186,7 +196,8 @@ module dre_hist_merge (
+@@ -186,7 +197,8 @@ module dre_hist_merge (
      assign in_pass    = (state == PASS_TOTAL) | (state == PASS_SEARCH);
      assign misaligned = in_pass & (|valid_q) & ~(&valid_q);
      assign abort      = (state != IDLE) & (frame_seen | misaligned);
@@ -114,7 +115,7 @@ index b265ff2..26d00fd 100644
  
      always_ff @(posedge clk or negedge rst_n) begin
          if (!rst_n) begin
-@@ -273,6 +284,35 @@ module dre_hist_merge (
+@@ -273,6 +285,35 @@ module dre_hist_merge (
          .gclk    (product_clk)
      );
  
@@ -138,7 +139,7 @@ index b265ff2..26d00fd 100644
 +            discard_count   <= 11'd0;
 +        end else if (clear) begin
 +            discard_pending <= 1'b0;
-+        end else if (discard_seen) begin
++        end else if (discard_seen | (discard_pending & frame_seen)) begin
 +            discard_pending <= 1'b1;
 +            discard_count   <= DISCARD_DELAY;
 +        end else begin
@@ -150,7 +151,7 @@ index b265ff2..26d00fd 100644
      //--------------------------------------------------------------------------
      // Guard, state and counts
      //--------------------------------------------------------------------------
-@@ -392,6 +432,9 @@ module dre_hist_merge (
+@@ -392,6 +433,9 @@ module dre_hist_merge (
          end else if (clear | abort) begin
              rd_q  <= 4'd0;
              clr_q <= 4'd0;

@@ -21,10 +21,20 @@ set_dont_use $dont_use
 # Inside kept obstructions (KEEP_SCRIPT) the registers and clock gates start
 # where the kept layout has them, held for global placement, so that the
 # wires follow the kept ones, and the placer also follows the global router's
-# congestion, which sees the keep-outs
+# congestion, which sees the keep-outs. A seed alone (SEED_SCRIPT) holds them
+# at an earlier layout's places in the same way.
 if {[info exists ::env(KEEP_SCRIPT)]} {
     source $::env(SEED_SCRIPT)
     global_placement -timing_driven -routability_driven -virtual_cts -density $place_density
+    foreach {name x y orient} $seed_places {
+        set inst [$seed_block findInst $name]
+        if {$inst ne "NULL"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+} elseif {[info exists ::env(SEED_SCRIPT)]} {
+    source $::env(SEED_SCRIPT)
+    global_placement -timing_driven -virtual_cts -density $place_density
     foreach {name x y orient} $seed_places {
         set inst [$seed_block findInst $name]
         if {$inst ne "NULL"} {

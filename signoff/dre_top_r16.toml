@@ -195,7 +195,7 @@ needs   = ["build/r16/dre_top/final/dre_top.def", "build/r16/dre_stripe/views/dr
 [[fault]]
 name    = "release_hashes"
 build   = "tests/faults/release_hashes.sh"
-command = "python3 scripts/release_hashes.py doc/handoff.rst=build/handoff doc/handoff_1.1.rst=build/handoff_1.1 doc/handoff_1.2.rst=build/handoff_1.2"
+command = "python3 scripts/release_hashes.py doc/handoff.rst=build/handoff doc/handoff_1.2.rst=build/handoff_1.2"
 says    = "FAIL  build/handoff/dre_top/dre_top.gds: SHA-256"
-needs   = ["build/handoff/dre_stripe/*", "build/handoff/dre_top/*", "build/handoff_1.1/dre_stripe/*", "build/handoff_1.1/dre_top/*", "build/handoff_1.2/dre_stripe/*", "build/handoff_1.2/dre_top/*"]
+needs   = ["build/handoff/dre_stripe/*", "build/handoff/dre_top/*", "build/handoff_1.2/dre_stripe/*", "build/handoff_1.2/dre_top/*"]
 release = true
