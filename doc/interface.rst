@@ -259,7 +259,7 @@ more than its own frame and the next one unsolved, and every later frame without
    * - ``tlast`` on a beat other than 959 (short line)
      - error. The next beat is beat 0 of the next line. The line's rows are cut on the stripes it reached, and the
        line still counts, so the frame stays in step and is solved from the beats received. When line 0 ends
-       before beat 464, stripe 1 starts the frame with its row of line 1. A short last line leaves that frame and
+       before beat 464, stripe 1 starts the frame with its first later row. A short last line leaves that frame and
        the next unsolved, as a missing ``tlast`` does.
    * - ``tlast`` missing on beat 959
      - beats past 959 are dropped and flagged until the next ``tlast``, so the following line is lost. The line

@@ -315,10 +315,10 @@ the cycles that bring or take a beat. These gates leave the ports' behaviour unc
 
 In release 1.6 and later, the flush steps of a row run on past the next ``in_sol``, since they need no macro data.
 The step of the ``in_sol``'s cycle is delivered, and the rest follow one a cycle while the reader starts on the new
-bank, until the new row's first pixel step. That step comes 4 cycles after the ``in_sol`` at the earliest, because
-the first read issues in the cycle after it and its word takes three more cycles to reach the reader, so at least
-four flush steps run on and the new row is never delayed. Flush steps still left at the new row's first step, and
-the rest of a row whose pixel steps are not done when the ``in_sol`` comes, are cut.
+bank, until the new row's first pixel step. That step comes exactly 4 cycles after the ``in_sol``, because the
+``in_sol`` beat is the row's first word, its read issues in the next cycle and the word takes three more cycles to
+reach the reader. So up to four flush steps run on, and the new row is never delayed. Flush steps still left at the
+new row's first step, and the rest of a row whose pixel steps are not done when the ``in_sol`` comes, are cut.
 
 3.2 Histogram
 -------------
@@ -349,8 +349,9 @@ The histogram's states are listed below.
      - Behaviour
      - Leaves on
    * - CLEAR
-     - writes 0 to all 256 bins, one a cycle (256 cycles). Entered after reset, after a BIST run and on an
-       ``in_sof`` in DONE. An ``in_sof`` in CLEAR is ignored.
+     - writes 0 to all 256 bins, one a cycle (256 cycles). Entered after reset, after a BIST run, on an
+       ``in_sof`` in DONE and, in release 1.6 and later, on a discard in any state. An ``in_sof`` in CLEAR is
+       ignored.
      - last bin written, to ARMED
    * - ARMED
      - waits for a frame start
@@ -502,8 +503,8 @@ on the ``tuser`` beat and advances at each beat with ``tlast``.
 Stripe 0 receives beats 0 to 495 with ``in_sol`` on beat 0 and ``in_eol`` on beat 495. Stripe 1 receives beats 464
 to 959 with ``in_sol`` on beat 464 and ``in_eol`` on beat 959. ``in_eof`` comes with the ``in_eol`` of line
 FRAME_LINES - 1. Stripe 0's ``in_sof`` comes with the ``in_sol`` of line 0, the ``tuser`` beat. Stripe 1's ``in_sof``
-comes with its first ``in_sol`` after that, which is beat 464 of line 0, or of line 1 when line 0 ends before beat
-464, so stripe 1 takes the frame's start and curve from its first row of the frame. A flag for each eye, set at
+comes with its first ``in_sol`` after that, which is beat 464 of line 0, or of the first later line that reaches
+beat 464 when line 0 ends before it, so stripe 1 takes the frame's start and curve from its first row of the frame. A flag for each eye, set at
 stripe 0's start of frame and cleared at stripe 1's next ``in_sol``, carries the start over.
 
 The framing checks and their outcomes at the ports are listed in the Interface, section 2.4. They are applied only
@@ -534,12 +535,13 @@ The last read of pass 2 (bin 255 with ``hist_clr``) returns each partition to AR
 
 A start of frame of either eye (a ``tuser`` beat at the distributor's input register, taken or not) that finds the
 four ``hist_done`` flags neither all 0 nor all 1 shows that the histograms hold different frames. The merge then
-discards all four histograms 2,048 cycles later, by one cycle of ``hist_clr`` without ``hist_rd`` (section 3.2), and
-starts no merge while the discard is pending. A BIST run or a pixel reset cancels a pending discard. The delay puts
-the discard after every partition's start of that frame, which comes within about 1,520 cycles of the first
-``tuser`` when line 0 reaches beat 464 (the largest eye skew of 1,040 cycles, then beats 0 to 464 and their gaps).
-The 256-cycle clear that follows ends well before the next frame's first ``tuser``, which comes at least
-two lines and the minimum vertical blanking after this one (about 6,100 cycles).
+discards all four histograms by one cycle of ``hist_clr`` without ``hist_rd`` (section 3.2), 2,048 cycles after the
+last start of frame of either eye while the discard is pending, and starts no merge in between. A BIST run or a
+pixel reset cancels a pending discard. Counted from the later eye's ``tuser``, the delay puts the discard after
+every partition's start of that frame, since stripe 1 starts with beat 464 of line 0, or of line 1 when line 0 is
+short (464 or 1,504 cycles later, with gaps). The 256-cycle clear that follows ends well before the next frame's
+first ``tuser``, which comes at least two lines and the minimum vertical blanking after this one (about 5,100
+cycles after the later eye's ``tuser``).
 
 4.3 Curve Solver
 ----------------
@@ -771,8 +773,8 @@ line period is 1,040 cycles, measured between beat 0 of consecutive lines of one
 
 A gap in ``tvalid`` takes its length from that margin wherever it lies in the line. A gap before a stripe's first
 beat delays the row's ``in_sol`` but not the next row's, and a gap after it stalls the reader. Gaps among a row's
-first beats stall the reader by up to three cycles more than their length, so the gaps of one line may total at
-most 16 - 3 = 13 cycles at D = 64. With a shorter period or longer gaps, the last positions of a row are cut when
+first beats stall the reader by less than their length, since the writer moves two pixels a cycle and the reader one.
+The gaps of one line may total at most 13 cycles at D = 64, which keeps 3 cycles of the margin in reserve. With a shorter period or longer gaps, the last positions of a row are cut when
 the next row starts its pixel steps, and the row after that is complete.
 
 5.3 Largest Eye Skew
