@@ -1948,7 +1948,7 @@ r16-equiv-dre_stripe: $(R16)/dre_stripe/7_repair.odb $(R16_SOURCE)/applied
 R16_OWN        := $(R16)/own
 R16_BENCHES    := $(R16_OWN)/bench
 R16_OWN_CHECKS := r16-final-dre_stripe r16-final-dre_top r16-spares r16-shift-sim r16-bist-sim r16-reset-xcheck r16-shift-ir \
-                  r16-flat-timing
+                  r16-flat-timing r16-cea861 r16-cea861-fault
 r16_netlists    = TOP_FINAL=$(R16)/dre_top/final STRIPE_FINAL=$(R16)/dre_stripe/final TOP_SOURCE=$(R16_SOURCE)
 
 $(R16_BENCHES)/%.sv: $(R16_SOURCE)/applied
@@ -1988,6 +1988,60 @@ r16-flat-timing:
 	FLAT_PARTITION_DIR=$(R16)/dre_stripe/final FLAT_TOP_DIR=$(R16)/dre_top/final FLAT_PARTITION_SDC_DIR=$(R16_CONSTRAINTS_dre_stripe) \
 	    FLAT_TOP_SDC_DIR=$(R16_CONSTRAINTS_dre_top) FLAT_PARTITION_VIEWS=$(R16_VIEWS) FLAT_OUT=$(R16_OWN)/flat \
 	    python3 scripts/flat_timing.py
+
+#------------------------------------------------------------------------------
+# Release 1.6: CEA-861 1080p120 run of the top
+#------------------------------------------------------------------------------
+
+# Release 1.6's RTL on the same CEA-861 1080p120 video at the same clock
+# periods
+R16_CEA         := build/r16/cea861
+R16_CEA_CASE    := $(R16_CEA)/case
+R16_CEA_SECONDS := 1200
+R16_CEA_FILES    = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/dre_top_r16.json'))['files']))") \
+                   $(addprefix $(R16_SOURCE)/tb/,dre_ahb_master.sv dre_video_source.sv) tests/cea861/dre_cea861_tb.sv
+r16_cea_clock    = $(shell python3 -c "import json; print(next(c['period_ns'] for c in json.load(open('designs/dre_top_r16.json'))['clocks'] if c['port'] == '$(1)'))")
+
+$(R16_CEA_CASE)/run.hex: tests/cea861/gen_cea861.py $(R16_SOURCE)/applied
+	@rm -rf $(R16_CEA_CASE) && mkdir -p $(R16_CEA)
+	@python3 tests/cea861/gen_cea861.py --source $(R16_SOURCE) --out $(R16_CEA_CASE) > $(R16_CEA)/case.log 2>&1 \
+	    || (tail -3 $(R16_CEA)/case.log; echo "FAIL  r16-cea861: the case generator failed"; rm -rf $(R16_CEA_CASE); exit 1)
+	@tail -1 $(R16_CEA)/case.log
+
+# One run of the bench: run folder, case folder. A timeout, a crash or a log
+# without the bench's verdict is a FAIL.
+define r16_cea_run
+	@rm -rf $(1) && mkdir -p $(1)
+	@start=$$(date +%s); \
+	timeout $(R16_CEA_SECONDS) $(call simulate,$(1)/sim,$(R16_CEA_FILES),dre_cea861_tb,+case=$(2)/ +period_ns=$(call r16_cea_clock,pix_clk) +hclk_ns=$(call r16_cea_clock,hclk)) \
+	    > $(1)/sim.log 2>&1; echo $$? > $(1)/status; echo $$(( $$(date +%s) - start )) > $(1)/seconds
+endef
+
+.PHONY: r16-cea861 r16-cea861-fault
+r16-cea861: $(R16_CEA_CASE)/run.hex
+	$(call r16_cea_run,$(R16_CEA)/run,$(R16_CEA_CASE))
+	@grep -E '^FIGURE|^run cea861' $(R16_CEA)/run/sim.log || true
+	@python3 tests/cea861/verdict.py $(R16_CEA)/run --name r16-cea861
+
+# The run must fail on a case whose last expected beat (frame, output, row,
+# pixel) is inverted, with that beat as its only error, and on a case without
+# its expected rows
+R16_CEA_DAMAGE := 2 3 1079 959
+
+r16-cea861-fault: $(R16_CEA_CASE)/run.hex
+	@python3 tests/cea861/damage_case.py $(R16_CEA_CASE) $(R16_CEA)/fault/case --pixel $(R16_CEA_DAMAGE)
+	$(call r16_cea_run,$(R16_CEA)/fault/run,$(R16_CEA)/fault/case)
+	@rm -rf $(R16_CEA)/missing/case && mkdir -p $(R16_CEA)/missing && cp -r $(R16_CEA_CASE) $(R16_CEA)/missing/case
+	@rm $(R16_CEA)/missing/case/rows.hex
+	$(call r16_cea_run,$(R16_CEA)/missing/run,$(R16_CEA)/missing/case)
+	@grep -E 'MISMATCH|^run cea861' $(R16_CEA)/fault/run/sim.log | head -4 || true
+	@status=0; \
+	python3 tests/cea861/verdict.py $(R16_CEA)/fault/run --name r16-cea861-fault --errors 1 \
+	    --expect-fail '\] vout$(word 2,$(R16_CEA_DAMAGE)) MISMATCH frame $(word 1,$(R16_CEA_DAMAGE)) row $(word 3,$(R16_CEA_DAMAGE)) pixel $(word 4,$(R16_CEA_DAMAGE)): ' \
+	    --expect-fail '^run cea861: [0-9]+ beats compared, 1 mismatches' || status=1; \
+	python3 tests/cea861/verdict.py $(R16_CEA)/missing/run --name r16-cea861-fault \
+	    --expect-fail 'ERROR .*rows\.hex: not [0-9]+ rows' || status=1; \
+	exit $$status
 
 #------------------------------------------------------------------------------
 # Continuous integration
