@@ -45,7 +45,12 @@ Each speed grade has views of its own, timed at its pixel clock (the Specificati
 listed below. Release 1.5's layouts are release 1.2's partition and release 1.3's top, byte for byte, so its GDS,
 DEF, netlists, SPEF, chain and spare lists equal those of release 1.3. Its SDC files carry the 6.734 ns pixel
 clock, and its LEF and Liberty views, written again from those constraints, came out equal to release 1.3's, since
-no arc of the views depends on the clock's period.
+no arc of the views depends on the clock's period. Release 1.6 mends four framing defects of the earlier releases
+(the Interface, sections 2.2 and 2.4) and is laid out anew at both levels at 6.734 ns, on release 1.2's floorplans,
+pins, grids and spare clusters. Its views are in ``build/handoff_1.6/`` after ``make r16``, and it replaces the
+earlier releases in both grades. Its die, supply taps and video pins are those of the earlier releases. The
+pins on the west edge stay in the stretches and layers of section 2.1, but the placer has put them in another
+order, so a chip must take release 1.6's LEF and may need its west-edge wiring redone.
 
 .. list-table::
    :header-rows: 1
@@ -61,7 +66,7 @@ no arc of the views depends on the clock's period.
      - 1080p120 with reduced blanking (1,040-cycle lines), and any timing whose pixel clock is at least 110 MHz and
        at most 142.75 MHz, with lines of at least 1,040 cycles and at least 4 lines of vertical blanking
    * - 148.5 MHz
-     - 1.5
+     - 1.5, 1.6
      - ``pix_clk`` 6.734 ns
      - 1080p120 to CEA-861 (VIC 63, 1,100-cycle lines, 45 lines of vertical blanking), and every timing of the
        142.75 MHz grade

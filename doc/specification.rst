@@ -224,7 +224,7 @@ Every other clock, port budget in ns and limit is the same in both. The grades a
      - 7.005 ns
      - 7.0 ns
    * - 148.5 MHz
-     - 1.5
+     - 1.5, 1.6
      - 6.734 ns
      - 6.734 ns
 
