@@ -1,6 +1,6 @@
-=====================================
+======================================
 Release 1.5, the 148.5 MHz Speed Grade
-=====================================
+======================================
 
 Release 1.5 is release 1.3 at a pixel clock of 148.5 MHz (6.734 ns), the clock of CEA-861 1080p120 at two pixels a
 cycle. Its sources are release 1.3's (``rtl/`` with ``eco/scene_cut.patch`` and ``eco/scene_cut_irq.patch``), and
@@ -432,3 +432,109 @@ The items below are left open or were not run.
   again. The clean ``make signoff`` below ran every own check from an empty build.
 - The CEA-861 bench lies under ``tests/``, which the source copies of releases 1.1 and 1.3 take whole, so an edit
   there copies those sources again. Only steps keyed on their inputs' content are spared.
+
+
+10 Targets of Release 1.5
+=========================
+
+A run named "sign-off" is the whole sign-off of ``signoff/dre_stripe_r15.toml`` (at commit ``47d71c2``) or
+``signoff/dre_top_r15.toml`` (at commit ``01ca3be``) with ``--record`` (rows ``dre_stripe_r15`` and ``dre_top_r15``
+of ``runs/signoff.csv``). A ``make`` target is its run in the clean ``make signoff`` of commit ``ff6f410``, which
+gave the sign-off figures again, all equal.
+
+The figures against each target were these, as the README gave them at commit ``152fabe``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 22 24 20
+
+   * - Target
+     - Required
+     - Partition
+     - Block
+     - Run
+   * - Setup, slow corner, 5% OCV
+     - slack >= 0 in every mode
+     - +0.951 ns func, +1.580 ns shift
+     - +0.116 ns func (+0.263 ns on a path that can toggle), +1.201 ns shift, +1.496 ns capture
+     - sign-off ``slack``
+   * - Hold, every corner
+     - slack >= 0 in every mode
+     - +0.094 ns
+     - +0.122 ns
+     - sign-off ``slack``
+   * - Flat timing across both levels
+     - slack >= 0
+     - 
+     - setup +0.182 ns (func), +1.289 ns (shift); hold +0.087 ns
+     - ``make r15-flat-timing``
+   * - Layouts
+     - release 1.2's and 1.3's
+     - equal to Hand-off Views, Release 1.2
+     - equal to Hand-off Views, Release 1.3
+     - ``make r15-frozen``, ``r15-frozen-fault``
+   * - Row and latency
+     - at most 1,040 and 1,120 cycles
+     - 959 and 545
+     - 959 and 549
+     - sign-off ``goals``
+   * - CEA-861 1080p120
+     - every output beat
+     - 
+     - 12,441,600 beats of three 1,080-line frames equal to the model
+     - ``make r15-cea861``
+   * - Power on the workload
+     - no goal
+     - 28.980 mW (release 1.3: 27.855)
+     - 133.041 mW (release 1.3: 127.907)
+     - sign-off ``power``
+   * - Die area
+     - at most 1,652,000 and 7,952,000 um2
+     - 1,612,428 um2
+     - 7,780,640 um2
+     - sign-off ``goals``
+   * - Scan chains
+     - at most 1,100 flops, balanced in group
+     - 4 x 1,064 to 1,065
+     - group 4: 4 x 713
+     - ``make r15-final-dre_stripe``, ``-dre_top``
+   * - Scan shift, BIST, four-state reset, final netlists
+     - pass
+     - 
+     - 20 chains; 2 good and 20 fault runs; 10 outputs known
+     - ``make r15-own``
+   * - Static IR, workload
+     - 0.3% and 1.3%
+     - 0.106% (1.27 mV)
+     - 0.461% (5.53 mV)
+     - sign-off ``ir``
+   * - Static IR, scan and BIST
+     - 3.6 and 15.6 mV
+     - capture 2.02 mV, BIST 1.31 mV
+     - capture 14.51 mV, BIST 14.30 mV
+     - ``make r15-shift-ir``
+   * - Slew
+     - Liberty limits, 1.0 ns at most
+     - 0.408 ns at an SRAM input (limit 0.595 ns)
+     - 0.939 ns (release 1.3's spare tap)
+     - sign-off ``electrical``
+   * - DRC and LVS
+     - clean, no waiver
+     - clean
+     - clean
+     - sign-off ``drc``, ``lvs``
+   * - Mutants
+     - 85% of all, 70% of control
+     - 26 of 30 (86.7%), 19 of 20
+     - 29 of 30, 17 of 20
+     - sign-off ``mutants``
+   * - Coverage
+     - 90% of lines and branches
+     - 100% and 99.4%
+     - 99.5% and 98.2%
+     - sign-off ``coverage``
+   * - Planted faults
+     - each caught
+     - 3 of 3
+     - 8 of 8, and the release hashes in ``--release``
+     - sign-off ``faults``
