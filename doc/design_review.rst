@@ -1243,3 +1243,17 @@ repository. Faults and weaknesses come first, then the cases found sound.
        the partition bench's 12 runs ended BENCH PASS from the copy that holds ``hist_clr`` at 0 while ``hist_rd`` is 0
        (DR-114). No SRAM assertion failed in any run.
      - simulator at 6.734 ns, 12 of 12 top runs and 12 of 12 partition runs (BENCH PASS)
+
+After the review, the faults were dealt with as follows. The tests are in the patch from commit ``879b1bf`` on.
+
+- DR-113: the merge restarts the discard delay at every start of frame while a discard is pending, as proposed, and
+  Specification 4.2 counts the delay from the later eye's ``tuser``. The top bench's framing run holds the case as
+  recover_skew_short (right eye 1,000 cycles late). It fails on release 1.5's RTL (35 errors) and on a copy of the
+  repair without the restart (9 errors, frame 3 not solved), and passes on the repair.
+- DR-114: the partition bench holds ``hist_clr`` at 0 while ``hist_rd`` is 0. The top bench's framing run plays
+  gap_budget, five recovery cases, short_first_line and three first-row cases, and the partition bench's gaps,
+  margin and histogram runs play row_tail, row_tail_long, first_row and discard. Every one of these fails on release
+  1.5's RTL and passes on the repair, and each bench keeps its 12 runs.
+- DR-115 and DR-116: Specification 3.1, 3.2, 4.1 and 5.2 and Interface 2.4 say what the RTL does (commit
+  ``0bb97e4``). The tail term of ``step_last`` and the state table's entry were left as they were. The gate of
+  DR-123 was not changed.
