@@ -1255,5 +1255,5 @@ After the review, the faults were dealt with as follows. The tests are in the pa
   margin and histogram runs play row_tail, row_tail_long, first_row and discard. Every one of these fails on release
   1.5's RTL and passes on the repair, and each bench keeps its 12 runs.
 - DR-115 and DR-116: Specification 3.1, 3.2, 4.1 and 5.2 and Interface 2.4 say what the RTL does (commit
-  ``0bb97e4``). The tail term of ``step_last`` and the state table's entry were left as they were. The gate of
-  DR-123 was not changed.
+  ``0bb97e4``), and the state table of section 3.2 names the discard in its CLEAR row. The clock gate of DR-123
+  was not changed.
