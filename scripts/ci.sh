@@ -31,8 +31,9 @@ step() {
 
 # What a landing can change. Releases 1.0 to 1.3 are held by signoff lock
 # (their sources, patches, model, cases and benches) and by the hash
-# comparison in make signoff; their function checks and locksteps run in make
-# signoff-1.0 to signoff-1.3.
+# comparison in make signoff and signoff-1.5; their function checks and
+# locksteps run in make signoff-1.0 to signoff-1.3, and release 1.5's, whose
+# sources and layouts are release 1.3's, in make signoff-1.5.
 step lock              signoff lock
 step model             make model
 step stripe-cases      make stripe-cases
@@ -53,12 +54,12 @@ step function-r14      signoff run signoff/dre_stripe_r14.toml --only lock,desig
 step function-top-r14  signoff run signoff/dre_top_r14.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_dre_top_r14
 
 #------------------------------------------------------------------------------
-# Flow of release 1.2 through placement of both levels
+# Flow of release 1.2's partition
 #------------------------------------------------------------------------------
 
-# The top is placed on the views of the routed partition, which takes about a
-# minute to route. The placed-design check's case runs on release 1.0's
-# placed partition.
+# Release 1.4's partition and release 1.6's start from release 1.2's routed
+# partition. The placed-design check's case runs on release 1.0's placed
+# partition.
 step place-stripe      make r12-place-dre_stripe
 step placed-stripe     make r12-placed-dre_stripe
 step placed-cases      make placed-cases
@@ -68,39 +69,21 @@ step floorplan-stripe  make r12-check-dre_stripe
 step floorplan-cases   make check-cases
 step spares-stripe     make r12-spares-placed-dre_stripe
 step early-stripe      make r12-early-dre_stripe
-step place-top         make r12-place-dre_top
-step placed-top        make r12-placed-dre_top
-step floorplan-top     make r12-check-dre_top
-step spares-top        make r12-spares-placed-dre_top
-step early-top         make r12-early-dre_top
+step route-stripe      make r12-route-dre_stripe
 
 #------------------------------------------------------------------------------
 # Flow of release 1.4's partition through placement
 #------------------------------------------------------------------------------
 
-# Its seed, keep-outs and spare wires read release 1.2's routed partition,
-# which the top's placement above has routed. Its routing, the finish stage
-# that takes the keep-outs off, and its views run only in make signoff.
+# Its seed, keep-outs and spare wires read release 1.2's routed partition.
+# Its routing, the finish stage that takes the keep-outs off, and its views
+# run only in make signoff-1.4.
 step r14-place         make r14-place
 step r14-placed        make r14-placed-dre_stripe
 step r14-equiv         make r14-equiv-dre_stripe
 step r14-floorplan     make r14-check-dre_stripe
 step r14-spares        make r14-spares-placed-dre_stripe
 step r14-early         make r14-early-dre_stripe
-
-#------------------------------------------------------------------------------
-# Release 1.5: the 148.5 MHz grade
-#------------------------------------------------------------------------------
-
-# Its sources and layouts are release 1.3's, so a landing can change only its
-# constraints and configurations: the locked benches at 6.734 ns at both
-# levels, and the constraint checks on release 1.2's placed levels. Coverage,
-# mutants and the layout checks run in make signoff.
-step function-r15      signoff run signoff/dre_stripe_r15.toml --only lock,design,bench --out build/ci/signoff_dre_stripe_r15
-step function-top-r15  signoff run signoff/dre_top_r15.toml --only lock,design,bench --out build/ci/signoff_dre_top_r15
-step r15-views         make r15-stripe-views
-step r15-early         make r15-early-dre_stripe
-step r15-early-top     make r15-early-dre_top
 
 #------------------------------------------------------------------------------
 # Release 1.6: the framing repair, both levels laid out anew
