@@ -55,6 +55,20 @@ dre_stripe_r15,setup_slack_ns,0.950785
 dre_stripe_r15,synth_cells,11194
 dre_stripe_r15,timed_endpoints,45792
 dre_stripe_r15,wire_length_um,1.18959e+06
+dre_stripe_r16,bench_latency_cycles,545
+dre_stripe_r16,bench_row_cycles,959
+dre_stripe_r16,cell_area_um2,398836
+dre_stripe_r16,core_area_um2,1.58972e+06
+dre_stripe_r16,die_area_um2,1.61243e+06
+dre_stripe_r16,excepted_endpoints,0
+dre_stripe_r16,exceptions,9
+dre_stripe_r16,hold_slack_ns,0.096898
+dre_stripe_r16,period_ns,6.734
+dre_stripe_r16,power_mw,28.699
+dre_stripe_r16,setup_slack_ns,0.750838
+dre_stripe_r16,synth_cells,11203
+dre_stripe_r16,timed_endpoints,45838
+dre_stripe_r16,wire_length_um,1.20836e+06
 dre_top,bench_latency_cycles,549
 dre_top,bench_row_cycles,959
 dre_top,cell_area_um2,280621
@@ -145,3 +159,18 @@ dre_top_r15,setup_slack_ns,0.115503
 dre_top_r15,synth_cells,8814
 dre_top_r15,timed_endpoints,36048
 dre_top_r15,wire_length_um,1.52649e+06
+dre_top_r16,bench_latency_cycles,549
+dre_top_r16,bench_row_cycles,959
+dre_top_r16,cell_area_um2,295214
+dre_top_r16,core_area_um2,7.65994e+06
+dre_top_r16,die_area_um2,7.78064e+06
+dre_top_r16,excepted_endpoints,562
+dre_top_r16,exceptions,24
+dre_top_r16,hold_slack_ns,0.118908
+dre_top_r16,max_delays_ns,16.734
+dre_top_r16,period_ns,6.734
+dre_top_r16,power_mw,131.708
+dre_top_r16,setup_slack_ns,0.364444
+dre_top_r16,synth_cells,8940
+dre_top_r16,timed_endpoints,36235
+dre_top_r16,wire_length_um,1.53956e+06
