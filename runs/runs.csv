@@ -68,3 +68,8 @@ release15_record_stripe,dre_stripe,47d71c2,release 1.5 partition (release 1.2's 
 release15_record_top,dre_top,01ca3be,release 1.5 block (release 1.3's layout at 6.734 ns): whole sign-off with --record (PASS; 31 passed),GDS,0.116,1.201,1.496,0.116,0.000,0.122,not run,0,292645,release_1.5.rst
 release15_release_stripe,dre_stripe,e7b362a,release 1.5 partition: signoff --release (PASS; 31 passed),GDS,0.951,1.580,44.217,0.951,0.000,0.094,not run,0,401340,release_1.5.rst
 release15_release_top,dre_top,e7b362a,release 1.5 block: signoff --release (PASS; 32 passed with the release hashes),GDS,0.116,1.201,1.496,0.116,0.000,0.122,not run,0,292645,release_1.5.rst
+release16_stripe_free,dre_stripe,0c2e2bc,release 1.6 partition first layout (free placement): sign-off slack and electrical groups,GDS,0.860,1.251,44.126,0.860,0.000,0.103,not recorded,not run,not recorded,release_1.6.rst
+release16_top_free,dre_top,0c2e2bc,release 1.6 top on the first partition: sign-off slack and electrical groups,GDS,0.323,1.674,1.720,0.323,0.000,0.117,not recorded,not run,not recorded,release_1.6.rst
+release16_stripe,dre_stripe,68d3bb8,release 1.6 partition (seeded placement): whole sign-off with --record (PASS; 30 passed),GDS,0.751,1.422,44.017,0.751,0.000,0.097,3,0,398836,release_1.6.rst
+release16_top,dre_top,68d3bb8,release 1.6 top: whole sign-off with --record (PASS; 31 passed),GDS,0.364,1.069,1.069,0.364,0.000,0.119,14,0,295214,release_1.6.rst
+release16_flat,both,68d3bb8,flat timing of release 1.6 (make r16-flat-timing),GDS,0.386,1.178,1.178,0.386,0.000,0.108,not run,0,not run,release_1.6.rst
