@@ -286,8 +286,9 @@ At commit ``f54a0d9``, ``make eco r13 r14 r15`` rebuilt them equal to their tabl
 CI gained release 1.6's function checks with coverage and mutants and the flow through placement of both its levels,
 and lost release 1.2's top placement and release 1.5's steps, which release 1.6's run on the same flow and
 constraints. On a clean clone of commit ``68d3bb8``, CI passed 43 of 43 steps in 2,197 s, while both ``--release``
-runs shared the machine. Its slowest steps were ``function-top-r14`` (416 s) and ``function-top-r16`` (394 s), so
-CI is well over its 20-minute aim.
+runs shared the machine. On a clean clone of commit ``50c01f1``, alone on the machine, it passed 43 of 43 in 2,488 s.
+Its slowest steps were ``function-top-r16`` (420 s) and ``function-top-r14`` (417 s), so CI is well over its
+20-minute aim.
 
 A clean ``make signoff`` of commit ``f54a0d9``, from an empty ``build/``, took 4,337 s and ended with exit status 0.
 Both configurations gave SIGNOFF PASS with every figure equal to the runs above (the top's RTL simulation time

@@ -98,8 +98,8 @@ CI runs what a landing can change: the lock, the models' tests, the unit and top
 and function checks, release 1.6's function checks with coverage and mutants at both levels, and the flow through
 placement of release 1.2's and release 1.4's partitions and of both release 1.6 levels, with their checks. Release
 1.6's layout checks, own checks and CEA-861 run run in `make signoff`, and earlier releases' in `make signoff-1.0` to
-`signoff-1.5`. On a clean clone of commit `68d3bb8`, CI passed 43 of 43 steps in 2,197 s while two sign-off
-runs shared the machine, the slowest being `function-top-r14` (416 s) and `function-top-r16` (394 s).
+`signoff-1.5`. On a clean clone of commit `50c01f1`, alone on the machine, CI passed 43 of 43 steps in 2,488 s, the
+slowest being `function-top-r16` (420 s) and `function-top-r14` (417 s).
 
 ## Build targets
 
