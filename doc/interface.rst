@@ -248,7 +248,8 @@ histogram clear. A reset or a BIST start disarms it again.
 While armed, the distributor checks each eye's framing. Every framing error sets that eye's STATUS bit (6 left,
 7 right) and IRQ_STATUS bit 2. The cases and their outcomes are listed below. In every case the knots in use are
 kept over the frames without a solve, and the lines after the recovery point are output correctly. No case leaves
-more than its own frame and the next one unsolved, and every later frame without a framing error is solved.
+more than its own frame and the next one unsolved (the next two when both eyes have errors in that frame), and every
+later frame without a framing error is solved.
 
 .. list-table::
    :header-rows: 1
@@ -559,7 +560,9 @@ pixel domain uses only its own copy, which is loaded from a snapshot in the foll
    one copy give one snapshot.
 2. Request. The pixel domain requests a copy at the first ``tuser`` beat of either eye, taken or not, after it has
    seen a commit, at once after its own reset, and at the first ``tuser`` after it has seen ``hresetn`` asserted,
-   the copy then waiting for the release. The ``hclk`` side holds the snapshot still while the request is up.
+   the copy then waiting for the release. A copy that a ``tuser`` requests up to 2 ``pix_clk`` cycles before
+   ``hresetn`` falls may also wait for the release, and then carries the reset configuration. The ``hclk`` side
+   holds the snapshot still while the request is up.
 3. Capture and apply. The pixel side captures the snapshot into a staging register. It applies it only if the
    synchronized ``hresetn`` stays high for 4 ``pix_clk`` cycles after the capture. Otherwise it discards it, keeps
    its previous configuration and requests again by the AHB-reset rule of step 2.

@@ -687,11 +687,10 @@ solved.
 
 The solver, the distributor and the histogram read only the pixel domain's copy of the configuration. The
 configuration is written over AHB in the ``hclk`` domain, fixed by a commit into a snapshot, and copied into the
-pixel domain by a request and acknowledge handshake. The copy is requested at the first ``tuser`` beat of either eye,
-taken or not, after a commit or after ``hresetn`` is asserted (the copy then waiting for the release), and at once
-after the pixel domain's own reset. The pixel side captures the snapshot into a staging register and applies it
-only if the synchronized ``hresetn`` stays high for 4 ``pix_clk`` cycles after the capture. The rules at the
-registers are given in the Interface, section 4.3.
+pixel domain by a request and acknowledge handshake. The copy is requested by the rule of the Interface, section
+4.3, step 2. The pixel side captures the snapshot into a staging register and applies it only if the synchronized
+``hresetn`` stays high for 4 ``pix_clk`` cycles after the capture. The rules at the registers are given in the
+Interface, section 4.3.
 
 4.8 Memory BIST
 ---------------
@@ -807,8 +806,7 @@ configuration handshake in progress.
 to ``hclk``. It is timed as an ``hclk`` input, so a transfer in the first cycle after the release is taken. An AHB
 reset alone leaves the video path running on the configuration that the pixel domain holds. The pixel domain sees
 ``hresetn`` through a synchronizer. It discards a captured configuration that the reset overlapped (section 4.7)
-and requests a copy of the reset configuration at the first ``tuser`` beat after it has seen ``hresetn`` asserted,
-the copy then waiting for the release.
+and requests a copy of the reset configuration by the rule of the Interface, section 4.3, step 2.
 
 6.3 Minimum Lengths
 -------------------
